@@ -1,0 +1,229 @@
+// -----------------------------------------------------------------------------
+// ilex_l2_interface.sv : L2 request, fill and write-back registers
+// -----------------------------------------------------------------------------
+
+module ilex_l2_interface
+  import ilex_pkg::*;
+#(
+  parameter int L2_TAG_W = 8
+) (
+  input  logic                            clk,
+  input  logic                            rst_n,
+  input  logic                            ring_rst_n,
+  input  logic                            scan_en,
+
+  // L2 pins
+  output logic                            l2_req_valid,
+  input  logic                            l2_req_ready,
+  output logic [WORD_ADDR_W-1:0]          l2_req_addr,
+  output logic [L2_TAG_W-1:0]             l2_req_tag,
+  input  logic                            l2_req_idle,
+  input  logic                            l2_fill_valid,
+  output logic                            l2_fill_ready,
+  input  logic [L2_TAG_W-1:0]             l2_fill_tag,
+  input  logic [BEAT_W-1:0]               l2_fill_data,
+  input  logic                            l2_fill_error,
+  output logic                            l2_wb_valid,
+  input  logic                            l2_wb_ready,
+  output logic [ADDR_W-1:4]               l2_wb_addr,
+  output logic [BEAT_W-1:0]               l2_wb_data,
+  output logic [15:0]                     l2_wb_mask,
+
+  // Request from the miss tracker
+  input  logic                            req_valid,
+  input  logic [WORD_ADDR_W-1:0]          req_addr,
+  input  logic [L2_TAG_W-1:0]             req_tag,
+  output logic                            req_ready,
+
+  // Fill buffer head
+  output logic                            fill_head_valid,
+  output logic [L2_TAG_W-1:0]             fill_head_tag,
+  output logic [BEAT_W-1:0]               fill_head_data,
+  output logic                            fill_head_error,
+  input  logic                            fill_head_pop,
+
+  // Write-back beats of the two halves
+  input  logic [1:0]                      beat_valid,
+  input  logic [1:0][WORD_ADDR_W-1:0]     beat_addr,
+  input  logic [1:0][DATA_W-1:0]          beat_data,
+  output logic [1:0]                      beat_take,
+
+  // Hold check against the beat on the pins
+  input  logic [WORD_ADDR_W-1:0]          query_addr,
+  output logic                            out_hold,
+
+  output logic                            idle_seen,
+  output logic                            epoch
+);
+
+  // ===========================================================================
+  // Epoch: cleared by the ring reset, toggled at each core reset
+  // ===========================================================================
+
+  logic epoch_q;
+  logic core_reset_prev_q;
+
+  always_ff @(posedge clk) begin
+    core_reset_prev_q <= rst_n;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!ring_rst_n) begin
+      epoch_q <= 1'b0;
+    end else if (core_reset_prev_q && !rst_n) begin
+      epoch_q <= !epoch_q;
+    end
+  end
+
+  assign epoch = epoch_q;
+
+  // ===========================================================================
+  // L2 idle after reset
+  // ===========================================================================
+
+  logic idle_seen_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      idle_seen_q <= 1'b0;
+    end else if (l2_req_idle) begin
+      idle_seen_q <= 1'b1;
+    end
+  end
+
+  assign idle_seen = idle_seen_q;
+
+  // ===========================================================================
+  // Request register
+  // ===========================================================================
+
+  logic                     req_valid_q;
+  logic [WORD_ADDR_W-1:0]   req_addr_q;
+  logic [L2_TAG_W-1:0]      req_tag_q;
+
+  assign req_ready = !req_valid_q || l2_req_ready;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      req_valid_q <= 1'b0;
+      req_addr_q  <= '0;
+      req_tag_q   <= '0;
+    end else if (req_ready) begin
+      req_valid_q <= req_valid;
+      if (req_valid) begin
+        req_addr_q <= req_addr;
+        req_tag_q  <= req_tag;
+      end
+    end
+  end
+
+  assign l2_req_valid = req_valid_q;
+  assign l2_req_addr  = req_addr_q;
+  assign l2_req_tag   = req_tag_q;
+
+  // ===========================================================================
+  // Fill buffer: two beats, ready from a register
+  // ===========================================================================
+
+  localparam int FILL_W = L2_TAG_W + BEAT_W + 1;
+
+  logic [1:0]               fill_full_q;
+  logic                     fill_head_q;
+  logic                     fill_ready_q;
+  logic                     fill_push;
+  logic                     fill_tail;
+  logic [1:0][FILL_W-1:0]   fill_entry_q;
+  logic [1:0]               fill_full_next;
+
+  assign fill_push = l2_fill_valid && fill_ready_q;
+  assign fill_tail = fill_full_q[fill_head_q] ? !fill_head_q : fill_head_q;
+
+  always_comb begin
+    fill_full_next = fill_full_q;
+    if (fill_head_pop) begin
+      fill_full_next[fill_head_q] = 1'b0;
+    end
+    if (fill_push) begin
+      fill_full_next[fill_tail] = 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fill_full_q  <= '0;
+      fill_head_q  <= 1'b0;
+      fill_ready_q <= 1'b0;
+    end else begin
+      fill_full_q  <= fill_full_next;
+      fill_ready_q <= !(&fill_full_next);
+      if (fill_head_pop) begin
+        fill_head_q <= !fill_head_q;
+      end
+    end
+  end
+
+  for (genvar i = 0; i < 2; i++) begin : g_fill
+    logic fill_clk;
+
+    ilex_clock_gate u_fill_gate (
+      .clk       (clk),
+      .enable    (fill_push && (fill_tail == 1'(i))),
+      .scan_en   (scan_en),
+      .gated_clk (fill_clk)
+    );
+
+    logic [FILL_W-1:0] entry_q;
+
+    always_ff @(posedge fill_clk) begin
+      entry_q <= {l2_fill_tag, l2_fill_error, l2_fill_data};
+    end
+
+    assign fill_entry_q[i] = entry_q;
+  end
+
+  assign l2_fill_ready   = fill_ready_q;
+  assign fill_head_valid = fill_full_q[fill_head_q];
+  assign {fill_head_tag, fill_head_error, fill_head_data} = fill_entry_q[fill_head_q];
+
+  // ===========================================================================
+  // Write-back beat register, halves in round robin
+  // ===========================================================================
+
+  logic                      wb_valid_q;
+  logic [WORD_ADDR_W-1:0]    wb_addr_q;
+  logic [DATA_W-1:0]         wb_data_q;
+  logic                      wb_turn_q;
+  logic                      wb_free;
+  logic                      wb_half;
+
+  assign wb_free = !wb_valid_q || l2_wb_ready;
+  assign wb_half = (beat_valid[0] && beat_valid[1]) ? wb_turn_q : beat_valid[1];
+
+  assign beat_take[0] = wb_free && beat_valid[0] && !wb_half;
+  assign beat_take[1] = wb_free && beat_valid[1] && wb_half;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      wb_valid_q <= 1'b0;
+      wb_addr_q  <= '0;
+      wb_data_q  <= '0;
+      wb_turn_q  <= 1'b0;
+    end else if (wb_free) begin
+      wb_valid_q <= |beat_valid;
+      if (|beat_valid) begin
+        wb_addr_q <= beat_addr[wb_half];
+        wb_data_q <= beat_data[wb_half];
+        wb_turn_q <= !wb_half;
+      end
+    end
+  end
+
+  // The word sits in the half of the beat given by address bit 3
+  assign l2_wb_valid = wb_valid_q;
+  assign l2_wb_addr  = wb_addr_q[WORD_ADDR_W-1:1];
+  assign l2_wb_data  = wb_addr_q[0] ? {wb_data_q, DATA_W'(0)} : {DATA_W'(0), wb_data_q};
+  assign l2_wb_mask  = wb_addr_q[0] ? 16'hFF00 : 16'h00FF;
+
+  assign out_hold = wb_valid_q && (wb_addr_q == query_addr);
+
+endmodule

@@ -1,0 +1,666 @@
+// -----------------------------------------------------------------------------
+// ilex_miss_tracker.sv : miss entries, L2 request issue, fill decode
+// -----------------------------------------------------------------------------
+
+module ilex_miss_tracker
+  import ilex_pkg::*;
+#(
+  parameter int MISS_ENTRIES = 16,
+  parameter int ENTRY_W      = $clog2(MISS_ENTRIES),
+  parameter int L2_TAG_W     = ENTRY_W + 4
+) (
+  input  logic                               clk,
+  input  logic                               rst_n,
+  input  logic                               scan_en,
+  input  logic                               epoch,
+  input  logic                               log_stale_enable,
+
+  // Miss offers and answers
+  input  logic [BANKS-1:0]                   miss_valid,
+  input  logic [BANKS-1:0][1:0]              miss_kind,
+  input  logic [BANKS-1:0]                   miss_replace,
+  input  logic [BANKS-1:0][TAG_W-1:0]        miss_tag,
+  input  logic [BANKS-1:0][SET_W-1:0]        miss_set,
+  input  logic [BANKS-1:0][WORD_W-1:0]       miss_word,
+  input  logic [BANKS-1:0][ID_W-1:0]         miss_id,
+  input  logic [BANKS-1:0]                   miss_victim_valid,
+  input  logic [BANKS-1:0][TAG_W-1:0]        miss_victim_tag,
+  output logic [BANKS-1:0]                   miss_take,
+  output logic [BANKS-1:0]                   grant_accept,
+  output logic [BANKS-1:0]                   grant_lock,
+
+  // Write-back slot reservation
+  input  logic [1:0][2:0]                    wb_free,
+  input  logic [BANKS-1:0]                   wb_victim_busy,
+  output logic [2:0]                         wb_reserve_valid,
+  output logic [2:0][BANK_W-1:0]             wb_reserve_bank,
+  output logic [2:0][TAG_W-1:0]              wb_reserve_tag,
+  output logic [2:0][SET_W-1:0]              wb_reserve_set,
+
+  // Fill beat at the head of the fill buffer
+  input  logic                               fill_head_valid,
+  input  logic [L2_TAG_W-1:0]                fill_head_tag,
+  input  logic [BEAT_W-1:0]                  fill_head_data,
+  input  logic                               fill_head_error,
+  output logic                               fill_head_pop,
+
+  // Fills to the banks
+  input  logic [BANKS-1:0][1:0]              fill_credit,
+  output logic [BANKS-1:0]                   fill_valid,
+  output logic [SET_W-1:0]                   fill_set,
+  output logic [WORD_W-1:0]                  fill_word,
+  output logic [DATA_W-1:0]                  fill_data,
+  output logic                               fill_error,
+  output logic                               fill_last,
+
+  // Load response of a fill
+  output logic                               fill_rsp_valid,
+  output logic [ID_W-1:0]                    fill_rsp_id,
+  output logic [DATA_W-1:0]                  fill_rsp_data,
+
+  // L2 word request
+  output logic                               req_valid,
+  output logic [WORD_ADDR_W-1:0]             req_addr,
+  output logic [L2_TAG_W-1:0]                req_tag,
+  input  logic                               req_ready,
+  input  logic                               req_hold,
+
+  // Error log events
+  output logic                               log_valid,
+  output logic                               log_stale,
+  output logic [20:0]                        log_info
+);
+
+  localparam int SLOTS = 3;
+
+  // ===========================================================================
+  // Entry state
+  // ===========================================================================
+
+  logic [MISS_ENTRIES-1:0]                        entry_valid_q;
+  logic [MISS_ENTRIES-1:0][BANK_W-1:0]            entry_bank_q;
+  logic [MISS_ENTRIES-1:0][SET_W-1:0]             entry_set_q;
+  logic [MISS_ENTRIES-1:0][TAG_W-1:0]             entry_tag_q;
+  logic [MISS_ENTRIES-1:0][WORDS-1:0]             pending_q;
+  logic [MISS_ENTRIES-1:0][WORDS-1:0]             issued_q;
+  logic [MISS_ENTRIES-1:0][WORDS-1:0]             id_valid_q;
+  logic [MISS_ENTRIES-1:0][WORDS-1:0][ID_W-1:0]   id_q;
+
+  // ===========================================================================
+  // Offer selection: up to three banks, round robin
+  // ===========================================================================
+
+  logic [BANK_W-1:0]                 miss_pointer_q;
+  logic [SLOTS-1:0][BANKS-1:0]       slot_sel;
+  logic [BANKS-1:0]                  taken;
+
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      logic [BANK_W-1:0] ahead;
+      ahead = '0;
+      for (int j = 0; j < BANKS; j++) begin
+        if (miss_valid[j] && ((BANK_W'(j) - miss_pointer_q) < (BANK_W'(b) - miss_pointer_q))) begin
+          ahead = ahead + 1'b1;
+        end
+      end
+      for (int k = 0; k < SLOTS; k++) begin
+        slot_sel[k][b] = miss_valid[b] && (ahead == BANK_W'(k));
+      end
+      taken[b] = miss_valid[b] && (ahead < BANK_W'(SLOTS));
+    end
+  end
+
+  // Slot buses
+  logic [SLOTS-1:0]                  slot_valid;
+  logic [SLOTS-1:0][BANK_W-1:0]      slot_bank;
+  logic [SLOTS-1:0][1:0]             slot_kind;
+  logic [SLOTS-1:0][TAG_W-1:0]       slot_tag;
+  logic [SLOTS-1:0][SET_W-1:0]       slot_set;
+  logic [SLOTS-1:0][WORD_W-1:0]      slot_word;
+  logic [SLOTS-1:0][ID_W-1:0]        slot_id;
+  logic [SLOTS-1:0][TAG_W-1:0]       slot_victim_tag;
+
+  always_comb begin
+    for (int k = 0; k < SLOTS; k++) begin
+      slot_valid[k]      = |slot_sel[k];
+      slot_bank[k]       = '0;
+      slot_kind[k]       = '0;
+      slot_tag[k]        = '0;
+      slot_set[k]        = '0;
+      slot_word[k]       = '0;
+      slot_id[k]         = '0;
+      slot_victim_tag[k] = '0;
+      for (int b = 0; b < BANKS; b++) begin
+        slot_bank[k]       = slot_bank[k]       | ({BANK_W{slot_sel[k][b]}} & BANK_W'(b));
+        slot_kind[k]       = slot_kind[k]       | ({2{slot_sel[k][b]}} & miss_kind[b]);
+        slot_tag[k]        = slot_tag[k]        | ({TAG_W{slot_sel[k][b]}} & miss_tag[b]);
+        slot_set[k]        = slot_set[k]        | ({SET_W{slot_sel[k][b]}} & miss_set[b]);
+        slot_word[k]       = slot_word[k]       | ({WORD_W{slot_sel[k][b]}} & miss_word[b]);
+        slot_id[k]         = slot_id[k]         | ({ID_W{slot_sel[k][b]}} & miss_id[b]);
+        slot_victim_tag[k] = slot_victim_tag[k] | ({TAG_W{slot_sel[k][b]}} & miss_victim_tag[b]);
+      end
+    end
+  end
+
+  // ===========================================================================
+  // Fill head decode
+  // ===========================================================================
+
+  logic [ENTRY_W-1:0]          fill_entry;
+  logic [WORD_W-1:0]           fill_word_index;
+  logic [WORDS-1:0]            fill_word_onehot;
+  logic                        fill_in_range;
+  logic [MISS_ENTRIES-1:0]     fill_entry_onehot;
+
+  assign fill_entry      = fill_head_tag[WORD_W +: ENTRY_W];
+  assign fill_word_index = fill_head_tag[WORD_W-1:0];
+  assign fill_in_range   = (32'(fill_entry) < MISS_ENTRIES);
+
+  always_comb begin
+    fill_word_onehot = '0;
+    fill_word_onehot[fill_word_index] = 1'b1;
+    for (int e = 0; e < MISS_ENTRIES; e++) begin
+      fill_entry_onehot[e] = fill_head_valid && (fill_entry == ENTRY_W'(e));
+    end
+  end
+
+  // ===========================================================================
+  // Lookup: each entry against the offer of its own bank
+  // ===========================================================================
+
+  // At most one entry exists per bank and set, because the bank locks the set
+  // while the entry has pending words, so bank and set identify the sector.
+  logic [MISS_ENTRIES-1:0]     hit;
+  logic [MISS_ENTRIES-1:0]     merge_ok;
+  logic [BANKS-1:0]            matched;
+  logic [BANKS-1:0]            merge_fine;
+
+  always_comb begin
+    for (int e = 0; e < MISS_ENTRIES; e++) begin
+      logic [WORDS-1:0] offer_word_onehot;
+      logic             offer_load;
+      offer_word_onehot = '0;
+      offer_word_onehot[miss_word[entry_bank_q[e]]] = 1'b1;
+      offer_load  = (miss_kind[entry_bank_q[e]] == MISS_LOAD);
+      hit[e]      = entry_valid_q[e]
+                 && miss_valid[entry_bank_q[e]]
+                 && (entry_set_q[e] == miss_set[entry_bank_q[e]]);
+      // A fill being decoded for this entry this cycle would race the merge
+      merge_ok[e] = !fill_entry_onehot[e]
+                 && !(offer_load && |(id_valid_q[e] & offer_word_onehot));
+    end
+    for (int b = 0; b < BANKS; b++) begin
+      matched[b]    = 1'b0;
+      merge_fine[b] = 1'b0;
+      for (int e = 0; e < MISS_ENTRIES; e++) begin
+        if (entry_bank_q[e] == BANK_W'(b)) begin
+          matched[b]    = matched[b]    | hit[e];
+          merge_fine[b] = merge_fine[b] | (hit[e] && merge_ok[e]);
+        end
+      end
+    end
+  end
+
+  // ===========================================================================
+  // Resources: first three free entries
+  // ===========================================================================
+
+  logic [SLOTS-1:0][MISS_ENTRIES-1:0]  free_onehot;
+  logic [SLOTS-1:0]                    free_avail;
+
+  always_comb begin
+    logic [MISS_ENTRIES-1:0] remaining;
+    remaining = ~entry_valid_q;
+    for (int k = 0; k < SLOTS; k++) begin
+      free_onehot[k] = remaining & (~remaining + 1'b1);
+      free_avail[k]  = |remaining;
+      remaining      = remaining & ~free_onehot[k];
+    end
+  end
+
+  // ===========================================================================
+  // Answers
+  // ===========================================================================
+
+  logic [BANKS-1:0]      need_entry;
+  logic [BANKS-1:0]      need_wb;
+  logic [BANKS-1:0]      entry_ok;
+  logic [BANKS-1:0]      wb_ok;
+  logic [BANKS-1:0]      accept;
+  logic [BANKS-1:0]      lock;
+
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      need_entry[b] = (miss_kind[b] != MISS_STORE_FULL) && !matched[b];
+      need_wb[b]    = miss_replace[b] && miss_victim_valid[b];
+      entry_ok[b]   = 1'b0;
+      wb_ok[b]      = 1'b0;
+      for (int k = 0; k < SLOTS; k++) begin
+        entry_ok[b] = entry_ok[b] | (slot_sel[k][b] && free_avail[k]);
+        wb_ok[b]    = wb_ok[b]    | (slot_sel[k][b] && wb_free[b / 4][k]);
+      end
+      wb_ok[b]  = wb_ok[b] && !wb_victim_busy[b];
+      accept[b] = taken[b]
+               && (matched[b] ? merge_fine[b] : (!need_entry[b] || entry_ok[b]))
+               && (!need_wb[b] || wb_ok[b]);
+      lock[b]   = accept[b] && ((miss_kind[b] != MISS_STORE_FULL) || matched[b]);
+    end
+  end
+
+  logic [BANKS-1:0]  miss_take_q;
+  logic [BANKS-1:0]  grant_accept_q;
+  logic [BANKS-1:0]  grant_lock_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      miss_take_q    <= '0;
+      grant_accept_q <= '0;
+      grant_lock_q   <= '0;
+    end else begin
+      miss_take_q    <= taken;
+      grant_accept_q <= accept;
+      grant_lock_q   <= lock;
+    end
+  end
+
+  assign miss_take    = miss_take_q;
+  assign grant_accept = grant_accept_q;
+  assign grant_lock   = grant_lock_q;
+
+  // Pointer moves past the last bank taken
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      miss_pointer_q <= '0;
+    end else if (slot_valid[2]) begin
+      miss_pointer_q <= slot_bank[2] + 1'b1;
+    end else if (slot_valid[1]) begin
+      miss_pointer_q <= slot_bank[1] + 1'b1;
+    end else if (slot_valid[0]) begin
+      miss_pointer_q <= slot_bank[0] + 1'b1;
+    end
+  end
+
+  // ===========================================================================
+  // Slot results: allocation and write-back reservation
+  // ===========================================================================
+
+  logic [SLOTS-1:0]  slot_alloc;
+
+  always_comb begin
+    for (int k = 0; k < SLOTS; k++) begin
+      slot_alloc[k]       = |(slot_sel[k] & accept & need_entry);
+      wb_reserve_valid[k] = |(slot_sel[k] & accept & need_wb);
+    end
+  end
+
+  assign wb_reserve_bank = slot_bank;
+  assign wb_reserve_tag  = slot_victim_tag;
+  assign wb_reserve_set  = slot_set;
+
+  // Per entry: which slot writes it, and what
+  logic [MISS_ENTRIES-1:0][SLOTS-1:0]   alloc_source;
+  logic [MISS_ENTRIES-1:0][SLOTS-1:0]   write_source;
+  logic [MISS_ENTRIES-1:0]              allocate;
+  logic [MISS_ENTRIES-1:0][WORDS-1:0]   write_words;
+  logic [MISS_ENTRIES-1:0][WORDS-1:0]   write_ids;
+  logic [MISS_ENTRIES-1:0][ID_W-1:0]    write_id;
+  logic [MISS_ENTRIES-1:0][BANK_W-1:0]  write_bank;
+  logic [MISS_ENTRIES-1:0][SET_W-1:0]   write_set;
+  logic [MISS_ENTRIES-1:0][TAG_W-1:0]   write_tag;
+
+  always_comb begin
+    for (int e = 0; e < MISS_ENTRIES; e++) begin
+      logic merge;
+      logic load;
+      merge       = hit[e] && accept[entry_bank_q[e]];
+      write_words[e] = '0;
+      write_id[e]    = '0;
+      write_bank[e]  = '0;
+      write_set[e]   = '0;
+      write_tag[e]   = '0;
+      load           = 1'b0;
+      for (int k = 0; k < SLOTS; k++) begin
+        alloc_source[e][k] = free_onehot[k][e] && slot_alloc[k];
+        write_source[e][k] = alloc_source[e][k] || (merge && slot_sel[k][entry_bank_q[e]]);
+        write_words[e][slot_word[k]] = write_words[e][slot_word[k]] | write_source[e][k];
+        load        = load | (write_source[e][k] && (slot_kind[k] == MISS_LOAD));
+        write_id[e] = write_id[e] | ({ID_W{write_source[e][k]}} & slot_id[k]);
+        write_bank[e] = write_bank[e] | ({BANK_W{alloc_source[e][k]}} & slot_bank[k]);
+        write_set[e]  = write_set[e]  | ({SET_W{alloc_source[e][k]}}  & slot_set[k]);
+        write_tag[e]  = write_tag[e]  | ({TAG_W{alloc_source[e][k]}}  & slot_tag[k]);
+      end
+      allocate[e]  = |alloc_source[e];
+      write_ids[e] = load ? write_words[e] : '0;
+    end
+  end
+
+  // ===========================================================================
+  // Fill decision
+  // ===========================================================================
+
+  logic                  fill_entry_valid;
+  logic [BANK_W-1:0]     fill_entry_bank;
+  logic [SET_W-1:0]      fill_entry_set;
+  logic [WORDS-1:0]      fill_entry_pending;
+  logic [WORDS-1:0]      fill_entry_issued;
+  logic [WORDS-1:0]      fill_entry_id_valid;
+  logic [ID_W-1:0]       fill_entry_id;
+
+  always_comb begin
+    fill_entry_valid    = 1'b0;
+    fill_entry_bank     = '0;
+    fill_entry_set      = '0;
+    fill_entry_pending  = '0;
+    fill_entry_issued   = '0;
+    fill_entry_id_valid = '0;
+    fill_entry_id       = '0;
+    for (int e = 0; e < MISS_ENTRIES; e++) begin
+      if (fill_entry == ENTRY_W'(e)) begin
+        fill_entry_valid    = entry_valid_q[e];
+        fill_entry_bank     = entry_bank_q[e];
+        fill_entry_set      = entry_set_q[e];
+        fill_entry_pending  = pending_q[e];
+        fill_entry_issued   = issued_q[e];
+        fill_entry_id_valid = id_valid_q[e];
+        fill_entry_id       = id_q[e][fill_word_index];
+      end
+    end
+  end
+
+  logic [BANKS-1:0][1:0] fill_credit_q;
+  logic                  fill_match;
+  logic                  fill_credit_ok;
+  logic                  fill_go;
+  logic                  fill_drop;
+  logic                  fill_is_last;
+  logic                  fill_has_id;
+
+  assign fill_match = fill_head_valid
+                   && (fill_head_tag[L2_TAG_W-1] == epoch)
+                   && fill_in_range
+                   && fill_entry_valid
+                   && |(fill_entry_pending & fill_entry_issued & fill_word_onehot);
+
+  assign fill_credit_ok = fill_credit_q[fill_entry_bank][fill_word_index[2]];
+  assign fill_go        = fill_match && fill_credit_ok;
+  assign fill_drop      = fill_head_valid && !fill_match;
+  assign fill_head_pop  = fill_go || fill_drop;
+  assign fill_is_last   = ~|(fill_entry_pending & ~fill_word_onehot);
+  assign fill_has_id    = |(fill_entry_id_valid & fill_word_onehot);
+
+  // One fill slot per bank half
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fill_credit_q <= '1;
+    end else begin
+      for (int b = 0; b < BANKS; b++) begin
+        for (int h = 0; h < 2; h++) begin
+          if (fill_credit[b][h]) begin
+            fill_credit_q[b][h] <= 1'b1;
+          end else if (fill_go && (fill_entry_bank == BANK_W'(b)) && (fill_word_index[2] == 1'(h))) begin
+            fill_credit_q[b][h] <= 1'b0;
+          end
+        end
+      end
+    end
+  end
+
+  // Fill and response registers
+  logic [BANKS-1:0]    fill_valid_q;
+  logic [SET_W-1:0]    fill_set_q;
+  logic [WORD_W-1:0]   fill_word_q;
+  logic [DATA_W-1:0]   fill_data_q;
+  logic                fill_error_q;
+  logic                fill_last_q;
+  logic                fill_rsp_valid_q;
+  logic [ID_W-1:0]     fill_rsp_id_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fill_valid_q     <= '0;
+      fill_rsp_valid_q <= 1'b0;
+    end else begin
+      for (int b = 0; b < BANKS; b++) begin
+        fill_valid_q[b] <= fill_go && (fill_entry_bank == BANK_W'(b));
+      end
+      fill_rsp_valid_q <= fill_go && fill_has_id;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    fill_set_q    <= fill_entry_set;
+    fill_word_q   <= fill_word_index;
+    fill_data_q   <= fill_entry_bank[0] ? fill_head_data[BEAT_W-1:DATA_W] : fill_head_data[DATA_W-1:0];
+    fill_error_q  <= fill_head_error;
+    fill_last_q   <= fill_is_last;
+    fill_rsp_id_q <= fill_entry_id;
+  end
+
+  assign fill_valid     = fill_valid_q;
+  assign fill_set       = fill_set_q;
+  assign fill_word      = fill_word_q;
+  assign fill_data      = fill_data_q;
+  assign fill_error     = fill_error_q;
+  assign fill_last      = fill_last_q;
+  assign fill_rsp_valid = fill_rsp_valid_q;
+  assign fill_rsp_id    = fill_rsp_id_q;
+  assign fill_rsp_data  = fill_data_q;
+
+  // Error log
+  logic fill_info_valid;
+
+  assign fill_info_valid = fill_in_range && fill_entry_valid;
+  assign log_stale = fill_drop;
+  assign log_valid = (fill_go && fill_head_error) || (fill_drop && log_stale_enable);
+  assign log_info  = {fill_drop,
+                      fill_word_index,
+                      fill_info_valid ? fill_entry_set  : SET_W'(0),
+                      fill_info_valid ? fill_entry_bank : BANK_W'(0),
+                      (fill_match && fill_has_id) ? fill_entry_id : ID_W'(0)};
+
+  // ===========================================================================
+  // L2 request: select, then check against the write-back buffer
+  // ===========================================================================
+
+  logic [ENTRY_W-1:0]        req_pointer_q;
+  logic [MISS_ENTRIES-1:0]   candidate;
+  logic [MISS_ENTRIES-1:0]   candidate_ahead;
+  logic [MISS_ENTRIES-1:0]   chosen_onehot;
+  logic [ENTRY_W-1:0]        chosen_entry;
+  logic [WORDS-1:0]          chosen_open;
+  logic [WORD_W-1:0]         chosen_word;
+  logic [BANK_W-1:0]         chosen_bank;
+  logic [SET_W-1:0]          chosen_set;
+  logic [TAG_W-1:0]          chosen_tag;
+
+  always_comb begin
+    logic [MISS_ENTRIES-1:0] pick;
+    for (int e = 0; e < MISS_ENTRIES; e++) begin
+      candidate[e]       = entry_valid_q[e] && |(pending_q[e] & ~issued_q[e]);
+      candidate_ahead[e] = candidate[e] && (ENTRY_W'(e) >= req_pointer_q);
+    end
+    pick          = (|candidate_ahead) ? candidate_ahead : candidate;
+    chosen_onehot = pick & (~pick + 1'b1);
+    chosen_entry  = '0;
+    chosen_open   = '0;
+    chosen_bank   = '0;
+    chosen_set    = '0;
+    chosen_tag    = '0;
+    for (int e = 0; e < MISS_ENTRIES; e++) begin
+      chosen_entry = chosen_entry | ({ENTRY_W{chosen_onehot[e]}} & ENTRY_W'(e));
+      chosen_open  = chosen_open  | ({WORDS{chosen_onehot[e]}}   & pending_q[e] & ~issued_q[e]);
+      chosen_bank  = chosen_bank  | ({BANK_W{chosen_onehot[e]}}  & entry_bank_q[e]);
+      chosen_set   = chosen_set   | ({SET_W{chosen_onehot[e]}}   & entry_set_q[e]);
+      chosen_tag   = chosen_tag   | ({TAG_W{chosen_onehot[e]}}   & entry_tag_q[e]);
+    end
+    chosen_word = '0;
+    for (int w = WORDS - 1; w >= 0; w--) begin
+      if (chosen_open[w]) begin
+        chosen_word = WORD_W'(w);
+      end
+    end
+  end
+
+  logic                      check_valid_q;
+  logic [ENTRY_W-1:0]        check_entry_q;
+  logic [WORD_W-1:0]         check_word_q;
+  logic [WORD_ADDR_W-1:0]    check_addr_q;
+  logic                      check_advance;
+  logic                      select;
+
+  assign check_advance = !check_valid_q || req_hold || req_ready;
+  assign select        = (|candidate) && check_advance;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      check_valid_q <= 1'b0;
+      req_pointer_q <= '0;
+    end else if (check_advance) begin
+      check_valid_q <= select;
+      if (select) begin
+        req_pointer_q <= (32'(chosen_entry) == MISS_ENTRIES - 1) ? '0 : chosen_entry + 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (select) begin
+      check_entry_q <= chosen_entry;
+      check_word_q  <= chosen_word;
+      check_addr_q  <= {chosen_tag, chosen_set, chosen_word, chosen_bank};
+    end
+  end
+
+  assign req_valid = check_valid_q && !req_hold;
+  assign req_addr  = check_addr_q;
+  assign req_tag   = {epoch, check_entry_q, check_word_q};
+
+  // ===========================================================================
+  // Entry state update
+  // ===========================================================================
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      entry_valid_q <= '0;
+      pending_q     <= '0;
+      issued_q      <= '0;
+      id_valid_q    <= '0;
+    end else begin
+      for (int e = 0; e < MISS_ENTRIES; e++) begin
+        logic [WORDS-1:0] pending_next;
+        logic [WORDS-1:0] issued_next;
+        logic [WORDS-1:0] id_valid_next;
+        logic [WORDS-1:0] filled;
+        logic [WORDS-1:0] selected;
+        logic [WORDS-1:0] held;
+
+        filled   = (fill_go && fill_entry_onehot[e]) ? fill_word_onehot : '0;
+        selected = '0;
+        held     = '0;
+        if (select && chosen_onehot[e]) begin
+          selected[chosen_word] = 1'b1;
+        end
+        if (check_valid_q && req_hold && (check_entry_q == ENTRY_W'(e))) begin
+          held[check_word_q] = 1'b1;
+        end
+
+        if (allocate[e]) begin
+          pending_next  = write_words[e];
+          issued_next   = '0;
+          id_valid_next = write_ids[e];
+        end else begin
+          pending_next  = pending_q[e] | write_words[e];
+          issued_next   = issued_q[e];
+          id_valid_next = id_valid_q[e] | write_ids[e];
+        end
+
+        pending_q[e]  <= pending_next & ~filled;
+        issued_q[e]   <= (issued_next & ~filled & ~held) | selected;
+        id_valid_q[e] <= id_valid_next & ~filled;
+
+        if (allocate[e]) begin
+          entry_valid_q[e] <= 1'b1;
+        end else if (fill_go && fill_entry_onehot[e] && fill_is_last) begin
+          entry_valid_q[e] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // Sector and return IDs, clock gated by their write enables
+  for (genvar e = 0; e < MISS_ENTRIES; e++) begin : g_entry
+    logic sector_clk;
+
+    ilex_clock_gate u_sector_gate (
+      .clk       (clk),
+      .enable    (allocate[e]),
+      .scan_en   (scan_en),
+      .gated_clk (sector_clk)
+    );
+
+    logic [BANK_W-1:0]  bank_q;
+    logic [SET_W-1:0]   set_q;
+    logic [TAG_W-1:0]   tag_q;
+
+    always_ff @(posedge sector_clk) begin
+      bank_q <= write_bank[e];
+      set_q  <= write_set[e];
+      tag_q  <= write_tag[e];
+    end
+
+    assign entry_bank_q[e] = bank_q;
+    assign entry_set_q[e]  = set_q;
+    assign entry_tag_q[e]  = tag_q;
+
+    for (genvar w = 0; w < WORDS; w++) begin : g_word
+      logic id_clk;
+
+      ilex_clock_gate u_id_gate (
+        .clk       (clk),
+        .enable    (write_ids[e][w]),
+        .scan_en   (scan_en),
+        .gated_clk (id_clk)
+      );
+
+      logic [ID_W-1:0] word_id_q;
+
+      always_ff @(posedge id_clk) begin
+        word_id_q <= write_id[e];
+      end
+
+      assign id_q[e][w] = word_id_q;
+    end
+  end
+
+  // ===========================================================================
+  // Checks
+  // ===========================================================================
+
+  for (genvar b = 0; b < BANKS; b++) begin : g_check
+    logic [MISS_ENTRIES-1:0] bank_hits;
+    logic                    tag_agrees;
+
+    always_comb begin
+      tag_agrees = 1'b1;
+      for (int e = 0; e < MISS_ENTRIES; e++) begin
+        bank_hits[e] = hit[e] && (entry_bank_q[e] == BANK_W'(b));
+        if (bank_hits[e] && (entry_tag_q[e] != miss_tag[b])) begin
+          tag_agrees = 1'b0;
+        end
+      end
+    end
+
+    one_entry_per_set : assert property (
+      @(posedge clk) disable iff (!rst_n)
+      (bank_hits & (bank_hits - 1'b1)) == '0);
+
+    entry_holds_offered_sector : assert property (
+      @(posedge clk) disable iff (!rst_n)
+      !taken[b] || tag_agrees);
+
+    full_store_never_merges : assert property (
+      @(posedge clk) disable iff (!rst_n)
+      !(matched[b] && taken[b] && (miss_kind[b] == MISS_STORE_FULL)));
+  end
+
+endmodule

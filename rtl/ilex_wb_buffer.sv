@@ -1,0 +1,370 @@
+// -----------------------------------------------------------------------------
+// ilex_wb_buffer.sv : write-back slots of one die half
+// -----------------------------------------------------------------------------
+
+module ilex_wb_buffer
+  import ilex_pkg::*;
+#(
+  parameter logic HALF = 1'b0
+) (
+  input  logic                            clk,
+  input  logic                            rst_n,
+  input  logic                            scan_en,
+
+  // Victim words of the four banks of this half
+  input  logic [3:0]                      evict_valid,
+  input  logic [3:0][WORD_W-1:0]          evict_word,
+  input  logic [3:0][DATA_W-1:0]          evict_data,
+  input  logic [3:0]                      evict_last,
+  input  logic [3:0]                      evict_none,
+  output logic [3:0]                      evict_take,
+
+  // Slot reservation by the miss tracker
+  output logic [2:0]                      free_avail,
+  output logic [3:0]                      victim_busy,
+  input  logic [2:0]                      reserve_valid,
+  input  logic [2:0][BANK_W-1:0]          reserve_bank,
+  input  logic [2:0][TAG_W-1:0]           reserve_tag,
+  input  logic [2:0][SET_W-1:0]           reserve_set,
+
+  // Hold check of the next L2 read
+  input  logic [WORD_ADDR_W-1:0]          query_addr,
+  output logic                            hold,
+
+  // Drain beat, data straight from the macro output
+  output logic                            beat_valid,
+  output logic [WORD_ADDR_W-1:0]          beat_addr,
+  output logic [DATA_W-1:0]               beat_data,
+  input  logic                            beat_take
+);
+
+  localparam int SLOT_W = $clog2(WB_SLOTS);
+
+  // ===========================================================================
+  // Slot state
+  // ===========================================================================
+
+  logic [WB_SLOTS-1:0]                 slot_valid_q;
+  logic [WB_SLOTS-1:0]                 slot_complete_q;
+  logic [WB_SLOTS-1:0][WORDS-1:0]      slot_present_q;
+  logic [WB_SLOTS-1:0][1:0]            slot_bank_q;
+  logic [WB_SLOTS-1:0][SET_W-1:0]      slot_set_q;
+  logic [WB_SLOTS-1:0][TAG_W-1:0]      slot_tag_q;
+
+  logic [3:0][SLOT_W-1:0]              drain_slot_q;
+  logic [3:0]                          victim_busy_q;
+
+  assign victim_busy = victim_busy_q;
+
+  // ===========================================================================
+  // Reservation: the k-th offer slot takes the k-th free slot
+  // ===========================================================================
+
+  logic [2:0][WB_SLOTS-1:0]  free_onehot;
+  logic [2:0]                reserve_here;
+
+  always_comb begin
+    logic [WB_SLOTS-1:0] remaining;
+    remaining = ~slot_valid_q;
+    for (int k = 0; k < 3; k++) begin
+      free_onehot[k]  = remaining & (~remaining + 1'b1);
+      free_avail[k]   = |remaining;
+      remaining       = remaining & ~free_onehot[k];
+      reserve_here[k] = reserve_valid[k] && (reserve_bank[k][2] == HALF);
+    end
+  end
+
+  logic [WB_SLOTS-1:0]                 reserve_slot;
+  logic [WB_SLOTS-1:0][1:0]            reserve_slot_bank;
+  logic [WB_SLOTS-1:0][SET_W-1:0]      reserve_slot_set;
+  logic [WB_SLOTS-1:0][TAG_W-1:0]      reserve_slot_tag;
+
+  always_comb begin
+    for (int s = 0; s < WB_SLOTS; s++) begin
+      reserve_slot[s]      = 1'b0;
+      reserve_slot_bank[s] = '0;
+      reserve_slot_set[s]  = '0;
+      reserve_slot_tag[s]  = '0;
+      for (int k = 0; k < 3; k++) begin
+        logic source;
+        source               = reserve_here[k] && free_onehot[k][s];
+        reserve_slot[s]      = reserve_slot[s] | source;
+        reserve_slot_bank[s] = reserve_slot_bank[s] | ({2{source}}     & reserve_bank[k][1:0]);
+        reserve_slot_set[s]  = reserve_slot_set[s]  | ({SET_W{source}} & reserve_set[k]);
+        reserve_slot_tag[s]  = reserve_slot_tag[s]  | ({TAG_W{source}} & reserve_tag[k]);
+      end
+    end
+  end
+
+  // ===========================================================================
+  // Write port: round robin over the four banks
+  // ===========================================================================
+
+  logic [1:0]   evict_pointer_q;
+  logic [3:0]   evict_pick;
+  logic [3:0]   evict_take_q;
+
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      logic [1:0] ahead;
+      ahead = '0;
+      for (int j = 0; j < 4; j++) begin
+        if (evict_valid[j] && ((2'(j) - evict_pointer_q) < (2'(b) - evict_pointer_q))) begin
+          ahead = ahead + 1'b1;
+        end
+      end
+      evict_pick[b] = evict_valid[b] && (ahead == 2'd0);
+    end
+  end
+
+  logic [1:0]          evict_bank;
+  logic [SLOT_W-1:0]   evict_slot;
+  logic [WORD_W-1:0]   evict_word_sel;
+  logic [DATA_W-1:0]   evict_data_sel;
+  logic                evict_last_sel;
+  logic                evict_none_sel;
+  logic                evict_any;
+
+  always_comb begin
+    evict_bank     = '0;
+    evict_slot     = '0;
+    evict_word_sel = '0;
+    evict_data_sel = '0;
+    evict_last_sel = 1'b0;
+    evict_none_sel = 1'b0;
+    for (int b = 0; b < 4; b++) begin
+      evict_bank     = evict_bank     | ({2{evict_pick[b]}}      & 2'(b));
+      evict_slot     = evict_slot     | ({SLOT_W{evict_pick[b]}} & drain_slot_q[b]);
+      evict_word_sel = evict_word_sel | ({WORD_W{evict_pick[b]}} & evict_word[b]);
+      evict_data_sel = evict_data_sel | ({DATA_W{evict_pick[b]}} & evict_data[b]);
+      evict_last_sel = evict_last_sel | (evict_pick[b] && evict_last[b]);
+      evict_none_sel = evict_none_sel | (evict_pick[b] && evict_none[b]);
+    end
+    evict_any = |evict_pick;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      evict_pointer_q <= '0;
+      evict_take_q    <= '0;
+    end else begin
+      evict_take_q <= evict_pick;
+      if (evict_any) begin
+        evict_pointer_q <= evict_bank + 1'b1;
+      end
+    end
+  end
+
+  assign evict_take = evict_take_q;
+
+  // ===========================================================================
+  // Drain: one word per beat, staying on a slot until it is empty
+  // ===========================================================================
+
+  logic [SLOT_W-1:0]     drain_pointer_q;
+  logic [WB_SLOTS-1:0]   drainable;
+  logic [WB_SLOTS-1:0]   drain_onehot;
+  logic [SLOT_W-1:0]     drain_slot;
+  logic [WORDS-1:0]      drain_present;
+  logic [WORD_W-1:0]     drain_word;
+  logic [WORDS-1:0]      drain_word_onehot;
+  logic [1:0]            drain_bank;
+  logic [SET_W-1:0]      drain_set;
+  logic [TAG_W-1:0]      drain_tag;
+  logic                  drain_go;
+  logic                  beat_valid_q;
+  logic [WORD_ADDR_W-1:0] beat_addr_q;
+
+  always_comb begin
+    logic [WB_SLOTS-1:0] ahead;
+    logic [WB_SLOTS-1:0] pick;
+    for (int s = 0; s < WB_SLOTS; s++) begin
+      drainable[s] = slot_valid_q[s] && slot_complete_q[s] && |slot_present_q[s];
+      ahead[s]     = drainable[s] && (SLOT_W'(s) >= drain_pointer_q);
+    end
+    pick          = (|ahead) ? ahead : drainable;
+    drain_onehot  = pick & (~pick + 1'b1);
+    drain_slot    = '0;
+    drain_present = '0;
+    drain_bank    = '0;
+    drain_set     = '0;
+    drain_tag     = '0;
+    for (int s = 0; s < WB_SLOTS; s++) begin
+      drain_slot    = drain_slot    | ({SLOT_W{drain_onehot[s]}} & SLOT_W'(s));
+      drain_present = drain_present | ({WORDS{drain_onehot[s]}}  & slot_present_q[s]);
+      drain_bank    = drain_bank    | ({2{drain_onehot[s]}}      & slot_bank_q[s]);
+      drain_set     = drain_set     | ({SET_W{drain_onehot[s]}}  & slot_set_q[s]);
+      drain_tag     = drain_tag     | ({TAG_W{drain_onehot[s]}}  & slot_tag_q[s]);
+    end
+    drain_word_onehot = drain_present & (~drain_present + 1'b1);
+    drain_word        = '0;
+    for (int w = 0; w < WORDS; w++) begin
+      drain_word = drain_word | ({WORD_W{drain_word_onehot[w]}} & WORD_W'(w));
+    end
+  end
+
+  // The macro output holds the word of the last read, so the next read waits
+  // until the beat on it has been taken.
+  assign drain_go = (|drainable) && (!beat_valid_q || beat_take);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      drain_pointer_q <= '0;
+      beat_valid_q    <= 1'b0;
+    end else begin
+      if (drain_go) begin
+        drain_pointer_q <= drain_slot;
+        beat_valid_q    <= 1'b1;
+      end else if (beat_take) begin
+        beat_valid_q    <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (drain_go) begin
+      beat_addr_q <= {drain_tag, drain_set, drain_word, HALF, drain_bank};
+    end
+  end
+
+  assign beat_valid = beat_valid_q;
+  assign beat_addr  = beat_addr_q;
+
+  // ===========================================================================
+  // Slot and bank state update
+  // ===========================================================================
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      slot_valid_q    <= '0;
+      slot_complete_q <= '0;
+      slot_present_q  <= '0;
+      victim_busy_q   <= '0;
+    end else begin
+      for (int s = 0; s < WB_SLOTS; s++) begin
+        logic written;
+        logic drained;
+        written = evict_any && (evict_slot == SLOT_W'(s));
+        drained = drain_go && drain_onehot[s];
+        if (reserve_slot[s]) begin
+          slot_valid_q[s]    <= 1'b1;
+          slot_complete_q[s] <= 1'b0;
+          slot_present_q[s]  <= '0;
+        end else if (written) begin
+          if (evict_none_sel) begin
+            slot_valid_q[s] <= 1'b0;
+          end else begin
+            slot_present_q[s][evict_word_sel] <= 1'b1;
+          end
+          if (evict_last_sel) begin
+            slot_complete_q[s] <= 1'b1;
+          end
+        end else if (drained) begin
+          slot_present_q[s] <= slot_present_q[s] & ~drain_word_onehot;
+          if (drain_present == drain_word_onehot) begin
+            slot_valid_q[s] <= 1'b0;
+          end
+        end
+      end
+      for (int b = 0; b < 4; b++) begin
+        for (int k = 0; k < 3; k++) begin
+          if (reserve_here[k] && (reserve_bank[k][1:0] == 2'(b))) begin
+            victim_busy_q[b] <= 1'b1;
+          end
+        end
+        if (evict_pick[b] && evict_last[b]) begin
+          victim_busy_q[b] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < 4; b++) begin
+      for (int k = 0; k < 3; k++) begin
+        if (reserve_here[k] && (reserve_bank[k][1:0] == 2'(b))) begin
+          drain_slot_q[b] <= SLOT_W'(0);
+          for (int s = 0; s < WB_SLOTS; s++) begin
+            if (free_onehot[k][s]) begin
+              drain_slot_q[b] <= SLOT_W'(s);
+            end
+          end
+        end
+      end
+    end
+  end
+
+  // Sector of each slot, clock gated by its reservation
+  for (genvar s = 0; s < WB_SLOTS; s++) begin : g_slot
+    logic sector_clk;
+
+    ilex_clock_gate u_sector_gate (
+      .clk       (clk),
+      .enable    (reserve_slot[s]),
+      .scan_en   (scan_en),
+      .gated_clk (sector_clk)
+    );
+
+    logic [1:0]        bank_q;
+    logic [SET_W-1:0]  set_q;
+    logic [TAG_W-1:0]  tag_q;
+
+    always_ff @(posedge sector_clk) begin
+      bank_q <= reserve_slot_bank[s];
+      set_q  <= reserve_slot_set[s];
+      tag_q  <= reserve_slot_tag[s];
+    end
+
+    assign slot_bank_q[s] = bank_q;
+    assign slot_set_q[s]  = set_q;
+    assign slot_tag_q[s]  = tag_q;
+  end
+
+  // ===========================================================================
+  // Hold: the word may still be, or still arrive, in this half
+  // ===========================================================================
+
+  logic [TAG_W-1:0]   query_tag;
+  logic [SET_W-1:0]   query_set;
+  logic [WORD_W-1:0]  query_word;
+  logic [BANK_W-1:0]  query_bank;
+  logic [WB_SLOTS-1:0] slot_holds;
+
+  assign {query_tag, query_set, query_word, query_bank} = query_addr;
+
+  always_comb begin
+    for (int s = 0; s < WB_SLOTS; s++) begin
+      slot_holds[s] = slot_valid_q[s]
+                   && (slot_tag_q[s] == query_tag)
+                   && (slot_set_q[s] == query_set)
+                   && (slot_bank_q[s] == query_bank[1:0])
+                   && (!slot_complete_q[s] || slot_present_q[s][query_word]);
+    end
+  end
+
+  assign hold = (query_bank[2] == HALF)
+             && ((|slot_holds) || (beat_valid_q && (beat_addr_q == query_addr)));
+
+  // ===========================================================================
+  // Macro
+  // ===========================================================================
+
+  ilex_wb_ram u_ram (
+    .clk          (clk),
+    .write_enable (evict_any && !evict_none_sel),
+    .write_addr   ({evict_slot, evict_word_sel}),
+    .write_data   (evict_data_sel),
+    .read_enable  (drain_go),
+    .read_addr    ({drain_slot, drain_word}),
+    .read_data    (beat_data)
+  );
+
+  // ===========================================================================
+  // Checks
+  // ===========================================================================
+
+  evict_into_reserved_slot : assert property (
+    @(posedge clk) disable iff (!rst_n)
+    !evict_any || victim_busy_q[evict_bank]);
+
+endmodule
