@@ -1,0 +1,140 @@
+==========================================
+Ilex-L1D Design Review
+==========================================
+
+The plan of Ilex-L1D was reviewed before design work by working concrete
+cases through it, from the requirements and the plan alone. Every fault in
+the tables below was shown with a failing case, and the plan and
+"Ilex-L1D Specification" carry the fix. High severity means wrong data, a
+hang or a missed target. Medium means a fault that would have surfaced late,
+in the ring's use or at placement. The covers name the testbench runs by
+their ``+test`` argument.
+
+1. First Review
+===============
+
+The faults of the first review are given in the table below.
+
+===  ============================================  ========  ============================================  ============================
+ID   Failing case                                  Severity  Fix                                           Cover
+===  ============================================  ========  ============================================  ============================
+R1   A miss is acted on three cycles after its     High      The bank squashes the request issued behind   ``+test=miss_order`` (a
+     lookup. Set 5 of bank 0 holds a clean sector            a missing lookup and issues nothing until     store and a second tag right
+     with tag 0. A load of tag 1 misses, and a               the tracker answers. A queue entry stays      behind a sector miss, a
+     full-word store to tag 0 issued right behind            until its lookup is final, and the victim's   refused load followed by a
+     it hits and marks its word dirty. The                   dirty mask is read when the answer arrives.   store to its word), and the
+     replacement then clears the dirty bit and                                                             pipeline model
+     the store is lost. A second miss to the set
+     before the lock exists opens a second entry,
+     and a store behind a refused load can
+     overtake it.
+R2   A full-word store that misses its sector      High      An entry whose pending mask is empty is       ``+test=store_miss``
+     fetches nothing, so no fill ever frees its              freed and its set unlocked at once, at        (full-word store misses to
+     entry or unlocks the set. A later load to               allocation included. Such a store is          20 sectors, then loads to
+     that set waits forever, and sixteen such                accepted with no entry and without            the same sets)
+     stores fill the tracker.                                ``grant_lock``.
+R3   Sub-word stores to 0x1000 (byte enables       High      Every write to a data half passes the         ``+test=subword`` (4-byte
+     0x0F) and 0x1004 (0xF0) on consecutive                  pending-write register, which forwards to     scatters to one word on
+     cycles both read the old word, and the                  every later read of the word, merge reads     consecutive cycles, then
+     second write puts back the first store's old            included. A read of a word with a merge in    loads)
+     bytes. A load right behind reads the old                flight waits one cycle.
+     word.
+R4   A bank sees a take two cycles after its       High      Three places behind the result register, and  ``+test=workload``
+     offer, so a result register with two places             a load issues only when a place is free for   (throughput figure, with
+     behind it makes the bank skip every fourth              its result.                                   fill responses competing for
+     load. Loads at a 64-byte stride in banks 0                                                            the response ports)
+     and 1 with stores to bank 2 give 2.5
+     requests per cycle instead of 3.
+R5   Each write-back macro has one write port for  High      Victim words leave on a registered            ``+test=evict`` (dirty
+     the four banks of two partitions, and victim            ``evict_take``, the write port is shared      evictions from both
+     words had no take. Two dirty victims of                 round robin, and the set takes no write       partitions of one half at
+     eight words in one half in the same cycle               until its last victim word has been read.     once, checked word by word
+     lose eight words.                                                                                     at the L2 model)
+R6   The L2 tag held only entry and word. After a  High      An epoch bit in the L2 tag toggles at every   ``+test=core_reset`` (reset
+     core reset in mid-traffic a new miss reuses             core reset. A fill of the other epoch or for  with reads outstanding,
+     a tag, and the fill of an old read lands in             a word that is not pending is dropped and     stale fills after it, an
+     the new sector under a new load's ID. A fill            logged. ``l2_req_valid`` and ``l2_wb_valid``  access in the first cycle
+     for a word that is not pending is written as            may fall at a core reset.                     after it)
+     well.
+R7   The valid and dirty flops sit behind per-set  High      The reset forces every clock-gate enable. A   ``+test=power_up`` (no
+     clock gates, so the synchronous reset does              64-cycle sweep writes every tag word invalid  write-back and no parity
+     not clear them. Nearly every set would start            with good parity while ready stays low. The   error after power-up), the
+     with random dirty words that are written                lock is held in flops.                        four-state reset simulation,
+     back over memory the cache never owned.                                                               gate-level runs from random
+     Random tag words fail parity at their first                                                           starts
+     lookup, and a random lock bit in a macro
+     would stall a bank.
+R8   ``ring_in`` had no ready, and the stations    Medium    ``ring_in_ready`` and ``ring_out_ready`` are  ``+test=ring`` (ring reset
+     leave reset 20 to 30 ns after the pin. A                added, and ``ring_in_ready`` stays low until  in mid-traffic, a frame in
+     frame in the first ring cycle after a ring              every station has left reset.                 the first cycle after it)
+     reset is lost and its read never returns.
+R9   The partition outline of 112 x 74 um left     Medium    Utilization is the standard-cell area over    The cell and area count at
+     out the 2 um macro halos. With 3,500 scan               the core less the macros and halos. The       first synthesis, and the
+     flops and about 16,500 other cells the                  first outline is about 120 x 78 um in a die   project's floorplan check
+     utilization came to 55 to 65% instead of                near 290 x 180 um.                            script at placement
+     53%.
+===  ============================================  ========  ============================================  ============================
+
+2. Second Review
+================
+
+A second review of the plan, with the fixes of the first in place, found
+the cases in the table below.
+
+===  ============================================  ========  ============================================  ============================
+ID   Failing case                                  Severity  Fix                                           Cover
+===  ============================================  ========  ============================================  ============================
+S1   A full-word store that misses its sector      High      The set stays locked until the victim's last  ``+test=evict``
+     frees its entry at once, and the old rule               word has been taken into the write-back
+     unlocked the set with it. A load of the                 buffer, also when the entry has no pending
+     victim sector could then miss and read L2               word.
+     while a dirty victim word was still in the
+     bank on its way to the write-back buffer,
+     and get stale data.
+S2   A store held at the head of the store buffer  High      The acceptance order is recorded across all   ``+test=order``
+     by a bank without credits also holds the                six port-buffer entries. A head request
+     store behind it. A younger load to the word             waits while any older buffered request goes
+     of that second store, in another bank, went             to the same bank.
+     first and read the old data, because only
+     head requests were compared.
+S3   A fill could not be held back when its bank   High      Each half of each bank has one fill slot      ``+test=evict`` and
+     was unable to write it. Each half had one               with a credit, and the top holds a fill       ``+test=subword``
+     pending-write register and there was no fill            until its credit exists. Slot choice
+     credit, so a fill arriving while the                    withholds reads of a half while its
+     register was busy had nowhere to go. Three              pending-write register must drain for
+     sub-word stores to one half overflowed the              another write.
+     register too.
+S4   Reads and write-backs travel on separate      High      The L2 interface states that a read accepted  The L2 model's ordering
+     valid/ready channels, so L2 could serve a               after a write-back beat to the same word      assertion in every run, and
+     read of a word before an earlier write-back             returns that beat's data. The cache never     the rule in "Ilex-L1D
+     of the same word and return old data.                   requests a word that it still holds for       Interface Specification",
+                                                             write-back.                                   Section 2.2
+S5   The epoch is one bit, so a second core reset  High      After a core reset the request ports stay     ``+test=core_reset``
+     brings it back to its old value. A fill for             not ready until L2 signals on
+     a read sent before the first reset could                ``l2_req_idle`` that it holds no earlier
+     then look current.                                      read. Fills accepted in that time are
+                                                             dropped.
+S6   With no power given to the partitions at the  Medium    The top's analysis carries each partition's   The top's IR-drop analysis,
+     top, the top's IR-drop analysis would leave             full power, the 18 mW of its macros and its   not run yet
+     out the current of all four partitions and              cells' power from its own sign-off run,
+     pass a grid that is too weak.                           drawn at its supply pins.
+===  ============================================  ========  ============================================  ============================
+
+3. Checked Without Fault
+========================
+
+The first review also recomputed the following figures and found them sound:
+
+* the address split and the macro sizes, against the reference
+  organisation and the macro views,
+* the five-cycle load hit, the four-cycle gather of eight elements and the
+  four queue entries that cover the credit loop,
+* the lookup stage, which needs about 650 ps of the 1,141 ps available at SS
+  (an estimate, on typical-only SRAM views),
+* the die-edge pin counts and the spine's vertical tracks,
+* the split of the IR-drop budget into 1% inside a partition and 2% at the
+  top.
+
+The partition pin count has since risen with the port list to 1,107 signal
+pins, which take 39% of the M4 and M6 tracks of the spine-facing edge
+("Ilex-L1D Specification", Section 14.3).
