@@ -246,24 +246,24 @@ accepted, or a full-word store has been written. It then returns one credit.
 4.1 Slot choice
 ---------------
 
-In cycle 2 each data half of a bank has one access, a read or a write, and
-the tag macro has one. Slot choice hands them out in the order of priority
-shown in the table below.
+In cycle 2 slot choice starts one item into the bank's pipeline. The items
+and their order of priority are given in the table below.
 
-========  ============================================  ==================================
-Priority  Work                                          Access
-========  ============================================  ==================================
-1         Drain of a pending-write register that must   Write of one half
-          make room for another write
-2         Victim word read                              Read of one half
-3         Next queue request, or bypass                 Tag read, and a read of the word's
-                                                        half for a load or sub-word store
-========  ============================================  ==================================
+========  ================================  ==============================================
+Priority  Item                              Access
+========  ================================  ==============================================
+1         Victim word read                  Read of one half
+2         Fill from a fill slot             Write of one half, through the lookup stage
+                                            and the half's pending-write register
+3         Next queue request, or bypass     Tag read, and a read of the word's half for a
+                                            load or sub-word store
+========  ================================  ==============================================
 
-A pending-write register also drains in any cycle in which its half is not
-read. A register must make room when another write to its half is due: a
-store in lookup, a merge result, or a fill waiting in the fill slot. Slot
-choice then issues no read of that half in that cycle.
+A pending-write register drains in any cycle in which its half is not read.
+When the write in the lookup stage (a store or a fill) needs a register that
+holds another word, that register must drain, and slot choice starts no read
+of its half in that cycle. A fill waits while its set has an unread victim
+word.
 
 A queue request does not issue when a load would find no free place in the
 output buffer, when its word has a merge in flight (section 4.4), while the
@@ -298,7 +298,7 @@ Each half of each bank has one pending-write register holding a set, a word
 and 64 data bits. Every write to a data half passes through it: full-word
 stores, merge results and fills. The valid and dirty bits are updated when
 the write enters the register. The register drains into its macro as given
-in section 4.1.
+in section 4.1, and a write to the word that it holds replaces it in place.
 
 Every read of the half compares its set and word with the register and
 takes the register's data on a match. This covers loads, the old-word read
@@ -463,8 +463,9 @@ the fill register.
 6.3 Install rules
 -----------------
 
-The fill slot passes its word to the half's pending-write register when the
-set has no unread victim word. The word is installed, valid and clean,
+A fill leaves its slot through slot choice (section 4.1) once the set has no
+unread victim word, and enters the half's pending-write register after the
+lookup stage. The word is installed, valid and clean,
 unless it is valid already or the fill carries an error. A word that is
 valid already was written by a store after the miss, and the store's data is
 newer. ``fill_last`` releases the lock on the set, subject to the victim rule
@@ -578,9 +579,10 @@ of the one before.
 
 A sub-word store that misses on its word or its sector is sent to the
 tracker like a load, but no ID is recorded for it. Once accepted, the store
-stays at the head of its queue. When the fill for its word arrives, the store
-looks up again, hits and merges. If the fill carried an error, the word is
-still invalid, so the store misses again and the word is fetched again.
+stays at the head of its queue and looks up again after each fill that
+passes the bank. Once its word is filled, it hits and merges. If the fill
+carried an error, the word is still invalid, so the store misses again and
+the word is fetched again.
 
 A store can also meet a word on which an older load waits for L2. A
 full-word store writes the word, and the later fill is not installed. A
@@ -620,7 +622,7 @@ Write-back slots                           Free
 Epoch                                      Toggled
 Ring stations and their registers          Unchanged
 ``CONTROL`` as seen in ``clk``             Unchanged
-``clk`` half of the error crossings        Unchanged (section 12.2)
+``clk`` half of the error crossings        Cleared (section 12.2)
 =========================================  ==========================================
 
 After the release each bank writes every tag word to zero (tag 0, invalid,
@@ -675,7 +677,8 @@ together, as at power-up.
 
 At power-up both resets are asserted together, each for at least four cycles
 of its running clock. Every register then holds a defined value, including
-the valid, dirty and lock flops, the epoch and the error crossings. The tag
+the valid, dirty and lock flops, the epoch and both halves of the error
+crossings. The tag
 sweep overwrites whatever the tag macros held, so no lookup sees a parity
 error and no victim is written back after power-up. The data and
 write-back macros keep random contents, which are never read before they are
@@ -784,7 +787,6 @@ Signal              From          To            Crossing
                                                 register at each partition boundary
 ``ring_rst_n``      pin           ``ring_clk``  The same, on ``ring_clk``
 ``ring_rst_n``      pin           ``clk``       ``ilex_reset_sync`` on ``clk``, for the epoch
-                                                and the ``clk`` half of the error crossings
 ``CONTROL`` bits    ``ring_clk``  ``clk``       ``ilex_sync``. The bits are quasi-static
 Error events        ``clk``       ``ring_clk``  Toggle with acknowledgement and a held count
 ==================  ============  ============  ===============================================
@@ -799,9 +801,11 @@ event would lose errors, because two events one ``clk`` cycle apart change
 the toggle twice between two ring samples and look like none. This happens
 with stale fills after a core reset.
 
-The ``clk`` half of each error crossing is cleared by the ring reset,
-synchronized into ``clk``, and not by the core reset. A core reset alone
-therefore sends no false event and leaves the ring registers as they were.
+A core reset alone clears the ``clk`` half of each crossing, with its count
+and fields, so the ring side can see one extra toggle. That toggle carries a
+zero count and no flags and changes no register. Events that had not yet
+been acknowledged when the core reset came are lost with the logic that saw
+them.
 
 13. Scan and Clock Gating
 =========================
