@@ -1,0 +1,65 @@
+# -----------------------------------------------------------------------------
+# ilex_bank_pair_flow.sdc : bank-pair functional timing with scan free
+# -----------------------------------------------------------------------------
+
+source /opt/signoff/sdc.tcl
+
+# =============================================================================
+# Clocks
+# =============================================================================
+
+create_clock -name clk      -period 1176  [get_ports clk]
+create_clock -name ring_clk -period 10000 [get_ports ring_clk]
+
+source constraints/ilex_bank_pair_common.sdc
+
+# =============================================================================
+# Core interfaces
+# =============================================================================
+
+set core_clock [at_mean_arrival clk]
+
+# Requests arrive late: the top's bank decode, credit check and crossbar
+# run in the same cycle ahead of the partition pins.
+set requests [get_ports req_*]
+set_input_delay {*}$core_clock -max 750 $requests
+set_input_delay {*}$core_clock -min 0   $requests
+
+# Takes, tracker answers, fills and the reset come from top registers
+set answers [get_ports {rst_n rsp_take* miss_take* grant_accept* grant_lock* evict_take* fill_valid* fill_set* fill_word* fill_data* fill_error* fill_last*}]
+set_input_delay {*}$core_clock -max 350 $answers
+set_input_delay {*}$core_clock -min 0   $answers
+
+# Offers and credits leave partition registers and feed top logic
+set offers [get_ports {credit* fill_credit* rsp_valid* rsp_data* rsp_id* miss_valid* miss_kind* miss_replace* miss_tag* miss_set* miss_word* miss_id* miss_victim_valid* miss_victim_tag* evict_valid* evict_word* evict_data* evict_last* evict_none*}]
+set_output_delay {*}$core_clock -max 800 $offers
+set_output_delay {*}$core_clock -min 0   $offers
+
+# =============================================================================
+# Ring
+# =============================================================================
+
+set ring_clock [at_mean_arrival ring_clk]
+
+set ring_inputs [get_ports {ring_rst_n ring_in_valid ring_in_frame* ring_out_ready}]
+set_input_delay {*}$ring_clock -max 3000 $ring_inputs
+set_input_delay {*}$ring_clock -min 0    $ring_inputs
+
+set ring_outputs [get_ports {ring_in_ready ring_out_valid ring_out_frame*}]
+set_output_delay {*}$ring_clock -max 3000 $ring_outputs
+set_output_delay {*}$ring_clock -min 0    $ring_outputs
+
+# =============================================================================
+# Scan
+# =============================================================================
+
+set scan_inputs [get_ports {scan_en scan_in*}]
+set_input_delay {*}$core_clock -max 420 $scan_inputs
+set_input_delay {*}$core_clock -min 0   $scan_inputs
+
+# Chains leave through a lockup latch that opens on the falling edge
+set scan_outputs [get_ports scan_out*]
+set_output_delay {*}$core_clock -max 300 $scan_outputs
+set_output_delay {*}$core_clock -min 0   $scan_outputs
+
+source constraints/ilex_bank_pair_crossings.sdc

@@ -1,0 +1,49 @@
+# -----------------------------------------------------------------------------
+# ilex_bank_pair_shift.sdc : bank-pair constraints, scan shift mode
+# -----------------------------------------------------------------------------
+
+source /opt/signoff/sdc.tcl
+
+# =============================================================================
+# Clocks
+# =============================================================================
+
+create_clock -name clk      -period 10000 [get_ports clk]
+create_clock -name ring_clk -period 10000 [get_ports ring_clk]
+
+# Shift mode holds the scan enable high, so only chain paths reach the
+# flip-flops and every clock gate passes its clock.
+set_case_analysis 1 [get_ports scan_en]
+
+source constraints/ilex_bank_pair_common.sdc
+
+# =============================================================================
+# Ports
+# =============================================================================
+
+set core_clock [at_mean_arrival clk]
+
+set core_inputs [get_ports {rst_n req_* rsp_take* miss_take* grant_accept* grant_lock* evict_take* fill_valid* fill_set* fill_word* fill_data* fill_error* fill_last* scan_en scan_in*}]
+set_input_delay {*}$core_clock -max 5000 $core_inputs
+set_input_delay {*}$core_clock -min 0    $core_inputs
+
+set core_outputs [get_ports {credit* fill_credit* rsp_valid* rsp_data* rsp_id* miss_valid* miss_kind* miss_replace* miss_tag* miss_set* miss_word* miss_id* miss_victim_valid* miss_victim_tag* evict_valid* evict_word* evict_data* evict_last* evict_none*}]
+set_output_delay {*}$core_clock -max 5000 $core_outputs
+set_output_delay {*}$core_clock -min 0    $core_outputs
+
+# Chains leave through a lockup latch that opens half a cycle late
+set scan_outputs [get_ports scan_out*]
+set_output_delay {*}$core_clock -max 4500 $scan_outputs
+set_output_delay {*}$core_clock -min 0    $scan_outputs
+
+set ring_clock [at_mean_arrival ring_clk]
+
+set ring_inputs [get_ports {ring_rst_n ring_in_valid ring_in_frame* ring_out_ready}]
+set_input_delay {*}$ring_clock -max 3000 $ring_inputs
+set_input_delay {*}$ring_clock -min 0    $ring_inputs
+
+set ring_outputs [get_ports {ring_in_ready ring_out_valid ring_out_frame*}]
+set_output_delay {*}$ring_clock -max 3000 $ring_outputs
+set_output_delay {*}$ring_clock -min 0    $ring_outputs
+
+source constraints/ilex_bank_pair_crossings.sdc
