@@ -308,13 +308,13 @@ visible from the cycle after it enters, whether or not it has drained.
 4.4 Merge
 ---------
 
-A sub-word store that hits reads the old word in its lookup. In the next
-cycle the merge stage replaces the enabled bytes with the store's bytes and
-puts the result into the half's pending-write register. A read of the same
-word issued right behind the store would look up before the merge result is
-in the register, so slot choice holds it for one cycle. For example, 4-byte
-stores to 0x1000 (byte enables 0x0F) and 0x1004 (byte enables 0xF0) on
-consecutive cycles go to one word. The second store issues one cycle late,
+A sub-word store that hits reads the old word in its lookup, replaces the
+enabled bytes with the store's bytes and puts the result into the half's
+pending-write register at the end of the lookup. A read of the same word one
+cycle behind therefore takes the result from the register. A read that would
+look up before the result is in the register is held by slot choice for one
+cycle. For example, 4-byte stores to 0x1000 (byte enables 0x0F) and 0x1004
+(byte enables 0xF0) on consecutive cycles go to one word. The second store
 reads the first store's result from the register and keeps both halves.
 
 4.5 Results
