@@ -81,7 +81,8 @@ Port                  Dir    Width  Description
 ``ls_st_be``          in     8      Byte enables. All ones is a full-word store. Zero is
                                     not allowed
 ``ls_st_data``        in     64     Store data, byte i on bits 8i+7:8i
-``ls_st_id``          in     8      Element ID, kept for the error log only
+``ls_st_id``          in     8      Element ID. Stores get no response, so the ID
+                                    travels with the store to its bank and no further
 ``ls_rsp0_valid``     out    1      Load response valid, one cycle per response
 ``ls_rsp0_data``      out    64     Loaded word
 ``ls_rsp0_id``        out    8      Element ID of the load
@@ -102,8 +103,8 @@ Port                   Dir    Width  Description
 ``l2_req_ready``       in     1      L2 accepts the request
 ``l2_req_addr``        out    37     Word address, bits 39:3
 ``l2_req_tag``         out    T      {epoch, entry, word}, returned with the fill. The
-                                     epoch bit is cleared by the ring reset and toggles
-                                     at every core reset
+                                     epoch bit is cleared while both resets are
+                                     asserted and toggles at every core reset
 ``l2_req_idle``        in     1      L2 holds no read of this cache that it has yet to
                                      return on ``l2_fill_``
 ``l2_fill_valid``      in     1      Fill beat
@@ -223,7 +224,8 @@ Port                    Dir    Width   Description
                                        refused, and the request retries its lookup
 ``grant_lock``          in     [1:0]   With an accepted miss: the entry has pending words,
                                        so the set stays locked until a fill with
-                                       ``fill_last``
+                                       ``fill_last``. A replaced set also stays locked
+                                       until its victim's last word is taken
 ======================  =====  ======  =====================================================
 
 A full-word store never misses on a word of a sector that is present. A
@@ -245,7 +247,7 @@ Port                 Dir    Width   Description
 ``fill_data``        in     [1:0]   Word, 64 bits
 ``fill_error``       in     [1:0]   Do not install the word
 ``fill_last``        in     [1:0]   Last pending word of the entry: unlock the set
-``fill_credit``      out    [1:0]   [bank] 2 bits, one per half: that half's slot is free
+``fill_credit``      out    [1:0]   [bank][half], 2 bits each: that half's slot is free
 ===================  =====  ======  ========================================================
 
 3.5 Victim words

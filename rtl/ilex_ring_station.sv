@@ -44,7 +44,10 @@ module ilex_ring_station
   assign execute   = in_access && (in_hop == '0);
 
   // Handshake
-  assign ring_in_ready = ring_rst_n && (!out_valid_q || ring_out_ready);
+  // Ready comes from registers only, so a station takes a frame every
+  // second cycle at most. That is ample for the ring and keeps every
+  // partition output on a register.
+  assign ring_in_ready = ring_rst_n && !out_valid_q;
   assign in_fire       = ring_in_valid && ring_in_ready;
 
   // Local register access
