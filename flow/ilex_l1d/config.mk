@@ -1,0 +1,84 @@
+# -----------------------------------------------------------------------------
+# config.mk : layout settings of the ilex_l1d top level
+# -----------------------------------------------------------------------------
+
+TOP_FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_ROOT := $(abspath $(TOP_FLOW_DIR)/../..)
+
+export DESIGN_NAME     = ilex_l1d
+export DESIGN_NICKNAME = ilex_l1d
+export PLATFORM        = asap7
+
+# ---- Design ------------------------------------------------------------------
+
+# The netlist comes from synthesis, outside this file.
+export VERILOG_FILES   = $(PROJECT_ROOT)/rtl/ilex_l1d.sv
+export SDC_FILE       ?= $(PROJECT_ROOT)/constraints/ilex_l1d_func.sdc
+
+export ASAP7_USE_VT    = RVT LVT
+export CORNER          = WC
+export CORNERS         = slow fast
+
+# Partition views, written from the placed partition by the pair-abstract step
+PAIR_VIEWS            ?= $(PROJECT_ROOT)/build/ilex_l1d/abstract
+PAIR_LEF               = $(PAIR_VIEWS)/ilex_bank_pair.lef
+
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef \
+                         $(PAIR_LEF)
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib \
+                         $(PAIR_VIEWS)/ilex_bank_pair_slow.lib
+export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) \
+                         $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib \
+                         $(PAIR_VIEWS)/ilex_bank_pair_slow.lib
+export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) \
+                         $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib \
+                         $(PAIR_VIEWS)/ilex_bank_pair_fast.lib
+
+# ---- Floorplan ---------------------------------------------------------------
+
+# The die is two partition columns either side of the spine, two partition
+# rows with one channel between them, and a margin to the core all round.
+# Its height follows the 1.6:1 outline unless the partitions need more.
+PAIR_SIZE             := $(shell awk '$$1 == "SIZE" { print $$2, $$4; exit }' $(PAIR_LEF) 2>/dev/null)
+PAIR_WIDTH            := $(word 1,$(PAIR_SIZE))
+PAIR_HEIGHT           := $(word 2,$(PAIR_SIZE))
+
+export ILEX_SPINE_WIDTH   = 45.0
+export ILEX_CHANNEL_WIDTH = 8.0
+export ILEX_CORE_MARGIN   = 1.08
+ILEX_ASPECT_RATIO        = 1.6
+
+DIE_WIDTH             := $(shell awk 'BEGIN { printf "%.3f", 2 * $(ILEX_CORE_MARGIN) + 2 * $(PAIR_WIDTH) + $(ILEX_SPINE_WIDTH) }')
+DIE_HEIGHT            := $(shell awk 'BEGIN { stack = 2 * $(ILEX_CORE_MARGIN) + 2 * $(PAIR_HEIGHT) + $(ILEX_CHANNEL_WIDTH); \
+                                         outline = $(DIE_WIDTH) / $(ILEX_ASPECT_RATIO); \
+                                         height = (outline > stack) ? outline : stack; \
+                                         printf "%.3f", int(height / 0.27 + 0.999) * 0.27 }')
+
+export DIE_AREA        = 0 0 $(DIE_WIDTH) $(DIE_HEIGHT)
+export CORE_AREA       = $(ILEX_CORE_MARGIN) $(ILEX_CORE_MARGIN) \
+                         $(shell awk 'BEGIN { printf "%.3f %.3f", $(DIE_WIDTH) - $(ILEX_CORE_MARGIN), $(DIE_HEIGHT) - $(ILEX_CORE_MARGIN) }')
+
+export POST_FLOORPLAN_TCL = $(TOP_FLOW_DIR)/floorplan.tcl
+export IO_CONSTRAINTS     = $(TOP_FLOW_DIR)/pins.tcl
+export PDN_TCL            = $(TOP_FLOW_DIR)/pdn.tcl
+export POST_PDN_TCL       = $(TOP_FLOW_DIR)/reserved_tracks.tcl
+
+export MACRO_PLACE_HALO   = 2 2
+export MACRO_ROWS_HALO_X  = 2
+export MACRO_ROWS_HALO_Y  = 2
+
+# Pin edges in the spine hold about 450 pins in 45 um, so pins may sit on
+# neighbouring tracks.
+export IO_PLACER_H        = M4
+export IO_PLACER_V        = M5
+export PLACE_PINS_ARGS    = -min_distance 1 -min_distance_in_tracks
+
+# ---- Placement ---------------------------------------------------------------
+
+export PLACE_DENSITY      = 0.55
+export TNS_END_PERCENT    = 100
+
+# ---- Routing -----------------------------------------------------------------
+
+export MIN_ROUTING_LAYER  = M2
+export MAX_ROUTING_LAYER  = M7

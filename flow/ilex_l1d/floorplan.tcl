@@ -1,0 +1,182 @@
+# -----------------------------------------------------------------------------
+# floorplan.tcl : partition, macro and M7 track plan of ilex_l1d
+# -----------------------------------------------------------------------------
+
+set block [ord::get_db_block]
+set tech  [[ord::get_db] getTech]
+set dbu   [$block getDbUnitsPerMicron]
+
+proc to_um {value} {
+  return [expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+}
+
+set die  [$block getDieArea]
+set core [$block getCoreArea]
+set core_lx [to_um [$core xMin]]
+set core_ly [to_um [$core yMin]]
+set core_ux [to_um [$core xMax]]
+set core_uy [to_um [$core yMax]]
+set die_height [to_um [$die dy]]
+
+# ---- Partitions --------------------------------------------------------------
+
+set pairs {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "ilex_bank_pair"} {
+    lappend pairs $inst
+  }
+}
+if {[llength $pairs] != 4} {
+  utl::error FLW 901 "expected four ilex_bank_pair instances, found [llength $pairs]"
+}
+
+set pair_master [[lindex $pairs 0] getMaster]
+set pair_width  [to_um [$pair_master getWidth]]
+set pair_height [to_um [$pair_master getHeight]]
+set channel     $::env(ILEX_CHANNEL_WIDTH)
+
+# Column and row origins, with the two rows centred on the die's height
+set west_x  $core_lx
+set east_x  [expr {$core_ux - $pair_width}]
+set south_y [expr {($die_height - 2 * $pair_height - $channel) / 2.0}]
+set north_y [expr {$south_y + $pair_height + $channel}]
+
+# In its own frame a partition has its macro row on the south edge and its
+# pins on the east edge. These turns put every macro row on the die's outer
+# edge and every pin toward the spine.
+set pair_place {
+  0 {west north MX}
+  1 {west south R0}
+  2 {east north R180}
+  3 {east south MY}
+}
+
+# Horizontal pin layers of the partition, coarsest track pitch first
+set pin_layers {}
+foreach mterm [$pair_master getMTerms] {
+  if {[$mterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  foreach mpin [$mterm getMPins] {
+    foreach box [$mpin getGeometry] {
+      set layer [$box getTechLayer]
+      if {[$layer getDirection] eq "HORIZONTAL" && $layer ni $pin_layers} {
+        lappend pin_layers $layer
+      }
+    }
+  }
+}
+proc track_pitch_y {layer} {
+  set tracks [[[ord::get_db_block] findTrackGrid $layer] getGridY]
+  return [expr {[lindex $tracks 1] - [lindex $tracks 0]}]
+}
+set pin_layers [lsort -decreasing -command {apply {{a b} {
+  expr {[track_pitch_y $a] - [track_pitch_y $b]}
+}}} $pin_layers]
+
+# A copy that is flipped top to bottom puts the pins of two layers on the
+# top's tracks only if the partition's track offsets on both layers are
+# symmetric. Such a copy is placed so that the coarsest layer stays on its
+# tracks, and any pin layer that then stands off its tracks is reported.
+proc place_flipped_pair {inst x y orient pin_layers pair_height} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set tracks [[$block findTrackGrid [lindex $pin_layers 0]] getGridY]
+  set origin [lindex $tracks 0]
+  set pitch [expr {[lindex $tracks 1] - $origin}]
+  set top_edge [expr {round(($y + $pair_height) * $dbu)}]
+  set top_edge [expr {$top_edge + (2 * $origin - $top_edge) % $pitch}]
+  place_macro -macro_name [$inst getName] -location [list $x [expr {double($top_edge) / $dbu - $pair_height}]] \
+    -orientation $orient -exact
+}
+
+proc report_pins_off_track {inst pin_layers} {
+  set block [ord::get_db_block]
+  foreach layer $pin_layers {
+    set tracks [[$block findTrackGrid $layer] getGridY]
+    set origin [lindex $tracks 0]
+    set pitch [expr {[lindex $tracks 1] - $origin}]
+    set off 0
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] in {POWER GROUND}} {
+        continue
+      }
+      foreach mpin [[$iterm getMTerm] getMPins] {
+        foreach box [$mpin getGeometry] {
+          if {[$box getTechLayer] ne $layer} {
+            continue
+          }
+          set transform [$inst getTransform]
+          set rect [odb::Rect [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+          $transform apply $rect
+          if {(([$rect yMin] + [$rect yMax]) / 2 - $origin) % $pitch != 0} {
+            incr off
+          }
+        }
+      }
+    }
+    if {$off > 0} {
+      utl::warn FLW 904 "[$inst getName] [$inst getOrient]: $off [$layer getName] pins stand off the top's tracks"
+    }
+  }
+}
+
+foreach inst $pairs {
+  if {![regexp {u_pair(\d)$} [$inst getName] -> index]} {
+    utl::error FLW 902 "partition instance [$inst getName] is not u_pair0 to u_pair3"
+  }
+  lassign [dict get $pair_place $index] column row orient
+  set x [expr {$column eq "west" ? $west_x : $east_x}]
+  set y [expr {$row eq "north" ? $north_y : $south_y}]
+  if {$orient in {MX R180}} {
+    place_flipped_pair $inst $x $y $orient $pin_layers $pair_height
+  } else {
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient
+  }
+  $inst setPlacementStatus FIRM
+  report_pins_off_track $inst $pin_layers
+}
+
+set spine_lx [expr {$west_x + $pair_width}]
+set spine_ux $east_x
+set spine_cx [expr {($spine_lx + $spine_ux) / 2.0}]
+
+# ---- Write-back macros -------------------------------------------------------
+
+# Buffer 0 serves pairs 0 and 1 on the west side and buffer 1 pairs 2 and 3 on
+# the east. Both stand back to back in the spine's north part, each with its
+# pin edge toward its own partitions, and leave the north end to the L2
+# interface.
+set wb_rams {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "fakeregfile_128x64"} {
+    lappend wb_rams $inst
+  }
+}
+set wb_rams [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $wb_rams]
+if {[llength $wb_rams] != 2} {
+  utl::error FLW 903 "expected two write-back macros, found [llength $wb_rams]"
+}
+
+set wb_master [[lindex $wb_rams 0] getMaster]
+set wb_width  [to_um [$wb_master getWidth]]
+set wb_height [to_um [$wb_master getHeight]]
+set wb_gap    2.0
+set l2_room   14.0
+set wb_y      [expr {$core_uy - $l2_room - $wb_height}]
+
+# The macro's pins are on its west edge in R0.
+place_macro -macro_name [[lindex $wb_rams 0] getName] \
+  -location [list [expr {$spine_cx - $wb_gap / 2.0 - $wb_width}] $wb_y] -orientation R0
+place_macro -macro_name [[lindex $wb_rams 1] getName] \
+  -location [list [expr {$spine_cx + $wb_gap / 2.0}] $wb_y] -orientation MY
+foreach inst $wb_rams {
+  $inst setPlacementStatus FIRM
+}
+
+foreach inst [concat $pairs $wb_rams] {
+  set box [$inst getBBox]
+  utl::info FLW 910 [format "%-28s %-5s at %8.3f %8.3f to %8.3f %8.3f" \
+    [$inst getName] [$inst getOrient] \
+    [to_um [$box xMin]] [to_um [$box yMin]] [to_um [$box xMax]] [to_um [$box yMax]]]
+}
