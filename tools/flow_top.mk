@@ -1,0 +1,176 @@
+# ==========================================================================
+# flow_top.mk : top-level synthesis, partition views and layout to placement
+# ==========================================================================
+
+# Synthesis is gatesyn with the partition as a black box from its views,
+# layout is ORFS run on laypnr. One run at a time, on TOP_THREADS threads.
+
+TOP_THREADS  ?= 4
+MISS_ENTRIES ?= 16
+
+TOP_BUILD    := $(BUILD)/ilex_l1d
+TOP_CONFIG   := flow/ilex_l1d/config.mk
+TOP_SDC      := constraints/ilex_l1d_flow.sdc
+TOP_RESULTS  := $(TOP_BUILD)/results/asap7/ilex_l1d/base
+TOP_LOGS     := $(TOP_BUILD)/logs/asap7/ilex_l1d/base
+TOP_SYNTH    := $(TOP_BUILD)/synth/ilex_l1d.v
+TOP_PLACED   := $(TOP_RESULTS)/3_place.def
+TOP_VIEWS    := $(TOP_BUILD)/abstract
+
+# The top's own RTL and the partition's, which stays a black box. Macro
+# models are left out, so that their Liberty cells stand.
+TOP_DESIGN   := designs/ilex_l1d.json
+TOP_SOURCES   = $(if $(wildcard $(TOP_DESIGN)), \
+                  $(shell python3 scripts/design_files.py $(TOP_DESIGN) files), \
+                  rtl/ilex_pkg.sv rtl/ilex_clock_gate.sv rtl/ilex_sync.sv rtl/ilex_reset_sync.sv \
+                  rtl/ilex_ring_station.sv rtl/ilex_wb_ram.sv rtl/ilex_wb_buffer.sv \
+                  rtl/ilex_miss_tracker.sv rtl/ilex_port_buffer.sv rtl/ilex_request_crossbar.sv \
+                  rtl/ilex_return_crossbar.sv rtl/ilex_l2_interface.sv rtl/ilex_top_registers.sv \
+                  rtl/ilex_bank_pair.sv rtl/ilex_l1d.sv)
+TOP_SYNTH_SOURCES = $(filter-out rtl/macros/%,$(TOP_SOURCES))
+
+# ---------------------------------------------------------------- partition views
+
+# Views of the placed partition, one laypnr session per corner, from its SDC
+# without set_driving_cell: the model would count the driver into every arc.
+PAIR_VIEW_DB  ?= $(PAIR_RESULTS)/3_place.odb
+PAIR_VIEW_LEF := $(TOP_VIEWS)/ilex_bank_pair.lef
+PAIR_VIEW_SDC := $(TOP_VIEWS)/sdc/ilex_bank_pair_func.sdc
+PAIR_VIEW_LIB := $(TOP_VIEWS)/ilex_bank_pair_slow.lib
+
+ASAP7_LIBS   := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+view_libs      = $(foreach vt,RVT LVT SLVT,$(foreach group,INVBUF SIMPLE AO OA SEQ, \
+                   $(wildcard $(ASAP7_LIBS)/asap7sc7p5t_$(group)_$(vt)_$(1)_nldm_2[12]*.lib*))) \
+                 $(ASAP7_LIBS)/fakeram_256x64.lib $(ASAP7_LIBS)/fakeram7_64x28.lib
+VIEW_LIBS_slow = $(strip $(call view_libs,SS))
+VIEW_LIBS_fast = $(strip $(call view_libs,FF))
+
+.PHONY: pair-abstract top-synth top-cells top-cells-one top-floorplan top-place top-place-check \
+        top-early top-clean-layout
+
+pair-abstract: $(PAIR_VIEW_LIB)
+
+$(PAIR_VIEW_SDC): $(wildcard constraints/ilex_bank_pair_*.sdc)
+	rm -rf $(TOP_VIEWS)/sdc
+	mkdir -p $(TOP_VIEWS)/sdc
+	for file in constraints/ilex_bank_pair_*.sdc; do \
+	  sed -e '/set_driving_cell/d' -e 's|constraints/|$(TOP_VIEWS)/sdc/|' $$file \
+	    > $(TOP_VIEWS)/sdc/$$(basename $$file); \
+	done
+	! grep -l set_driving_cell $(TOP_VIEWS)/sdc/*.sdc
+
+$(PAIR_VIEW_LIB): $(PAIR_VIEW_DB) $(PAIR_VIEW_SDC) flow/ilex_l1d/pair_views.tcl
+	mkdir -p $(TOP_VIEWS)
+	for corner in slow fast; do \
+	  VIEW_DB=$(PAIR_VIEW_DB) VIEW_SDC=$(PAIR_VIEW_SDC) VIEW_CORNER=$$corner VIEW_DIR=$(TOP_VIEWS) \
+	  VIEW_LIBS="$$(if [ $$corner = slow ]; then echo '$(VIEW_LIBS_slow)'; else echo '$(VIEW_LIBS_fast)'; fi)" \
+	    $(LAYOUT_EXE) -threads $(TOP_THREADS) -no_init -exit flow/ilex_l1d/pair_views.tcl \
+	    > $(TOP_VIEWS)/pair_views_$$corner.log 2>&1 \
+	    || { tail -30 $(TOP_VIEWS)/pair_views_$$corner.log; exit 1; }; \
+	done
+	grep -h "FLW-09" $(TOP_VIEWS)/pair_views_*.log
+
+# ---------------------------------------------------------------- synthesis
+
+# Registers stay by name, so that the netlist compares with the RTL. The
+# partition is a black box timed by its slow view where that exists, else by
+# the tool's default budget (cell counts only).
+define TOP_SYNTH_SCRIPT
+set platform $$::env(FLOW_HOME)/platforms/asap7
+set lib_dir  $$platform/lib/NLDM
+set_thread_count $$::env(TOP_THREADS)
+foreach flavour {RVT LVT} {
+  foreach group {INVBUF SIMPLE AO OA SEQ} {
+    foreach lib [glob $$lib_dir/asap7sc7p5t_$${group}_$${flavour}_SS_nldm_*.lib*] {
+      read_liberty $$lib
+    }
+  }
+}
+read_liberty $$lib_dir/fakeregfile_128x64.lib
+if {$$::env(TOP_PAIR_LIB) ne ""} {
+  read_liberty $$::env(TOP_PAIR_LIB)
+  read_lef $$::env(TOP_PAIR_LEF)
+}
+read_lef $$platform/lef/asap7_tech_1x_201209.lef
+read_lef $$platform/lef/asap7sc7p5t_28_R_1x_220121a.lef
+read_lef $$platform/lef/fakeregfile_128x64.lef
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*}
+set_tie_cells -high {TIEHIx1_ASAP7_75t_R H} -low {TIELOx1_ASAP7_75t_R L} -per_port
+flow_source $$platform/setRC.tcl
+set_register_policy keep
+set_keep_registers
+read_rtl -top ilex_l1d -blackbox ilex_bank_pair -parameter MISS_ENTRIES=$$::env(MISS_ENTRIES) {*}$$::env(TOP_RTL)
+link_design ilex_l1d
+read_sdc -read_dir /opt/signoff $$::env(TOP_SDC)
+synthesize -stages $$::env(TOP_OUT)/stages
+report_results
+report_cell_usage
+report_checks -path_count 10 -group_path_count 10 -format end
+write_netlist -flat $$::env(TOP_OUT)/ilex_l1d.v
+endef
+export TOP_SYNTH_SCRIPT
+
+# synth_top DIR: the top at MISS_ENTRIES into DIR, with its cell count
+define synth_top
+	rm -rf $(1)
+	mkdir -p $(1)
+	TOP_OUT=$(1) TOP_THREADS=$(TOP_THREADS) MISS_ENTRIES=$(MISS_ENTRIES) TOP_SDC=$(TOP_SDC) \
+	TOP_PAIR_LIB=$(wildcard $(PAIR_VIEW_LIB)) TOP_PAIR_LEF=$(PAIR_VIEW_LEF) TOP_RTL="$(TOP_SYNTH_SOURCES)" \
+	  gatesyn -e "$$TOP_SYNTH_SCRIPT" > $(1)/synth.log 2>&1 || (tail -40 $(1)/synth.log; exit 1)
+	grep -E "FLOW-04[0-2]|PROOF-001" $(1)/synth.log || true
+	sed -n 's/.*FLOW-040\] \([0-9]*\) cells, \([0-9]*\) of them registers.*/MISS_ENTRIES $(MISS_ENTRIES): \1 cells, \2 registers/p' \
+	  $(1)/synth.log
+endef
+
+top-synth: $(TOP_SYNTH)
+
+$(TOP_SYNTH): $(TOP_SYNTH_SOURCES) $(wildcard constraints/ilex_l1d_*.sdc) $(PAIR_VIEW_LIB) tools/flow_top.mk
+	$(call synth_top,$(TOP_BUILD)/synth)
+
+# Cell counts over the miss tracker's range, for sizing the top
+top-cells:
+	for entries in 12 16 24; do \
+	  $(FLOW_MAKE) top-cells-one MISS_ENTRIES=$$entries || exit 1; \
+	done
+
+top-cells-one:
+	$(call synth_top,$(TOP_BUILD)/synth_miss$(MISS_ENTRIES))
+
+# ---------------------------------------------------------------- layout
+
+TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_BUILD) PAIR_VIEWS=$(abspath $(TOP_VIEWS)) \
+  OPENROAD_EXE=$(LAYOUT_EXE) NUM_CORES=$(TOP_THREADS) \
+  SYNTH_NETLIST_FILES=$(TOP_SYNTH) DONT_USE_CELLS='$(PAIR_DONT_USE)' \
+  -o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc
+
+# A new netlist restarts the layout from the floorplan
+$(TOP_RESULTS)/1_2_yosys.v: $(TOP_SYNTH)
+	mkdir -p $(TOP_RESULTS)
+	rm -f $(TOP_RESULTS)/1_synth.* $(TOP_RESULTS)/2_* $(TOP_RESULTS)/3_*
+	cp $(TOP_SYNTH) $@
+	cp $(TOP_SDC) $(TOP_RESULTS)/1_2_yosys.sdc
+
+top-floorplan: $(TOP_RESULTS)/1_2_yosys.v
+	$(TOP_ORFS) floorplan
+
+top-place: $(TOP_RESULTS)/1_2_yosys.v
+	$(TOP_ORFS) place
+	$(TOP_ORFS) 3_place.odb.def
+	mv $(TOP_RESULTS)/3_place.odb.def $(TOP_PLACED)
+
+# The partition's placement check, on the top's database and constraints
+top-place-check:
+	$(TOP_ORFS) run RUN_SCRIPT=flow/ilex_bank_pair/check_place.tcl \
+	  RUN_LOG_NAME_STEM=3_7_check CHECK_SDC=$(TOP_SDC)
+	@! grep -E "STA-[0-9]+.*not found|unconstrained endpoint" $(TOP_LOGS)/3_7_check.log \
+	  || (echo "FLOW FAIL: constraints do not cover the placed top"; exit 1)
+	@! grep -E "^CHECK FAIL" $(TOP_LOGS)/3_7_check.log
+
+top-clean-layout:
+	rm -rf $(TOP_BUILD)/results $(TOP_BUILD)/logs $(TOP_BUILD)/reports $(TOP_BUILD)/objects
+
+# ---------------------------------------------------------------- checks
+
+top-early: $(TOP_PLACED)
+	$(SIGNOFF) run signoff/ilex_l1d.toml --early $(TOP_PLACED)
