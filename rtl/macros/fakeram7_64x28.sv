@@ -1,0 +1,26 @@
+// -----------------------------------------------------------------------------
+// fakeram7_64x28.sv : behavioural model of the 64 x 28 tag macro
+// -----------------------------------------------------------------------------
+
+module fakeram7_64x28 (
+  output logic [27:0] rd_out,
+  input  logic [5:0]  addr_in,
+  input  logic        we_in,
+  input  logic [27:0] wd_in,
+  input  logic        clk,
+  input  logic        ce_in
+);
+
+  logic [27:0] mem [64];
+
+  // A write returns the old word on rd_out
+  always_ff @(posedge clk) begin
+    if (ce_in) begin
+      rd_out <= mem[addr_in];
+      if (we_in) begin
+        mem[addr_in] <= wd_in;
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,26 @@
+// -----------------------------------------------------------------------------
+// fakeram_256x64.sv : behavioural model of the 256 x 64 data macro
+// -----------------------------------------------------------------------------
+
+module fakeram_256x64 (
+  output logic [63:0] rd_out,
+  input  logic [7:0]  addr_in,
+  input  logic        we_in,
+  input  logic [63:0] wd_in,
+  input  logic        clk,
+  input  logic        ce_in
+);
+
+  logic [63:0] mem [256];
+
+  // A write returns the old word on rd_out
+  always_ff @(posedge clk) begin
+    if (ce_in) begin
+      rd_out <= mem[addr_in];
+      if (we_in) begin
+        mem[addr_in] <= wd_in;
+      end
+    end
+  end
+
+endmodule
