@@ -1,0 +1,100 @@
+# -----------------------------------------------------------------------------
+# ilex_l1d.toml : top-level sign-off configuration
+# -----------------------------------------------------------------------------
+
+include = "signoff/ilex_l1d.limits.toml"
+design  = "designs/ilex_l1d.json"
+
+[files]
+synth = "build/ilex_l1d/synth/ilex_l1d.v"
+def   = "build/ilex_l1d/results/asap7/ilex_l1d/base/6_final.def"
+gds   = "build/ilex_l1d/results/asap7/ilex_l1d/base/6_final.gds"
+
+# =============================================================================
+# Modes
+# =============================================================================
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/ilex_l1d_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/ilex_l1d_shift.sdc"]
+
+# =============================================================================
+# Memories and the hardened partition
+# =============================================================================
+
+[[macro]]
+name  = "fakeram_256x64"
+model = ["rtl/macros/fakeram_256x64.sv"]
+
+[[macro]]
+name  = "fakeram7_64x28"
+model = ["rtl/macros/fakeram7_64x28.sv"]
+
+[[macro]]
+name  = "fakeregfile_128x64"
+model = ["rtl/macros/fakeregfile_128x64.sv"]
+
+# Views of the placed and routed partition, one timing view per corner
+[[macro]]
+name = "ilex_bank_pair"
+lef  = "build/ilex_bank_pair/results/asap7/ilex_bank_pair/base/ilex_bank_pair.lef"
+gds  = "build/ilex_bank_pair/results/asap7/ilex_bank_pair/base/6_final.gds"
+
+[macro.lib]
+slow    = "build/ilex_bank_pair/results/asap7/ilex_bank_pair/base/ilex_bank_pair_slow.lib"
+typical = "build/ilex_bank_pair/results/asap7/ilex_bank_pair/base/ilex_bank_pair_typical.lib"
+fast    = "build/ilex_bank_pair/results/asap7/ilex_bank_pair/base/ilex_bank_pair_fast.lib"
+
+# =============================================================================
+# Scan
+# =============================================================================
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flip-flops are swapped in after the floorplan and chained after the first global placement"
+
+# =============================================================================
+# Resets
+# =============================================================================
+
+[[crossing]]
+scheme = "reset"
+modes  = ["func"]
+from   = ["rst_n", "ring_rst_n"]
+reason = "outside pins, each released through a two-flop reset synchronizer per clock"
+
+[[crossing]]
+scheme = "other"
+modes  = ["shift"]
+from   = ["rst_n", "ring_rst_n"]
+reason = "in shift the reset synchronizers are chain stages, and the pins stay inactive"
+
+# =============================================================================
+# Crossings between the ring and core clocks
+# =============================================================================
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_top_registers.send_toggle_q*"]
+reason = "error batches are announced by a toggle that u_send_sync samples on the ring clock"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_top_registers.send_flags_q*", "u_top_registers.send_info_q*", "u_top_registers.send_count_q*"]
+reason = "a batch stands still from its toggle until the acknowledge returns, and the ring side reads it only in that time"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_top_registers.ack_toggle_q*"]
+reason = "the acknowledge toggle returns to the core through u_ack_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_top_registers.control_q*"]
+reason = "the stale-fill log enable is a quasi-static ring register, sampled by u_control_sync on the core clock"
