@@ -154,10 +154,9 @@ module ilex_bank
   // Queue
   logic                    candidate_valid;
   logic [1:0]              candidate_kind;
+  logic [TAG_W-1:0]        candidate_tag;
   logic [SET_W-1:0]        candidate_set;
   logic [WORD_W-1:0]       candidate_word;
-  logic [1:0]              head_kind;
-  logic [TAG_W-1:0]        head_tag;
   logic [ID_W-1:0]         head_id;
   logic [BE_W-1:0]         head_be;
   logic [DATA_W-1:0]       head_data;
@@ -168,6 +167,8 @@ module ilex_bank
   logic                    lookup_fill_q;
   logic                    lookup_victim_q;
   logic                    lookup_answer_q;
+  logic [1:0]              lookup_kind_q;
+  logic [TAG_W-1:0]        lookup_tag_q;
   logic [SET_W-1:0]        lookup_set_q;
   logic [WORD_W-1:0]       lookup_word_q;
   logic [2*WORDS-1:0]      lookup_row_q;
@@ -199,6 +200,7 @@ module ilex_bank
   // Fill slots
   logic                          arrival_valid;
   logic [SET_W-1:0]              arrival_set;
+  logic                          arrival_half;
   logic                          arrival_last;
   logic [1:0]                    slot_valid;
   logic [1:0]                    slot_ready;
@@ -254,7 +256,10 @@ module ilex_bank
   logic [1:0]        lookup_writes;
   logic              slot_block;
   logic              victim_go;
-  logic [1:0]        fill_blocked;
+  logic [1:0]        victim_match_q;
+  logic [1:0]        fill_pick;
+  logic              fill_candidate;
+  logic [SET_W-1:0]  fill_pick_set;
   logic [1:0]        fill_go;
   logic              fill_any;
   logic              candidate_reads;
@@ -275,7 +280,7 @@ module ilex_bank
                 || (held[1] && (held_set[1] == set_index));
   endfunction
 
-  assign lookup_store = lookup_request_q && (head_kind != MISS_LOAD);
+  assign lookup_store = lookup_request_q && (lookup_kind_q != MISS_LOAD);
 
   // Reads of a half wait while its pending write must make room for the
   // write of the lookup stage
@@ -290,14 +295,27 @@ module ilex_bank
   // Victim reads first
   assign victim_go = !slot_block && victim_read_request && !must_drain[victim_read_word[WORD_W-1]];
 
-  // Fills next; a set takes no write until its victim is read
-  for (genvar h = 0; h < 2; h++) begin : g_fill_block
-    assign fill_blocked[h] = victim_unread && (victim_set == slot_set[h]);
+  // Fills next; a set takes no write until its victim is read. The set
+  // compare is made a cycle early from the next slot and victim sets.
+  for (genvar h = 0; h < 2; h++) begin : g_victim_match
+    logic [SET_W-1:0] slot_set_next;
+    logic [SET_W-1:0] victim_set_next;
+
+    assign slot_set_next   = (arrival_valid && (arrival_half == 1'(h))) ? arrival_set : slot_set[h];
+    assign victim_set_next = victim_start ? miss_set_q : victim_set;
+
+    always_ff @(posedge clk) begin
+      victim_match_q[h] <= (slot_set_next == victim_set_next);
+    end
   end
 
-  assign fill_go[0] = !slot_block && !victim_go && slot_ready[0] && !fill_blocked[0];
-  assign fill_go[1] = !slot_block && !victim_go && slot_ready[1] && !fill_blocked[1] && !fill_go[0];
-  assign fill_any   = |fill_go;
+  assign fill_pick[0]   = slot_ready[0] && !(victim_unread && victim_match_q[0]);
+  assign fill_pick[1]   = slot_ready[1] && !(victim_unread && victim_match_q[1]) && !fill_pick[0];
+  assign fill_candidate = |fill_pick;
+  assign fill_pick_set  = fill_pick[0] ? slot_set[0] : slot_set[1];
+
+  assign fill_go  = fill_pick & {2{!slot_block && !victim_go}};
+  assign fill_any = |fill_go;
 
   // Requests last
   assign candidate_reads  = (candidate_kind != MISS_STORE_FULL);
@@ -328,16 +346,9 @@ module ilex_bank
 
   assign head_issue = request_go && !lookup_request_q;
 
-  // Row read for the request or fill entering the lookup stage
-  always_comb begin
-    if (fill_go[1]) begin
-      row_read_set = slot_set[1];
-    end else if (fill_go[0]) begin
-      row_read_set = slot_set[0];
-    end else begin
-      row_read_set = candidate_set;
-    end
-  end
+  // Row read for the request or fill entering the lookup stage. A request
+  // never goes while a fill is a candidate, so the fill choice alone selects.
+  assign row_read_set = fill_candidate ? fill_pick_set : candidate_set;
 
   // ===========================================================================
   // Lookup (cycle 3)
@@ -368,15 +379,15 @@ module ilex_bank
   // Tag compare, state and parity
   assign parity_bad  = parity_enable && (^tag_read_data);
   assign state_valid = (tag_read_data[2:1] == STATE_VALID) && !parity_bad;
-  assign sector_hit  = state_valid && (tag_read_data[TAG_RAM_W-1 -: TAG_W] == head_tag);
+  assign sector_hit  = state_valid && (tag_read_data[TAG_RAM_W-1 -: TAG_W] == lookup_tag_q);
   assign word_valid  = |(lookup_row_q[WORDS-1:0] & word_bit);
   assign set_locked  = lookup_locked_q
                     || fill_present(lookup_set_q, arrival_valid, arrival_set, slot_valid, slot_set);
 
   // Outcome of a request
   assign load_hit     = sector_hit && word_valid;
-  assign store_hit    = sector_hit && (word_valid || (head_kind == MISS_STORE_FULL));
-  assign lookup_final = (head_kind == MISS_LOAD) ? load_hit : store_hit;
+  assign store_hit    = sector_hit && (word_valid || (lookup_kind_q == MISS_STORE_FULL));
+  assign lookup_final = (lookup_kind_q == MISS_LOAD) ? load_hit : store_hit;
   assign wait_lock    = !lookup_final && !sector_hit && set_locked;
   assign wait_victim  = !lookup_final && !sector_hit && !set_locked && state_valid && victim_busy;
   assign lookup_miss  = !lookup_final && !wait_lock && !wait_victim;
@@ -399,24 +410,22 @@ module ilex_bank
                            && ((lookup_store && store_hit) || install);
   end
 
-  // Valid and dirty update of the lookup set
-  assign row_write = lookup_store || lookup_fill_q || (lookup_answer_q && miss_replace_q);
+  // Valid and dirty update of the lookup set. The hit reaches only the
+  // set's clock gate, so the row data does not wait for the tag compare.
+  assign row_write = (lookup_store && store_hit) || install || (lookup_answer_q && miss_replace_q);
 
   always_comb begin
-    row_write_value = lookup_row_q;
     if (lookup_answer_q) begin
       row_write_value = '0;
     end else if (lookup_fill_q) begin
-      if (install) begin
-        row_write_value[WORDS-1:0] = lookup_row_q[WORDS-1:0] | word_bit;
-      end
-    end else if (store_hit) begin
+      row_write_value = lookup_row_q | {{WORDS{1'b0}}, word_bit};
+    end else begin
       row_write_value = lookup_row_q | {word_bit, word_bit};
     end
   end
 
   // Load result
-  assign result_valid = lookup_request_q && (head_kind == MISS_LOAD) && load_hit;
+  assign result_valid = lookup_request_q && (lookup_kind_q == MISS_LOAD) && load_hit;
 
   // Parity log
   assign parity_error     = lookup_request_q && parity_bad;
@@ -427,9 +436,11 @@ module ilex_bank
   // ===========================================================================
 
   logic [2*WORDS-1:0] row_next;
+  logic               row_bypass;
 
   // Bypass the row written this cycle
-  assign row_next = (row_write && (lookup_set_q == row_read_set)) ? row_write_value : row_read_value;
+  assign row_bypass = fill_candidate ? (lookup_set_q == fill_pick_set) : (lookup_set_q == candidate_set);
+  assign row_next   = (row_write && row_bypass) ? row_write_value : row_read_value;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -448,18 +459,20 @@ module ilex_bank
   always_ff @(posedge clk) begin
     lookup_row_q    <= row_next;
     lookup_locked_q <= candidate_locked;
+    lookup_kind_q   <= candidate_kind;
+    lookup_tag_q    <= candidate_tag;
     if (answer_accept) begin
       lookup_set_q  <= miss_set_q;
       lookup_word_q <= miss_word_q;
     end else if (victim_go) begin
       lookup_set_q  <= victim_set;
       lookup_word_q <= victim_read_word;
-    end else if (fill_go[1]) begin
-      lookup_set_q  <= slot_set[1];
-      lookup_word_q <= {1'b1, slot_word[1]};
     end else if (fill_go[0]) begin
       lookup_set_q  <= slot_set[0];
       lookup_word_q <= {1'b0, slot_word[0]};
+    end else if (fill_go[1]) begin
+      lookup_set_q  <= slot_set[1];
+      lookup_word_q <= {1'b1, slot_word[1]};
     end else begin
       lookup_set_q  <= candidate_set;
       lookup_word_q <= candidate_word;
@@ -541,10 +554,12 @@ module ilex_bank
       miss_valid_q   <= miss_load || answer_retry;
       miss_offered_q <= miss_valid_q;
       miss_answer_q  <= miss_offered_q;
-      if (miss_load) begin
-        miss_kind_q         <= head_kind;
+      // Nothing is looked up while a miss is outstanding, so the fields can
+      // load with every request lookup and stay put until the answer
+      if (lookup_request_q) begin
+        miss_kind_q         <= lookup_kind_q;
         miss_replace_q      <= !sector_hit;
-        miss_tag_q          <= head_tag;
+        miss_tag_q          <= lookup_tag_q;
         miss_set_q          <= lookup_set_q;
         miss_word_q         <= lookup_word_q;
         miss_id_q           <= head_id;
@@ -555,7 +570,7 @@ module ilex_bank
   end
 
   always_ff @(posedge clk) begin
-    if (miss_load) begin
+    if (lookup_request_q) begin
       victim_dirty_q <= lookup_row_q[2*WORDS-1:WORDS];
     end
   end
@@ -576,8 +591,10 @@ module ilex_bank
   // Macros
   // ===========================================================================
 
-  // Tag: sweep, new sector of an accepted replacement, or lookup read
-  assign tag_enable     = sweep_q || (answer_accept && miss_replace_q) || request_go;
+  // Tag: sweep, new sector of an accepted replacement, or lookup read. The
+  // read is enabled for any candidate, since a read whose request is held
+  // back is never looked at.
+  assign tag_enable     = sweep_q || (answer_accept && miss_replace_q) || candidate_valid;
   assign tag_write      = sweep_q || answer_accept;
   assign tag_addr       = sweep_q ? sweep_set_q : (answer_accept ? miss_set_q : candidate_set);
   assign tag_write_data = sweep_q ? '0 : {miss_tag_q, STATE_VALID, ^{miss_tag_q, STATE_VALID}};
@@ -591,24 +608,31 @@ module ilex_bank
     .read_data  (tag_read_data)
   );
 
-  // Data halves: a read, else the drain of the pending write
+  // Data halves: a read, else the drain of the pending write. Enable,
+  // address and drain follow the wish to read, not the issue decision, so
+  // the drain waits while a read is wanted even if the read is held back.
+  // A wanted read never stops a drain that must make room.
   for (genvar h = 0; h < 2; h++) begin : g_half
-    logic                       read;
+    logic                       victim_wants;
+    logic                       request_wants;
+    logic                       wanted;
     logic                       drain;
     logic [SET_W+WORD_W-2:0]    read_addr;
 
-    assign read  = (request_go && candidate_reads && (candidate_word[WORD_W-1] == 1'(h)))
-                || (victim_go && (victim_read_word[WORD_W-1] == 1'(h)));
-    assign drain = pending_valid[h] && !read;
+    assign victim_wants  = victim_read_request && (victim_read_word[WORD_W-1] == 1'(h));
+    assign request_wants = candidate_valid && candidate_reads && (candidate_word[WORD_W-1] == 1'(h));
+    assign wanted        = (victim_wants || request_wants) && !must_drain[h];
 
-    assign read_addr = victim_go ? {victim_set, victim_read_word[WORD_W-2:0]}
-                                 : {candidate_set, candidate_word[WORD_W-2:0]};
+    assign drain = pending_valid[h] && !wanted;
+
+    assign read_addr = victim_wants ? {victim_set, victim_read_word[WORD_W-2:0]}
+                                    : {candidate_set, candidate_word[WORD_W-2:0]};
 
     ilex_data_ram u_data_ram (
       .clk        (clk),
-      .enable     (read || drain),
+      .enable     (wanted || drain),
       .write      (drain),
-      .addr       (read ? read_addr : {pending_set[h], pending_word[h]}),
+      .addr       (wanted ? read_addr : {pending_set[h], pending_word[h]}),
       .write_data (pending_data[h]),
       .read_data  (data_read[h])
     );
@@ -650,10 +674,9 @@ module ilex_bank
     .retire          (retire),
     .candidate_valid (candidate_valid),
     .candidate_kind  (candidate_kind),
+    .candidate_tag   (candidate_tag),
     .candidate_set   (candidate_set),
     .candidate_word  (candidate_word),
-    .head_kind       (head_kind),
-    .head_tag        (head_tag),
     .head_id         (head_id),
     .head_be         (head_be),
     .head_data       (head_data)
@@ -697,6 +720,7 @@ module ilex_bank
     .fill_credit   (fill_credit),
     .arrival_valid (arrival_valid),
     .arrival_set   (arrival_set),
+    .arrival_half  (arrival_half),
     .arrival_last  (arrival_last),
     .slot_valid    (slot_valid),
     .slot_ready    (slot_ready),
@@ -736,7 +760,7 @@ module ilex_bank
     .result_valid (result_valid),
     .result_data  (old_word),
     .result_id    (head_id),
-    .lookup_load  (lookup_request_q && (head_kind == MISS_LOAD)),
+    .lookup_load  (lookup_request_q && (lookup_kind_q == MISS_LOAD)),
     .place_free   (place_free),
     .rsp_valid    (rsp_valid),
     .rsp_data     (rsp_data),

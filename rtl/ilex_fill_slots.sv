@@ -20,6 +20,7 @@ module ilex_fill_slots
   // Fill arriving this cycle
   output logic                          arrival_valid,
   output logic [SET_W-1:0]              arrival_set,
+  output logic                          arrival_half,
   output logic                          arrival_last,
 
   // Slots, indexed by half
@@ -59,6 +60,7 @@ module ilex_fill_slots
 
   assign arrival_valid = in_valid_q;
   assign arrival_set   = in_set_q;
+  assign arrival_half  = in_word_q[WORD_W-1];
   assign arrival_last  = in_last_q;
 
   // Slots
