@@ -84,7 +84,8 @@ module ilex_l1d
     .rst_n_out (ring_domain_rst_n)
   );
 
-  // Clears the epoch bit, which must survive core resets
+  // With the core reset it clears the epoch bit, which survives core resets
+  // alone
   ilex_reset_sync u_ring_reset_clk_sync (
     .clk       (clk),
     .rst_n_in  (ring_rst_n),
@@ -253,12 +254,12 @@ module ilex_l1d
 
   logic                      epoch;
   logic                      log_stale_enable;
-  logic [1:0][2:0]           wb_free;
+  logic [1:0]                wb_free;
   logic [BANKS-1:0]          wb_victim_busy;
-  logic [2:0]                wb_reserve_valid;
-  logic [2:0][BANK_W-1:0]    wb_reserve_bank;
-  logic [2:0][TAG_W-1:0]     wb_reserve_tag;
-  logic [2:0][SET_W-1:0]     wb_reserve_set;
+  logic [1:0]                wb_reserve_valid;
+  logic [1:0][1:0]           wb_reserve_bank;
+  logic [1:0][TAG_W-1:0]     wb_reserve_tag;
+  logic [1:0][SET_W-1:0]     wb_reserve_set;
   logic                      fill_head_valid;
   logic [L2_TAG_W-1:0]       fill_head_tag;
   logic [BEAT_W-1:0]         fill_head_data;
@@ -335,7 +336,11 @@ module ilex_l1d
   logic [1:0]                    beat_valid;
   logic [1:0][WORD_ADDR_W-1:0]   beat_addr;
   logic [1:0][DATA_W-1:0]        beat_data;
+  logic [1:0][$clog2(WB_SLOTS)-1:0] beat_slot;
+  logic [1:0]                    beat_last;
   logic [1:0]                    beat_take;
+  logic [1:0]                    release_valid;
+  logic [$clog2(WB_SLOTS)-1:0]   release_slot;
 
   for (genvar h = 0; h < 2; h++) begin : g_wb
     ilex_wb_buffer #(
@@ -352,16 +357,20 @@ module ilex_l1d
       .evict_take    (evict_take[4*h +: 4]),
       .free_avail    (wb_free[h]),
       .victim_busy   (wb_victim_busy[4*h +: 4]),
-      .reserve_valid (wb_reserve_valid),
-      .reserve_bank  (wb_reserve_bank),
-      .reserve_tag   (wb_reserve_tag),
-      .reserve_set   (wb_reserve_set),
+      .reserve_valid (wb_reserve_valid[h]),
+      .reserve_bank  (wb_reserve_bank[h]),
+      .reserve_tag   (wb_reserve_tag[h]),
+      .reserve_set   (wb_reserve_set[h]),
       .query_addr    (req_addr),
       .hold          (wb_hold[h]),
       .beat_valid    (beat_valid[h]),
       .beat_addr     (beat_addr[h]),
       .beat_data     (beat_data[h]),
-      .beat_take     (beat_take[h])
+      .beat_slot     (beat_slot[h]),
+      .beat_last     (beat_last[h]),
+      .beat_take     (beat_take[h]),
+      .release_valid (release_valid[h]),
+      .release_slot  (release_slot)
     );
   end
 
@@ -403,7 +412,11 @@ module ilex_l1d
     .beat_valid      (beat_valid),
     .beat_addr       (beat_addr),
     .beat_data       (beat_data),
+    .beat_slot       (beat_slot),
+    .beat_last       (beat_last),
     .beat_take       (beat_take),
+    .release_valid   (release_valid),
+    .release_slot    (release_slot),
     .query_addr      (req_addr),
     .out_hold        (out_hold),
     .idle_seen       (idle_seen),

@@ -46,7 +46,11 @@ module ilex_l2_interface
   input  logic [1:0]                      beat_valid,
   input  logic [1:0][WORD_ADDR_W-1:0]     beat_addr,
   input  logic [1:0][DATA_W-1:0]          beat_data,
+  input  logic [1:0][$clog2(WB_SLOTS)-1:0] beat_slot,
+  input  logic [1:0]                      beat_last,
   output logic [1:0]                      beat_take,
+  output logic [1:0]                      release_valid,
+  output logic [$clog2(WB_SLOTS)-1:0]     release_slot,
 
   // Hold check against the beat on the pins
   input  logic [WORD_ADDR_W-1:0]          query_addr,
@@ -57,7 +61,7 @@ module ilex_l2_interface
 );
 
   // ===========================================================================
-  // Epoch: cleared by the ring reset, toggled at each core reset
+  // Epoch: cleared while both resets are asserted, toggled at each core reset
   // ===========================================================================
 
   logic epoch_q;
@@ -68,7 +72,7 @@ module ilex_l2_interface
   end
 
   always_ff @(posedge clk) begin
-    if (!ring_rst_n) begin
+    if (!ring_rst_n && !rst_n) begin
       epoch_q <= 1'b0;
     end else if (core_reset_prev_q && !rst_n) begin
       epoch_q <= !epoch_q;
@@ -192,6 +196,8 @@ module ilex_l2_interface
   logic                      wb_valid_q;
   logic [WORD_ADDR_W-1:0]    wb_addr_q;
   logic [DATA_W-1:0]         wb_data_q;
+  logic [$clog2(WB_SLOTS)-1:0] wb_slot_q;
+  logic                      wb_last_q;
   logic                      wb_turn_q;
   logic                      wb_free;
   logic                      wb_half;
@@ -207,16 +213,25 @@ module ilex_l2_interface
       wb_valid_q <= 1'b0;
       wb_addr_q  <= '0;
       wb_data_q  <= '0;
+      wb_slot_q  <= '0;
+      wb_last_q  <= 1'b0;
       wb_turn_q  <= 1'b0;
     end else if (wb_free) begin
       wb_valid_q <= |beat_valid;
       if (|beat_valid) begin
         wb_addr_q <= beat_addr[wb_half];
         wb_data_q <= beat_data[wb_half];
+        wb_slot_q <= beat_slot[wb_half];
+        wb_last_q <= beat_last[wb_half];
         wb_turn_q <= !wb_half;
       end
     end
   end
+
+  // The half is address bit 5, the top bit of the bank
+  assign release_valid[0] = wb_valid_q && l2_wb_ready && wb_last_q && !wb_addr_q[2];
+  assign release_valid[1] = wb_valid_q && l2_wb_ready && wb_last_q && wb_addr_q[2];
+  assign release_slot     = wb_slot_q;
 
   // The word sits in the half of the beat given by address bit 3
   assign l2_wb_valid = wb_valid_q;

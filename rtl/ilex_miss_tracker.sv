@@ -30,12 +30,12 @@ module ilex_miss_tracker
   output logic [BANKS-1:0]                   grant_lock,
 
   // Write-back slot reservation
-  input  logic [1:0][2:0]                    wb_free,
+  input  logic [1:0]                         wb_free,
   input  logic [BANKS-1:0]                   wb_victim_busy,
-  output logic [2:0]                         wb_reserve_valid,
-  output logic [2:0][BANK_W-1:0]             wb_reserve_bank,
-  output logic [2:0][TAG_W-1:0]              wb_reserve_tag,
-  output logic [2:0][SET_W-1:0]              wb_reserve_set,
+  output logic [1:0]                         wb_reserve_valid,
+  output logic [1:0][1:0]                    wb_reserve_bank,
+  output logic [1:0][TAG_W-1:0]              wb_reserve_tag,
+  output logic [1:0][SET_W-1:0]              wb_reserve_set,
 
   // Fill beat at the head of the fill buffer
   input  logic                               fill_head_valid,
@@ -93,13 +93,15 @@ module ilex_miss_tracker
   logic [BANK_W-1:0]                 miss_pointer_q;
   logic [SLOTS-1:0][BANKS-1:0]       slot_sel;
   logic [BANKS-1:0]                  taken;
+  logic [BANKS-1:0][BANKS-1:0]       precedes;   // [j][b]: bank j comes before bank b this cycle
 
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
       logic [BANK_W-1:0] ahead;
       ahead = '0;
       for (int j = 0; j < BANKS; j++) begin
-        if (miss_valid[j] && ((BANK_W'(j) - miss_pointer_q) < (BANK_W'(b) - miss_pointer_q))) begin
+        precedes[j][b] = (BANK_W'(j) - miss_pointer_q) < (BANK_W'(b) - miss_pointer_q);
+        if (miss_valid[j] && precedes[j][b]) begin
           ahead = ahead + 1'b1;
         end
       end
@@ -118,7 +120,6 @@ module ilex_miss_tracker
   logic [SLOTS-1:0][SET_W-1:0]       slot_set;
   logic [SLOTS-1:0][WORD_W-1:0]      slot_word;
   logic [SLOTS-1:0][ID_W-1:0]        slot_id;
-  logic [SLOTS-1:0][TAG_W-1:0]       slot_victim_tag;
 
   always_comb begin
     for (int k = 0; k < SLOTS; k++) begin
@@ -129,7 +130,6 @@ module ilex_miss_tracker
       slot_set[k]        = '0;
       slot_word[k]       = '0;
       slot_id[k]         = '0;
-      slot_victim_tag[k] = '0;
       for (int b = 0; b < BANKS; b++) begin
         slot_bank[k]       = slot_bank[k]       | ({BANK_W{slot_sel[k][b]}} & BANK_W'(b));
         slot_kind[k]       = slot_kind[k]       | ({2{slot_sel[k][b]}} & miss_kind[b]);
@@ -137,7 +137,6 @@ module ilex_miss_tracker
         slot_set[k]        = slot_set[k]        | ({SET_W{slot_sel[k][b]}} & miss_set[b]);
         slot_word[k]       = slot_word[k]       | ({WORD_W{slot_sel[k][b]}} & miss_word[b]);
         slot_id[k]         = slot_id[k]         | ({ID_W{slot_sel[k][b]}} & miss_id[b]);
-        slot_victim_tag[k] = slot_victim_tag[k] | ({TAG_W{slot_sel[k][b]}} & miss_victim_tag[b]);
       end
     end
   end
@@ -224,22 +223,31 @@ module ilex_miss_tracker
 
   logic [BANKS-1:0]      need_entry;
   logic [BANKS-1:0]      need_wb;
+  logic [BANKS-1:0]      wb_first;
   logic [BANKS-1:0]      entry_ok;
   logic [BANKS-1:0]      wb_ok;
   logic [BANKS-1:0]      accept;
   logic [BANKS-1:0]      lock;
 
+  // One write-back reservation per half and cycle: the first bank in round
+  // robin order that needs one gets it, and a later one in that half is refused.
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
+      need_wb[b] = miss_replace[b] && miss_victim_valid[b];
+    end
+    for (int b = 0; b < BANKS; b++) begin
       need_entry[b] = (miss_kind[b] != MISS_STORE_FULL) && !matched[b];
-      need_wb[b]    = miss_replace[b] && miss_victim_valid[b];
       entry_ok[b]   = 1'b0;
-      wb_ok[b]      = 1'b0;
       for (int k = 0; k < SLOTS; k++) begin
         entry_ok[b] = entry_ok[b] | (slot_sel[k][b] && free_avail[k]);
-        wb_ok[b]    = wb_ok[b]    | (slot_sel[k][b] && wb_free[b / 4][k]);
       end
-      wb_ok[b]  = wb_ok[b] && !wb_victim_busy[b];
+      wb_first[b] = taken[b] && need_wb[b];
+      for (int j = 0; j < BANKS; j++) begin
+        if ((j / 4) == (b / 4)) begin
+          wb_first[b] = wb_first[b] && !(taken[j] && need_wb[j] && precedes[j][b]);
+        end
+      end
+      wb_ok[b]  = wb_first[b] && wb_free[b / 4] && !wb_victim_busy[b];
       accept[b] = taken[b]
                && (matched[b] ? merge_fine[b] : (!need_entry[b] || entry_ok[b]))
                && (!need_wb[b] || wb_ok[b]);
@@ -289,13 +297,25 @@ module ilex_miss_tracker
   always_comb begin
     for (int k = 0; k < SLOTS; k++) begin
       slot_alloc[k]       = |(slot_sel[k] & accept & need_entry);
-      wb_reserve_valid[k] = |(slot_sel[k] & accept & need_wb);
     end
   end
 
-  assign wb_reserve_bank = slot_bank;
-  assign wb_reserve_tag  = slot_victim_tag;
-  assign wb_reserve_set  = slot_set;
+  always_comb begin
+    for (int h = 0; h < 2; h++) begin
+      wb_reserve_valid[h] = 1'b0;
+      wb_reserve_bank[h]  = '0;
+      wb_reserve_tag[h]   = '0;
+      wb_reserve_set[h]   = '0;
+      for (int i = 0; i < 4; i++) begin
+        logic reserve;
+        reserve             = accept[4*h+i] && wb_first[4*h+i];
+        wb_reserve_valid[h] = wb_reserve_valid[h] | reserve;
+        wb_reserve_bank[h]  = wb_reserve_bank[h] | ({2{wb_first[4*h+i]}}     & 2'(i));
+        wb_reserve_tag[h]   = wb_reserve_tag[h]  | ({TAG_W{wb_first[4*h+i]}} & miss_victim_tag[4*h+i]);
+        wb_reserve_set[h]   = wb_reserve_set[h]  | ({SET_W{wb_first[4*h+i]}} & miss_set[4*h+i]);
+      end
+    end
+  end
 
   // Per entry: which slot writes it, and what
   logic [MISS_ENTRIES-1:0][SLOTS-1:0]   alloc_source;

@@ -20,12 +20,12 @@ module ilex_wb_buffer
   output logic [3:0]                      evict_take,
 
   // Slot reservation by the miss tracker
-  output logic [2:0]                      free_avail,
+  output logic                            free_avail,
   output logic [3:0]                      victim_busy,
-  input  logic [2:0]                      reserve_valid,
-  input  logic [2:0][BANK_W-1:0]          reserve_bank,
-  input  logic [2:0][TAG_W-1:0]           reserve_tag,
-  input  logic [2:0][SET_W-1:0]           reserve_set,
+  input  logic                            reserve_valid,
+  input  logic [1:0]                      reserve_bank,
+  input  logic [TAG_W-1:0]                reserve_tag,
+  input  logic [SET_W-1:0]                reserve_set,
 
   // Hold check of the next L2 read
   input  logic [WORD_ADDR_W-1:0]          query_addr,
@@ -35,7 +35,13 @@ module ilex_wb_buffer
   output logic                            beat_valid,
   output logic [WORD_ADDR_W-1:0]          beat_addr,
   output logic [DATA_W-1:0]               beat_data,
-  input  logic                            beat_take
+  output logic [$clog2(WB_SLOTS)-1:0]     beat_slot,
+  output logic                            beat_last,
+  input  logic                            beat_take,
+
+  // Last beat of a slot accepted by L2
+  input  logic                            release_valid,
+  input  logic [$clog2(WB_SLOTS)-1:0]     release_slot
 );
 
   localparam int SLOT_W = $clog2(WB_SLOTS);
@@ -57,44 +63,23 @@ module ilex_wb_buffer
   assign victim_busy = victim_busy_q;
 
   // ===========================================================================
-  // Reservation: the k-th offer slot takes the k-th free slot
+  // Reservation into the first free slot
   // ===========================================================================
 
-  logic [2:0][WB_SLOTS-1:0]  free_onehot;
-  logic [2:0]                reserve_here;
+  logic [WB_SLOTS-1:0]   free_onehot;
+  logic [SLOT_W-1:0]     free_slot;
+  logic [WB_SLOTS-1:0]   reserve_slot;
 
   always_comb begin
-    logic [WB_SLOTS-1:0] remaining;
-    remaining = ~slot_valid_q;
-    for (int k = 0; k < 3; k++) begin
-      free_onehot[k]  = remaining & (~remaining + 1'b1);
-      free_avail[k]   = |remaining;
-      remaining       = remaining & ~free_onehot[k];
-      reserve_here[k] = reserve_valid[k] && (reserve_bank[k][2] == HALF);
-    end
-  end
-
-  logic [WB_SLOTS-1:0]                 reserve_slot;
-  logic [WB_SLOTS-1:0][1:0]            reserve_slot_bank;
-  logic [WB_SLOTS-1:0][SET_W-1:0]      reserve_slot_set;
-  logic [WB_SLOTS-1:0][TAG_W-1:0]      reserve_slot_tag;
-
-  always_comb begin
+    free_onehot = ~slot_valid_q & (slot_valid_q + 1'b1);
+    free_slot   = '0;
     for (int s = 0; s < WB_SLOTS; s++) begin
-      reserve_slot[s]      = 1'b0;
-      reserve_slot_bank[s] = '0;
-      reserve_slot_set[s]  = '0;
-      reserve_slot_tag[s]  = '0;
-      for (int k = 0; k < 3; k++) begin
-        logic source;
-        source               = reserve_here[k] && free_onehot[k][s];
-        reserve_slot[s]      = reserve_slot[s] | source;
-        reserve_slot_bank[s] = reserve_slot_bank[s] | ({2{source}}     & reserve_bank[k][1:0]);
-        reserve_slot_set[s]  = reserve_slot_set[s]  | ({SET_W{source}} & reserve_set[k]);
-        reserve_slot_tag[s]  = reserve_slot_tag[s]  | ({TAG_W{source}} & reserve_tag[k]);
-      end
+      free_slot = free_slot | ({SLOT_W{free_onehot[s]}} & SLOT_W'(s));
     end
+    reserve_slot = reserve_valid ? free_onehot : '0;
   end
+
+  assign free_avail = !(&slot_valid_q);
 
   // ===========================================================================
   // Write port: round robin over the four banks
@@ -158,7 +143,8 @@ module ilex_wb_buffer
   assign evict_take = evict_take_q;
 
   // ===========================================================================
-  // Drain: one word per beat, staying on a slot until it is empty
+  // Drain: one word per beat, staying on a slot until it is empty. The slot
+  // stays reserved until L2 has taken its last beat.
   // ===========================================================================
 
   logic [SLOT_W-1:0]     drain_pointer_q;
@@ -174,6 +160,8 @@ module ilex_wb_buffer
   logic                  drain_go;
   logic                  beat_valid_q;
   logic [WORD_ADDR_W-1:0] beat_addr_q;
+  logic [SLOT_W-1:0]     beat_slot_q;
+  logic                  beat_last_q;
 
   always_comb begin
     logic [WB_SLOTS-1:0] ahead;
@@ -224,11 +212,15 @@ module ilex_wb_buffer
   always_ff @(posedge clk) begin
     if (drain_go) begin
       beat_addr_q <= {drain_tag, drain_set, drain_word, HALF, drain_bank};
+      beat_slot_q <= drain_slot;
+      beat_last_q <= (drain_present == drain_word_onehot);
     end
   end
 
   assign beat_valid = beat_valid_q;
   assign beat_addr  = beat_addr_q;
+  assign beat_slot  = beat_slot_q;
+  assign beat_last  = beat_last_q;
 
   // ===========================================================================
   // Slot and bank state update
@@ -261,16 +253,13 @@ module ilex_wb_buffer
           end
         end else if (drained) begin
           slot_present_q[s] <= slot_present_q[s] & ~drain_word_onehot;
-          if (drain_present == drain_word_onehot) begin
-            slot_valid_q[s] <= 1'b0;
-          end
+        end else if (release_valid && (release_slot == SLOT_W'(s))) begin
+          slot_valid_q[s] <= 1'b0;
         end
       end
       for (int b = 0; b < 4; b++) begin
-        for (int k = 0; k < 3; k++) begin
-          if (reserve_here[k] && (reserve_bank[k][1:0] == 2'(b))) begin
-            victim_busy_q[b] <= 1'b1;
-          end
+        if (reserve_valid && (reserve_bank == 2'(b))) begin
+          victim_busy_q[b] <= 1'b1;
         end
         if (evict_pick[b] && evict_last[b]) begin
           victim_busy_q[b] <= 1'b0;
@@ -281,15 +270,8 @@ module ilex_wb_buffer
 
   always_ff @(posedge clk) begin
     for (int b = 0; b < 4; b++) begin
-      for (int k = 0; k < 3; k++) begin
-        if (reserve_here[k] && (reserve_bank[k][1:0] == 2'(b))) begin
-          drain_slot_q[b] <= SLOT_W'(0);
-          for (int s = 0; s < WB_SLOTS; s++) begin
-            if (free_onehot[k][s]) begin
-              drain_slot_q[b] <= SLOT_W'(s);
-            end
-          end
-        end
+      if (reserve_valid && (reserve_bank == 2'(b))) begin
+        drain_slot_q[b] <= free_slot;
       end
     end
   end
@@ -310,9 +292,9 @@ module ilex_wb_buffer
     logic [TAG_W-1:0]  tag_q;
 
     always_ff @(posedge sector_clk) begin
-      bank_q <= reserve_slot_bank[s];
-      set_q  <= reserve_slot_set[s];
-      tag_q  <= reserve_slot_tag[s];
+      bank_q <= reserve_bank;
+      set_q  <= reserve_set;
+      tag_q  <= reserve_tag;
     end
 
     assign slot_bank_q[s] = bank_q;

@@ -14,7 +14,8 @@ module ilex_wb_ram
   output logic [DATA_W-1:0]  read_data
 );
 
-  // Whole words only, so the bit mask is tied high
+  // Whole words only. The mask follows the write enable, which saves the
+  // tie cells of a constant mask.
   fakeregfile_128x64 u_macro (
     .rclk      (clk),
     .ren_in    (read_enable),
@@ -24,7 +25,7 @@ module ilex_wb_ram
     .wen_in    (write_enable),
     .waddr_in  (write_addr),
     .wdata_in  (write_data),
-    .wmask_in  ({DATA_W{1'b1}})
+    .wmask_in  ({DATA_W{write_enable}})
   );
 
 endmodule
