@@ -13,7 +13,7 @@ export PLATFORM        = asap7
 
 # The netlist comes from synthesis, outside this file.
 export VERILOG_FILES   = $(PROJECT_ROOT)/rtl/ilex_l1d.sv
-export SDC_FILE       ?= $(PROJECT_ROOT)/constraints/ilex_l1d_func.sdc
+export SDC_FILE       ?= $(PROJECT_ROOT)/constraints/ilex_l1d_flow.sdc
 
 export ASAP7_USE_VT    = RVT LVT
 export CORNER          = WC
@@ -59,6 +59,7 @@ export CORE_AREA       = $(ILEX_CORE_MARGIN) $(ILEX_CORE_MARGIN) \
                          $(shell awk 'BEGIN { printf "%.3f %.3f", $(DIE_WIDTH) - $(ILEX_CORE_MARGIN), $(DIE_HEIGHT) - $(ILEX_CORE_MARGIN) }')
 
 export POST_FLOORPLAN_TCL = $(TOP_FLOW_DIR)/floorplan.tcl
+export ILEX_SCAN_SWAP     = $(PROJECT_ROOT)/flow/ilex_bank_pair/scan_swap.tcl
 export IO_CONSTRAINTS     = $(TOP_FLOW_DIR)/pins.tcl
 export PDN_TCL            = $(TOP_FLOW_DIR)/pdn.tcl
 export POST_PDN_TCL       = $(TOP_FLOW_DIR)/reserved_tracks.tcl
@@ -76,7 +77,9 @@ export PLACE_PINS_ARGS    = -min_distance 1 -min_distance_in_tracks
 # ---- Placement ---------------------------------------------------------------
 
 export PLACE_DENSITY      = 0.55
+export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/scan_stitch.tcl
 export TNS_END_PERCENT    = 100
+export POST_DETAIL_PLACE_TCL = $(TOP_FLOW_DIR)/place_repair.tcl
 
 # ---- Routing -----------------------------------------------------------------
 

@@ -180,3 +180,9 @@ foreach inst [concat $pairs $wb_rams] {
     [$inst getName] [$inst getOrient] \
     [to_um [$box xMin]] [to_um [$box yMin]] [to_um [$box xMax]] [to_um [$box yMax]]]
 }
+
+# ---- Scan flip-flops ---------------------------------------------------------
+
+# The partition's swap serves the top as it stands. Chains are stitched after
+# the first global placement.
+source $::env(ILEX_SCAN_SWAP)

@@ -1,0 +1,147 @@
+# -----------------------------------------------------------------------------
+# scan_stitch.tcl : the top's own scan chains, stitched by location
+# -----------------------------------------------------------------------------
+
+# The partitions' chains pass the top on scan_in and scan_out bits 31:0 as
+# wired in the RTL. The top's own scan flip-flops take the chains on bits
+# 43:32, each of one clock and at most 600 long. The spine is cut into
+# vertical bands, one a chain, and each band is walked north along its west
+# half and back south along its east half, so that both ends lie near the
+# pins on the south edge.
+
+set block [ord::get_db_block]
+set first_chain 32
+set chain_count 12
+set chain_limit 600
+
+# The clock port behind a clock pin, through clock gates and buffers
+proc clock_port {net} {
+  for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      set net [[$inst findITerm CLK] getNet]
+    } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+      set net [[$inst findITerm A] getNet]
+    } else {
+      return ""
+    }
+  }
+  return ""
+}
+
+# ---- Scan flip-flops by clock ------------------------------------------------
+
+set domains {}
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set port [clock_port [[$inst findITerm CLK] getNet]]
+  if {$port eq ""} {
+    utl::error FLW 970 "no clock port found behind [$inst getName]"
+  }
+  set box [$inst getBBox]
+  dict lappend domains $port [list $inst [expr {[$box xMin] + [$box xMax]}] [expr {[$box yMin] + [$box yMax]}]]
+}
+
+# ---- Chains per clock --------------------------------------------------------
+
+# Every clock gets the chains its length needs, and spare chains go one by
+# one to the clock with the longest chains.
+set plan {}
+set used 0
+dict for {port flops} $domains {
+  set need [expr {([llength $flops] + $chain_limit - 1) / $chain_limit}]
+  dict set plan $port $need
+  incr used $need
+}
+if {$used > $chain_count} {
+  utl::error FLW 971 "$used chains of at most $chain_limit flip-flops needed, $chain_count available"
+}
+while {$used < $chain_count} {
+  set longest ""
+  set most -1
+  dict for {port flops} $domains {
+    set length [expr {double([llength $flops]) / [dict get $plan $port]}]
+    if {$length > $most} {
+      set longest $port
+      set most $length
+    }
+  }
+  dict incr plan $longest
+  incr used
+}
+
+# ---- Bands -------------------------------------------------------------------
+
+set chains {}
+foreach port [lsort [dict keys $plan]] {
+  set flops [lsort -integer -index 1 [dict get $domains $port]]
+  set bands [dict get $plan $port]
+  set total [llength $flops]
+  for {set band 0} {$band < $bands} {incr band} {
+    set members [lrange $flops [expr {$band * $total / $bands}] [expr {($band + 1) * $total / $bands - 1}]]
+    set middle [expr {[llength $members] / 2}]
+    set west [lsort -integer -index 2 [lrange $members 0 [expr {$middle - 1}]]]
+    set east [lsort -integer -decreasing -index 2 [lrange $members $middle end]]
+    lappend chains [list $port [lmap flop [concat $west $east] {lindex $flop 0}]]
+  }
+}
+
+# ---- Stitch ------------------------------------------------------------------
+
+set index $first_chain
+foreach chain $chains {
+  lassign $chain port flops
+
+  set scan_in [$block findBTerm "scan_in\[$index\]"]
+  set previous [$scan_in getNet]
+  if {$previous eq "NULL"} {
+    set previous [odb::dbNet_create $block "scan_in_$index"]
+    $scan_in connect $previous
+  }
+  foreach flop $flops {
+    [$flop findITerm SI] connect $previous
+    set previous [[$flop findITerm QN] getNet]
+    if {$previous eq "NULL"} {
+      set previous [odb::dbNet_create $block "[$flop getName]_scan_qn"]
+      [$flop findITerm QN] connect $previous
+    }
+  }
+
+  # The RTL ties the port low: the tie cell goes with its net.
+  set scan_out [$block findBTerm "scan_out\[$index\]"]
+  set tied [$scan_out getNet]
+  $scan_out disconnect
+  if {$tied ne "NULL"} {
+    set readers 0
+    foreach iterm [$tied getITerms] {
+      if {![$iterm isOutputSignal]} {
+        incr readers
+      }
+    }
+    if {$readers == 0 && [llength [$tied getBTerms]] == 0} {
+      foreach iterm [$tied getITerms] {
+        odb::dbInst_destroy [$iterm getInst]
+      }
+      odb::dbNet_destroy $tied
+    }
+  }
+  $scan_out connect $previous
+
+  utl::info FLW 972 "chain $index on $port: [llength $flops] flip-flops"
+  incr index
+}
