@@ -45,7 +45,7 @@ view_libs      = $(foreach vt,RVT LVT SLVT,$(foreach group,INVBUF SIMPLE AO OA S
 VIEW_LIBS_slow = $(strip $(call view_libs,SS))
 VIEW_LIBS_fast = $(strip $(call view_libs,FF))
 
-.PHONY: pair-abstract top-synth top-cells top-cells-one top-floorplan top-place top-place-check \
+.PHONY: pair-abstract top-synth top-cells top-cells-one top-floorplan top-place top-place-check top-report \
         top-early top-clean-layout
 
 pair-abstract: $(PAIR_VIEW_LIB)
@@ -166,6 +166,12 @@ top-place-check:
 	@! grep -E "STA-[0-9]+.*not found|unconstrained endpoint" $(TOP_LOGS)/3_7_check.log \
 	  || (echo "FLOW FAIL: constraints do not cover the placed top"; exit 1)
 	@! grep -E "^CHECK FAIL" $(TOP_LOGS)/3_7_check.log
+
+# Slack of the placed top at each corner, and its worst paths
+top-report:
+	$(TOP_ORFS) run RUN_SCRIPT=flow/ilex_l1d/report_place.tcl \
+	  RUN_LOG_NAME_STEM=3_8_report REPORT_SDC=$(TOP_SDC)
+	grep "^PLACE" $(TOP_LOGS)/3_8_report.log
 
 top-clean-layout:
 	rm -rf $(TOP_BUILD)/results $(TOP_BUILD)/logs $(TOP_BUILD)/reports $(TOP_BUILD)/objects
