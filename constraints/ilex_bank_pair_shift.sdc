@@ -23,7 +23,7 @@ source constraints/ilex_bank_pair_common.sdc
 
 set core_clock [at_mean_arrival clk]
 
-set core_inputs [get_ports {rst_n req_* rsp_take* miss_take* grant_accept* grant_lock* evict_take* fill_valid* fill_set* fill_word* fill_data* fill_error* fill_last* scan_en scan_in*}]
+set core_inputs [get_ports {rst_n req_* rsp_take* miss_take* grant_accept* grant_lock* evict_take* fill_valid* fill_set* fill_word* fill_data* fill_error* fill_last* scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
 set_input_delay {*}$core_clock -max 5000 $core_inputs
 set_input_delay {*}$core_clock -min 0    $core_inputs
 
@@ -31,8 +31,9 @@ set core_outputs [get_ports {credit* fill_credit* rsp_valid* rsp_data* rsp_id* m
 set_output_delay {*}$core_clock -max 5000 $core_outputs
 set_output_delay {*}$core_clock -min 0    $core_outputs
 
-# Chains leave through a lockup latch that opens half a cycle late
-set scan_outputs [get_ports scan_out*]
+# Chains leave through a lockup latch that opens half a cycle late. The
+# last chain holds the ring clock's flip-flops, the others the core's.
+set scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
 set_output_delay {*}$core_clock -max 4500 $scan_outputs
 set_output_delay {*}$core_clock -min 0    $scan_outputs
 
@@ -45,5 +46,13 @@ set_input_delay {*}$ring_clock -min 0    $ring_inputs
 set ring_outputs [get_ports {ring_in_ready ring_out_valid ring_out_frame*}]
 set_output_delay {*}$ring_clock -max 3000 $ring_outputs
 set_output_delay {*}$ring_clock -min 0    $ring_outputs
+
+set ring_scan_input [get_ports {scan_in[7]}]
+set_input_delay {*}$ring_clock -max 5000 $ring_scan_input
+set_input_delay {*}$ring_clock -min 0    $ring_scan_input
+
+set ring_scan_output [get_ports {scan_out[7]}]
+set_output_delay {*}$ring_clock -max 4500 $ring_scan_output
+set_output_delay {*}$ring_clock -min 0    $ring_scan_output
 
 source constraints/ilex_bank_pair_crossings.sdc

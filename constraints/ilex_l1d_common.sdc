@@ -12,13 +12,10 @@ set_timing_derate -late  -cell_delay 1.05
 set_timing_derate -early -net_delay  0.95
 set_timing_derate -late  -net_delay  1.05
 
-# The memories have a typical view only, so they carry 10%.
+# The write-back memories have a typical view only, so they carry 10%. The
+# partitions' memories are derated inside the partitions' own views.
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeregfile_128x64]
 set_timing_derate -late  -cell_delay 1.10 [get_lib_cells */fakeregfile_128x64]
-set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram_256x64]
-set_timing_derate -late  -cell_delay 1.10 [get_lib_cells */fakeram_256x64]
-set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram7_64x28]
-set_timing_derate -late  -cell_delay 1.10 [get_lib_cells */fakeram7_64x28]
 
 # Drivers and loads
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]

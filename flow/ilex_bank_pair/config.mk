@@ -42,8 +42,8 @@ export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFAS
 # Floorplan
 # =============================================================================
 
-export DIE_AREA  = 0 0 120.042 78.03
-export CORE_AREA = 1.08 1.08 118.962 76.95
+export DIE_AREA  = 0 0 120.042 88.02
+export CORE_AREA = 1.08 1.08 118.962 86.94
 
 export IO_CONSTRAINTS      = $(FLOW_DIR)/pins.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl

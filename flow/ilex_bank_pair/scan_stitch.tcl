@@ -7,7 +7,9 @@
 # chain, and each band is walked west along its lower half and back east
 # along its upper half, so that both ends lie near the pins. A chain ends
 # in a lockup latch on its own clock, which holds the last bit for half a
-# cycle where the chain leaves the partition.
+# cycle where the chain leaves the partition. Clocks take chains in the
+# order of their names, so the ring clock's chain is the last one, as the
+# constraints expect.
 
 set block [ord::get_db_block]
 set db    [ord::get_db]

@@ -1,0 +1,3 @@
+run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,utilization_pct,note
+pair_place_01,ilex_bank_pair,3_place,0.000,0.000,-0.005,0.099,,3303,65.3,outline 120 x 78 too small; chains of 763
+pair_place_02,ilex_bank_pair,3_place,0.000,0.000,-0.011,0.100,,3319,53.3,outline 120 x 88; chains of 772 over the 600 limit
