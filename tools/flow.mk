@@ -31,7 +31,7 @@ PAIR_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   SYNTH_NETLIST_FILES=$(PAIR_SYNTH) DONT_USE_CELLS='$(PAIR_DONT_USE)' \
   -o $(PAIR_RESULTS)/1_2_yosys.v -o $(PAIR_RESULTS)/1_2_yosys.sdc
 
-.PHONY: pair-synth pair-floorplan pair-place pair-place-check pair-eqcheck \
+.PHONY: pair-synth pair-floorplan pair-place pair-place-check pair-report pair-eqcheck \
         pair-early pair-check pair-check-cases pair-clean-layout ci-flow
 
 # ---------------------------------------------------------------- synthesis
@@ -68,6 +68,12 @@ pair-place-check:
 	  || (echo "FLOW FAIL: constraints do not cover the placed design"; exit 1)
 	@! grep -E "^CHECK FAIL" $(PAIR_LOGS)/3_7_check.log
 
+# Placed timing by corner and the worst paths of each group
+pair-report:
+	$(PAIR_ORFS) run RUN_SCRIPT=flow/ilex_bank_pair/report_place.tcl \
+	  RUN_LOG_NAME_STEM=3_8_report CHECK_SDC=$(PAIR_SDC) > /dev/null
+	grep -E "^SUMMARY|^tns|^Design area" $(PAIR_LOGS)/3_8_report.log
+
 pair-clean-layout:
 	rm -rf $(PAIR_BUILD)/results $(PAIR_BUILD)/logs $(PAIR_BUILD)/reports $(PAIR_BUILD)/objects
 
@@ -76,6 +82,9 @@ pair-eqcheck: $(PAIR_RESULTS)/3_place.v
 	FLOW_THREADS=$(FLOW_THREADS) tools/eqcheck_pair.sh $(PAIR_BUILD) $(PAIR_RESULTS)/3_place.v $(PAIR_SOURCES)
 
 # ---------------------------------------------------------------- checks
+$(PAIR_PLACED) $(PAIR_RESULTS)/3_place.v:
+	$(FLOW_MAKE) pair-place
+
 pair-early: $(PAIR_PLACED)
 	$(SIGNOFF) run signoff/ilex_bank_pair.toml --early $(PAIR_PLACED)
 
