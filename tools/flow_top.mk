@@ -42,8 +42,10 @@ ASAP7_LIBS   := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 view_libs      = $(foreach vt,RVT LVT SLVT,$(foreach group,INVBUF SIMPLE AO OA SEQ, \
                    $(wildcard $(ASAP7_LIBS)/asap7sc7p5t_$(group)_$(vt)_$(1)_nldm_2[12]*.lib*))) \
                  $(ASAP7_LIBS)/fakeram_256x64.lib $(ASAP7_LIBS)/fakeram7_64x28.lib
-VIEW_LIBS_slow = $(strip $(call view_libs,SS))
-VIEW_LIBS_fast = $(strip $(call view_libs,FF))
+VIEW_CORNERS  := slow typical fast
+VIEW_LIBS_slow     = $(strip $(call view_libs,SS))
+VIEW_LIBS_typical  = $(strip $(call view_libs,TT))
+VIEW_LIBS_fast     = $(strip $(call view_libs,FF))
 
 .PHONY: pair-abstract top-synth top-cells top-cells-one top-floorplan top-place top-place-check top-report \
         top-early top-clean-layout
@@ -59,16 +61,21 @@ $(PAIR_VIEW_SDC): $(wildcard constraints/ilex_bank_pair_*.sdc)
 	done
 	! grep -l set_driving_cell $(TOP_VIEWS)/sdc/*.sdc
 
+# pair_view CORNER: one laypnr session with that corner's libraries alone
+define pair_view
+	@echo "pair view $(1)"
+	@VIEW_DB=$(PAIR_VIEW_DB) VIEW_SDC=$(PAIR_VIEW_SDC) VIEW_CORNER=$(1) VIEW_DIR=$(TOP_VIEWS) \
+	VIEW_LIBS="$(VIEW_LIBS_$(1))" \
+	  $(LAYOUT_EXE) -threads $(TOP_THREADS) -no_init -exit flow/ilex_l1d/pair_views.tcl \
+	  > $(TOP_VIEWS)/pair_views_$(1).log 2>&1 \
+	  || { tail -30 $(TOP_VIEWS)/pair_views_$(1).log; exit 1; }
+
+endef
+
 $(PAIR_VIEW_LIB): $(PAIR_VIEW_DB) $(PAIR_VIEW_SDC) flow/ilex_l1d/pair_views.tcl
 	mkdir -p $(TOP_VIEWS)
-	for corner in slow fast; do \
-	  VIEW_DB=$(PAIR_VIEW_DB) VIEW_SDC=$(PAIR_VIEW_SDC) VIEW_CORNER=$$corner VIEW_DIR=$(TOP_VIEWS) \
-	  VIEW_LIBS="$$(if [ $$corner = slow ]; then echo '$(VIEW_LIBS_slow)'; else echo '$(VIEW_LIBS_fast)'; fi)" \
-	    $(LAYOUT_EXE) -threads $(TOP_THREADS) -no_init -exit flow/ilex_l1d/pair_views.tcl \
-	    > $(TOP_VIEWS)/pair_views_$$corner.log 2>&1 \
-	    || { tail -30 $(TOP_VIEWS)/pair_views_$$corner.log; exit 1; }; \
-	done
-	grep -h "FLW-09" $(TOP_VIEWS)/pair_views_*.log
+	$(foreach corner,$(VIEW_CORNERS),$(call pair_view,$(corner)))
+	grep -h "FLW-09\|^worst slack" $(TOP_VIEWS)/pair_views_*.log
 
 # ---------------------------------------------------------------- synthesis
 
