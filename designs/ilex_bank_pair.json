@@ -84,7 +84,10 @@
   },
   "spec": "doc/spec.rst",
   "model": null,
-  "macros": [],
+  "macros": [
+    "fakeram_256x64",
+    "fakeram7_64x28"
+  ],
   "platform": "asap7",
   "flow": {
     "config": "flow/ilex_bank_pair/config.mk",

@@ -83,7 +83,12 @@
   },
   "spec": "doc/spec.rst",
   "model": "tb/ilex_ref_model.sv",
-  "macros": [],
+  "macros": [
+    "fakeram_256x64",
+    "fakeram7_64x28",
+    "fakeregfile_128x64",
+    "ilex_bank_pair"
+  ],
   "platform": "asap7",
   "flow": {
     "config": "flow/ilex_l1d/config.mk",
