@@ -15,6 +15,7 @@ FLOW_DIR := flow/ilex_bank_pair
 export VERILOG_FILES = rtl/ilex_pkg.sv $(filter-out rtl/ilex_pkg.sv rtl/ilex_l1d.sv,$(wildcard rtl/*.sv)) \
                        rtl/macros/fakeram_256x64.sv rtl/macros/fakeram7_64x28.sv
 export SDC_FILE      = constraints/ilex_bank_pair_flow.sdc
+export FLOW_SDC_FILE = $(SDC_FILE)
 
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
                          $(PLATFORM_DIR)/lef/fakeram7_64x28.lef
@@ -73,8 +74,11 @@ export PLACE_PINS_ARGS = -min_distance 2 -min_distance_in_tracks
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 
 # =============================================================================
-# Repair
+# Clock tree and repair
 # =============================================================================
+
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(FLOW_DIR)/post_cts.tcl
 
 export SETUP_SLACK_MARGIN = 0
 export HOLD_SLACK_MARGIN  = 15
