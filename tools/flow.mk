@@ -31,7 +31,7 @@ PAIR_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   SYNTH_NETLIST_FILES=$(PAIR_SYNTH) DONT_USE_CELLS='$(PAIR_DONT_USE)' \
   -o $(PAIR_RESULTS)/1_2_yosys.v -o $(PAIR_RESULTS)/1_2_yosys.sdc
 
-.PHONY: pair-synth pair-floorplan pair-place pair-place-check pair-report pair-eqcheck \
+.PHONY: pair-synth pair-floorplan pair-place pair-place-check pair-report pair-cts pair-eqcheck \
         pair-early pair-check pair-check-cases pair-clean-layout ci-flow
 
 # ---------------------------------------------------------------- synthesis
@@ -68,11 +68,16 @@ pair-place-check:
 	  || (echo "FLOW FAIL: constraints do not cover the placed design"; exit 1)
 	@! grep -E "^CHECK FAIL" $(PAIR_LOGS)/3_7_check.log
 
-# Placed timing by corner and the worst paths of each group
+# Timing of a saved stage by corner, and the worst paths of each group
+REPORT_STAGE ?= 3_place
 pair-report:
-	$(PAIR_ORFS) run RUN_SCRIPT=flow/ilex_bank_pair/report_place.tcl \
-	  RUN_LOG_NAME_STEM=3_8_report CHECK_SDC=$(PAIR_SDC) > /dev/null
-	grep -E "^SUMMARY|^tns|^Design area" $(PAIR_LOGS)/3_8_report.log
+	$(PAIR_ORFS) run RUN_SCRIPT=flow/ilex_bank_pair/report_timing.tcl \
+	  RUN_LOG_NAME_STEM=$(REPORT_STAGE)_report REPORT_STAGE=$(REPORT_STAGE) CHECK_SDC=$(PAIR_SDC) > /dev/null
+	grep -E "^SUMMARY|^tns|^Design area" $(PAIR_LOGS)/$(REPORT_STAGE)_report.log
+
+# The clock tree, beyond CI
+pair-cts: $(PAIR_RESULTS)/1_2_yosys.v
+	$(PAIR_ORFS) cts
 
 pair-clean-layout:
 	rm -rf $(PAIR_BUILD)/results $(PAIR_BUILD)/logs $(PAIR_BUILD)/reports $(PAIR_BUILD)/objects
