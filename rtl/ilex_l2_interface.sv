@@ -171,7 +171,7 @@ module ilex_l2_interface
 
     ilex_clock_gate u_fill_gate (
       .clk       (clk),
-      .enable    (fill_push && (fill_tail == 1'(i))),
+      .enable    (!fill_full_q[i]),
       .scan_en   (scan_en),
       .gated_clk (fill_clk)
     );

@@ -345,9 +345,9 @@ module ilex_miss_tracker
         write_words[e][slot_word[k]] = write_words[e][slot_word[k]] | write_source[e][k];
         load        = load | (write_source[e][k] && (slot_kind[k] == MISS_LOAD));
         write_id[e] = write_id[e] | ({ID_W{write_source[e][k]}} & slot_id[k]);
-        write_bank[e] = write_bank[e] | ({BANK_W{alloc_source[e][k]}} & slot_bank[k]);
-        write_set[e]  = write_set[e]  | ({SET_W{alloc_source[e][k]}}  & slot_set[k]);
-        write_tag[e]  = write_tag[e]  | ({TAG_W{alloc_source[e][k]}}  & slot_tag[k]);
+        write_bank[e] = write_bank[e] | ({BANK_W{free_onehot[k][e]}} & slot_bank[k]);
+        write_set[e]  = write_set[e]  | ({SET_W{free_onehot[k][e]}}  & slot_set[k]);
+        write_tag[e]  = write_tag[e]  | ({TAG_W{free_onehot[k][e]}}  & slot_tag[k]);
       end
       allocate[e]  = |alloc_source[e];
       write_ids[e] = load ? write_words[e] : '0;
@@ -607,13 +607,15 @@ module ilex_miss_tracker
     end
   end
 
-  // Sector and return IDs, clock gated by their write enables
+  // Sector and return IDs. A free entry or an unused ID loads every cycle and
+  // holds once its valid bit is set, which keeps the late answer logic off the
+  // clock gate enables.
   for (genvar e = 0; e < MISS_ENTRIES; e++) begin : g_entry
     logic sector_clk;
 
     ilex_clock_gate u_sector_gate (
       .clk       (clk),
-      .enable    (allocate[e]),
+      .enable    (!entry_valid_q[e]),
       .scan_en   (scan_en),
       .gated_clk (sector_clk)
     );
@@ -637,7 +639,7 @@ module ilex_miss_tracker
 
       ilex_clock_gate u_id_gate (
         .clk       (clk),
-        .enable    (write_ids[e][w]),
+        .enable    (!id_valid_q[e][w]),
         .scan_en   (scan_en),
         .gated_clk (id_clk)
       );

@@ -97,14 +97,14 @@ module ilex_port_buffer
   assign ls_ld_ready = ready_q[1:0];
   assign ls_st_ready = ready_q[2];
 
-  // Payloads, clock gated per entry
+  // Payloads. An empty entry loads every cycle and holds once it is full.
   for (genvar p = 0; p < PORTS; p++) begin : g_port
     for (genvar s = 0; s < 2; s++) begin : g_slot
       logic entry_clk;
 
       ilex_clock_gate u_entry_gate (
         .clk       (clk),
-        .enable    (push[p] && (tail[p] == 1'(s))),
+        .enable    (!full_q[p][s]),
         .scan_en   (scan_en),
         .gated_clk (entry_clk)
       );

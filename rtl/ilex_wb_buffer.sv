@@ -276,13 +276,13 @@ module ilex_wb_buffer
     end
   end
 
-  // Sector of each slot, clock gated by its reservation
+  // Sector of each slot. A free slot loads every cycle and holds once reserved.
   for (genvar s = 0; s < WB_SLOTS; s++) begin : g_slot
     logic sector_clk;
 
     ilex_clock_gate u_sector_gate (
       .clk       (clk),
-      .enable    (reserve_slot[s]),
+      .enable    (!slot_valid_q[s]),
       .scan_en   (scan_en),
       .gated_clk (sector_clk)
     );
