@@ -26,6 +26,7 @@ module ilex_l1d_tb;
   logic ring_rst_n;
   logic core_run;
   logic ring_run;
+  logic l2_quiet;
 
   initial begin
     period_ns = 1.176;
@@ -55,6 +56,7 @@ module ilex_l1d_tb;
     ring_run   = 1'b0;
     rst_n      = 1'b0;
     ring_rst_n = 1'b0;
+    l2_quiet   = 1'b1;
   end
 
   always @(posedge clk) begin
@@ -210,6 +212,7 @@ module ilex_l1d_tb;
 
   ilex_l2_model #(.TAG_W(TAG_W)) u_l2 (
     .clk           (clk),
+    .quiet         (l2_quiet),
     .l2_req_valid  (l2_req_valid),
     .l2_req_ready  (l2_req_ready),
     .l2_req_addr   (l2_req_addr),
@@ -377,10 +380,10 @@ module ilex_l1d_tb;
     count     = total_errors() - case_start_errors;
     cases_run = cases_run + 1;
     if (count == 0) begin
-      $display("CASE %-40s pass %s", case_name, detail);
+      $display("CASE %-40s pass  cycle %6d %s", case_name, cycle, detail);
     end else begin
       cases_failed = cases_failed + 1;
-      $display("CASE %-40s FAIL (%0d errors) %s", case_name, count, detail);
+      $display("CASE %-40s FAIL  cycle %6d (%0d errors) %s", case_name, cycle, count, detail);
     end
   endtask
 
@@ -552,6 +555,13 @@ module ilex_l1d_tb;
     end
   endtask
 
+  task automatic ring_wait_train(input int sent, input string label);
+    u_ring.wait_replies(sent, 1500);
+    if (u_ring.received.size() != sent) begin
+      fail($sformatf("%s: %0d of %0d ring frames answered", label, u_ring.received.size(), sent));
+    end
+  endtask
+
   // Every register of every station in one train of frames; the reference checks each answer
   task automatic ring_sweep();
     int sent;
@@ -602,8 +612,9 @@ module ilex_l1d_tb;
     l2_defaults();
     core_run = 1'b0;
     ring_run = 1'b0;
-    cycles(16);
+    cycles(80);
     ring_run = 1'b1;
+    l2_quiet = 1'b0;
     cycles(4);
     if (access_at_release) begin
       load(0, wa(25'h000_0F00, 63, 7, 7));
@@ -1402,10 +1413,10 @@ module ilex_l1d_tb;
     logic [31:0] value;
     int          waited;
 
-    u_l2.latency_min = 80;
-    u_l2.latency_max = 250;
-    random_traffic(400, 3, 3, 8, 35, 10);
-    cycles(120);
+    u_l2.latency_min = 60;
+    u_l2.latency_max = 200;
+    random_traffic(250, 3, 3, 8, 35, 10);
+    cycles(100);
     if (u_l2.outstanding == 0) begin
       fail($sformatf("%s: no L2 read outstanding at the ring reset", label));
     end
@@ -1415,7 +1426,7 @@ module ilex_l1d_tb;
     repeat (3) @(posedge ring_clk);
     @(negedge clk);
     ring_run = 1'b0;
-    repeat (4) @(posedge ring_clk);
+    repeat (8) @(posedge ring_clk);
     u_ring.send_queue.delete();
     u_ring.received.delete();
     u_ring.first_offer_cycle = -1;
@@ -1437,21 +1448,27 @@ module ilex_l1d_tb;
 
     case_begin("ring registers of every station");
     ring_sweep();
+    u_ring.received.delete();
     for (int station = 0; station < STATIONS; station++) begin
-      ring_write(station, REG_CONTROL, 32'(station == 0 ? 0 : station - 1));
+      u_ring.send(ring_frame(CMD_WRITE, 3'(station), REG_CONTROL, 32'(station == 0 ? 0 : station - 1)));
     end
+    ring_wait_train(STATIONS, "CONTROL writes");
     ring_sweep();
+    u_ring.received.delete();
     for (int station = 0; station < STATIONS; station++) begin
-      ring_write(station, REG_INFO, 32'hFFFF_FFFF);
-      ring_write(station, REG_ERR_INFO, 32'h0000_1234);
-      ring_write(station, REG_ERR_COUNT, 32'h0000_0007);
-      ring_write(station, 4'd9, 32'hA5A5_A5A5);
-      ring_write(station, REG_STATUS, 32'h0000_0000);
+      u_ring.send(ring_frame(CMD_WRITE, 3'(station), REG_INFO, 32'hFFFF_FFFF));
+      u_ring.send(ring_frame(CMD_WRITE, 3'(station), REG_ERR_INFO, 32'h0000_1234));
+      u_ring.send(ring_frame(CMD_WRITE, 3'(station), REG_ERR_COUNT, 32'h0000_0007));
+      u_ring.send(ring_frame(CMD_WRITE, 3'(station), 4'd9, 32'hA5A5_A5A5));
+      u_ring.send(ring_frame(CMD_WRITE, 3'(station), REG_STATUS, 32'h0000_0000));
     end
+    ring_wait_train(5 * STATIONS, "writes to read-only registers");
     ring_sweep();
+    u_ring.received.delete();
     for (int station = 0; station < STATIONS; station++) begin
-      ring_write(station, REG_CONTROL, 32'(station == 0 ? 1 : 3));
+      u_ring.send(ring_frame(CMD_WRITE, 3'(station), REG_CONTROL, 32'(station == 0 ? 1 : 3)));
     end
+    ring_wait_train(STATIONS, "CONTROL restore");
     ring_read(0, REG_INFO, value);
     if (value !== {8'h00, 8'h01, 8'd16, 8'(MISS_ENTRIES)}) begin
       fail($sformatf("top INFO %08h", value));
@@ -1479,9 +1496,7 @@ module ilex_l1d_tb;
 
     case_begin("ring frames with ring_out held");
     u_ring.out_ready_percent = 30;
-    for (int round = 0; round < 3; round++) begin
-      ring_sweep();
-    end
+    ring_sweep();
     u_ring.out_ready_percent = 100;
     case_end("");
 

@@ -6,6 +6,7 @@ module ilex_l2_model #(
   parameter int TAG_W = 8
 ) (
   input  logic              clk,
+  input  logic              quiet,
   input  logic              l2_req_valid,
   output logic              l2_req_ready,
   input  logic [36:0]       l2_req_addr,
@@ -215,7 +216,7 @@ module ilex_l2_model #(
     end
 
     // Next fill offer, held until taken
-    if (offered_slot < 0 && !hold_fills && int'(rng_below(seed, 100)) >= fill_gap_percent) begin
+    if (offered_slot < 0 && !hold_fills && !quiet && int'(rng_below(seed, 100)) >= fill_gap_percent) begin
       candidates.delete();
       for (int i = 0; i < SLOTS; i++) begin
         if (eligible(i)) begin
@@ -243,9 +244,9 @@ module ilex_l2_model #(
       l2_fill_error <= slot_error[offered_slot];
     end
 
-    // Ready and idle
-    l2_req_ready <= (outstanding < SLOTS - 1) && int'(rng_below(seed, 100)) < req_ready_percent;
-    l2_wb_ready  <= !wb_stall && int'(rng_below(seed, 100)) < wb_ready_percent;
+    // Ready and idle; nothing is taken while the cache has not yet been reset
+    l2_req_ready <= !quiet && (outstanding < SLOTS - 1) && int'(rng_below(seed, 100)) < req_ready_percent;
+    l2_wb_ready  <= !quiet && !wb_stall && int'(rng_below(seed, 100)) < wb_ready_percent;
     l2_req_idle  <= (outstanding == 0);
   end
 

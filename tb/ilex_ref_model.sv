@@ -464,15 +464,13 @@ module ilex_ref_model #(
 
   // Per-cycle checks
   always @(posedge clk) begin
-    bit          st_accepted;
-    logic [36:0] st_addr;
     logic        ports_ready;
 
     cycle = cycle + 1;
 
-    // The epoch is learnt again after a ring reset. Clearing it while reads are
-    // out would drop their fills, against the rule that core traffic goes on.
-    if (ring_rst_n !== 1'b1) begin
+    // Both resets together clear the epoch; a ring reset alone keeps it. The
+    // order of clear and toggle under both is not given, so it is learnt again.
+    if (ring_rst_n !== 1'b1 && (rst_n !== 1'b1 || in_reset)) begin
       epoch_known      = 1'b0;
       epoch_hold_until = cycle + 16;
     end
@@ -549,6 +547,16 @@ module ilex_ref_model #(
       end
     end
 
+    // Outputs mean nothing before the first reset has acted
+    if (reset_end_cycle > 0 || reset_cycles > CORE_GRACE) begin
+      transfers();
+    end
+  end
+
+  task automatic transfers();
+    bit          st_accepted;
+    logic [36:0] st_addr;
+
     // Write-back beats first, as L2 applies them before a read of the same cycle
     if (l2_wb_valid === 1'b1 && l2_wb_ready === 1'b1) begin
       accept_wb(l2_wb_addr, l2_wb_data, l2_wb_mask);
@@ -610,7 +618,7 @@ module ilex_ref_model #(
     wb_waiting_addr  = l2_wb_addr;
     wb_waiting_data  = l2_wb_data;
     wb_waiting_mask  = l2_wb_mask;
-  end
+  endtask
 
   // ===========================================================================
   // Ring register model
