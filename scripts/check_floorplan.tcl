@@ -29,26 +29,25 @@ proc verdict {ok name text} {
 # Settings of the flow
 # =============================================================================
 
-# Make variables of the design's config.mk, with the platform's folder put in
+# The flow's own values of its variables, as make expands them
 proc read_config {path} {
-  set platform $::env(FLOW_HOME)/platforms/asap7
-  set settings [dict create FLOW_DIR [file dirname $path] PLATFORM_DIR $platform]
-  set text [string map [list "\\\n" " "] [read [open $path]]]
+  set names {DESIGN_NAME DIE_AREA TECH_LEF SC_LEF ADDITIONAL_LEFS MAX_ROUTING_LAYER}
+  set text [exec make --no-print-directory -f $::env(FLOW_HOME)/Makefile DESIGN_CONFIG=$path \
+              {*}[lmap name $names {string cat print- $name}]]
+  set settings [dict create]
   foreach line [split $text \n] {
-    if {![regexp {^\s*(?:export\s+)?([A-Z0-9_]+)\s*[:?]?=\s*(.*?)\s*$} $line -> key value]} continue
-    regsub {\s*#.*$} $value {} value
-    while {[regexp {\$\(([A-Z0-9_]+)\)} $value -> name]} {
-      set known [expr {[dict exists $settings $name] ? [dict get $settings $name] : ""}]
-      set value [string map [list "\$($name)" $known] $value]
+    if {[regexp {^([A-Z0-9_]+): (.*)$} $line -> key value]} {
+      dict set settings $key [string trim $value]
     }
-    dict set settings $key [string trim $value]
+  }
+  foreach name $names {
+    if {![dict exists $settings $name]} { error "the flow gives no $name" }
   }
   return $settings
 }
 
 set config [read_config $::env(CHECK_CONFIG)]
 set design [dict get $config DESIGN_NAME]
-set platform [dict get $config PLATFORM_DIR]
 
 set limits_text [read [open signoff/$design.limits.toml]]
 regexp {\ntop_layer\s*=\s*"([^"]+)"} $limits_text -> top_layer
@@ -58,11 +57,8 @@ regexp {\ntop_supply_layer\s*=\s*"([^"]+)"} $limits_text -> top_supply_layer
 # Layout
 # =============================================================================
 
-read_lef $platform/lef/asap7_tech_1x_201209.lef
-foreach flavour {R L SL} {
-  read_lef $platform/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
-}
-foreach lef [dict get $config ADDITIONAL_LEFS] {
+read_lef [dict get $config TECH_LEF]
+foreach lef [lsort -unique [concat [dict get $config SC_LEF] [dict get $config ADDITIONAL_LEFS]]] {
   read_lef $lef
 }
 read_def $::env(CHECK_DEF)

@@ -86,6 +86,16 @@ Early sign-off         120 s
 Floorplan check        3 s
 =====================  ======
 
+5. Sign-off checks on the placed layout
+=======================================
+
+The placed DEF was also given to sign-off as the final layout, in a
+configuration under build/ that differs only in that path. These checks
+passed: crossings (the four listed crossings, in functional mode), structure
+(the eight lockup latches listed), size (16,489 of 40,000 cells), macros,
+grid, equiv and rtl (both with ``scan_en`` at 0 and the scan outputs left
+out).
+
 Not checked here: clock tree, routing, parasitics, the shift mode's slack
 and every sign-off check beyond the early ones. Hold is not repaired before
 the clock tree.
