@@ -145,3 +145,61 @@ foreach chain $chains {
   utl::info FLW 972 "chain $index on $port: [llength $flops] flip-flops"
   incr index
 }
+
+# ---- Partition chain ends ----------------------------------------------------
+
+# A partition's chain ends in a lockup latch that passes on the falling edge,
+# which leaves no time for the wire to the south edge within the port budget.
+# Each such chain gets one more stage at the top, a flip-flop on the rising
+# edge next to its port. The chain grows by one bit and stays inverted.
+set retime_master [[ord::get_db] findMaster DFFHQNx1_ASAP7_75t_R]
+set clock_net [[$block findBTerm clk] getNet]
+set retimed 0
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+# Placement may have buffered the wire already: the stage then goes right
+# behind the partition's pin, ahead of every buffer.
+foreach bterm [$block getBTerms] {
+  if {![regexp {^scan_out\[(\d+)\]$} [$bterm getName] -> bit] || $bit >= $first_chain} {
+    continue
+  }
+  set net [$bterm getNet]
+  set driver [net_driver $net]
+  while {$driver ne "" && [regexp {^(BUF|HB)} [[[$driver getInst] getMaster] getName]]} {
+    set net [[[$driver getInst] findITerm A] getNet]
+    set driver [net_driver $net]
+  }
+  if {$driver eq "" || [[[$driver getInst] getMaster] getName] ne "ilex_bank_pair"} {
+    continue
+  }
+  set out_net [odb::dbNet_create $block "scan_out_retimed_$bit"]
+  foreach iterm [$net getITerms] {
+    if {$iterm ne $driver} {
+      $iterm disconnect
+      $iterm connect $out_net
+    }
+  }
+  foreach port [$net getBTerms] {
+    $port disconnect
+    $port connect $out_net
+  }
+  set flop [odb::dbInst_create $block $retime_master "scan_out_retime_$bit"]
+  [$flop findITerm D] connect $net
+  [$flop findITerm CLK] connect $clock_net
+  [$flop findITerm QN] connect $out_net
+  set pin_box [$bterm getBBox]
+  $flop setLocation [$pin_box xMin] [expr {[[$block getCoreArea] yMin] + 1000}]
+  $flop setPlacementStatus PLACED
+  incr retimed
+}
+if {$retimed != $first_chain} {
+  utl::error FLW 974 "$retimed of $first_chain partition chain ends found at the scan outputs"
+}
+utl::info FLW 973 "$retimed partition chain ends retimed at the top"
