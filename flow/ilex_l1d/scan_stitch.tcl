@@ -203,3 +203,6 @@ if {$retimed != $first_chain} {
   utl::error FLW 974 "$retimed of $first_chain partition chain ends found at the scan outputs"
 }
 utl::info FLW 973 "$retimed partition chain ends retimed at the top"
+
+# The new stages came after the grid's connections
+global_connect
