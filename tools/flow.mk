@@ -31,7 +31,7 @@ PAIR_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   SYNTH_NETLIST_FILES=$(PAIR_SYNTH) DONT_USE_CELLS='$(PAIR_DONT_USE)' \
   -o $(PAIR_RESULTS)/1_2_yosys.v -o $(PAIR_RESULTS)/1_2_yosys.sdc
 
-.PHONY: pair-synth pair-floorplan pair-place pair-place-check pair-report pair-cts pair-eqcheck \
+.PHONY: pair-synth pair-restart pair-floorplan pair-place pair-place-check pair-report pair-cts pair-eqcheck \
         pair-early pair-check pair-check-cases pair-clean-layout ci-flow
 
 # ---------------------------------------------------------------- synthesis
@@ -52,10 +52,29 @@ $(PAIR_RESULTS)/1_2_yosys.v: $(PAIR_SYNTH)
 	cp $(PAIR_SDC) $(PAIR_RESULTS)/1_2_yosys.sdc
 
 # ---------------------------------------------------------------- layout
-pair-floorplan: $(PAIR_RESULTS)/1_2_yosys.v
+# Each stage's database goes when a script that it reads has changed, so
+# the flow restarts from that stage.
+PAIR_FLOW_DIR := flow/ilex_bank_pair
+PAIR_STAGE_INPUTS := \
+  2_1_floorplan:$(PAIR_CONFIG),$(PAIR_FLOW_DIR)/pins.tcl,$(PAIR_FLOW_DIR)/scan_swap.tcl \
+  2_2_floorplan_macro:$(PAIR_FLOW_DIR)/macros.tcl \
+  2_4_floorplan_pdn:$(PAIR_FLOW_DIR)/pdn.tcl \
+  3_3_place_gp:$(PAIR_FLOW_DIR)/scan_stitch.tcl \
+  4_1_cts:$(PAIR_FLOW_DIR)/post_cts.tcl
+
+pair-restart:
+	@for entry in $(PAIR_STAGE_INPUTS); do \
+	  stage=$${entry%%:*}; inputs=$$(echo $${entry#*:} | tr , ' '); \
+	  odb=$(PAIR_RESULTS)/$$stage.odb; \
+	  if [ -f $$odb ] && [ -n "$$(find $$inputs -newer $$odb)" ]; then \
+	    echo "restart from $$stage"; rm -f $$odb; \
+	  fi; \
+	done
+
+pair-floorplan: $(PAIR_RESULTS)/1_2_yosys.v pair-restart
 	$(PAIR_ORFS) floorplan
 
-pair-place: $(PAIR_RESULTS)/1_2_yosys.v
+pair-place: $(PAIR_RESULTS)/1_2_yosys.v pair-restart
 	$(PAIR_ORFS) place
 	$(FLOW_MAKE) pair-place-check
 
@@ -76,7 +95,7 @@ pair-report:
 	grep -E "^SUMMARY|^tns|^Design area" $(PAIR_LOGS)/$(REPORT_STAGE)_report.log
 
 # The clock tree, beyond CI
-pair-cts: $(PAIR_RESULTS)/1_2_yosys.v
+pair-cts: $(PAIR_RESULTS)/1_2_yosys.v pair-restart
 	$(PAIR_ORFS) cts
 
 pair-clean-layout:
