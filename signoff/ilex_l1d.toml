@@ -5,6 +5,11 @@
 include = "signoff/ilex_l1d.limits.toml"
 design  = "designs/ilex_l1d.json"
 
+# The partition's views; an early run may point at the placed partition's
+# views with -D pair_views=FOLDER.
+[vars]
+pair_views = "build/ilex_bank_pair/results/asap7/ilex_bank_pair/base"
+
 [files]
 synth = "build/ilex_l1d/synth/ilex_l1d.v"
 def   = "build/ilex_l1d/results/asap7/ilex_l1d/base/6_final.def"
@@ -38,16 +43,16 @@ model = ["rtl/macros/fakeram7_64x28.sv"]
 name  = "fakeregfile_128x64"
 model = ["rtl/macros/fakeregfile_128x64.sv"]
 
-# Views of the placed and routed partition, one timing view per corner
+# Views of the routed partition, one timing view per corner
 [[macro]]
 name = "ilex_bank_pair"
-lef  = "build/ilex_bank_pair/results/asap7/ilex_bank_pair/base/ilex_bank_pair.lef"
+lef  = "$pair_views/ilex_bank_pair.lef"
 gds  = "build/ilex_bank_pair/results/asap7/ilex_bank_pair/base/6_final.gds"
 
 [macro.lib]
-slow    = "build/ilex_bank_pair/results/asap7/ilex_bank_pair/base/ilex_bank_pair_slow.lib"
-typical = "build/ilex_bank_pair/results/asap7/ilex_bank_pair/base/ilex_bank_pair_typical.lib"
-fast    = "build/ilex_bank_pair/results/asap7/ilex_bank_pair/base/ilex_bank_pair_fast.lib"
+slow    = "$pair_views/ilex_bank_pair_slow.lib"
+typical = "$pair_views/ilex_bank_pair_typical.lib"
+fast    = "$pair_views/ilex_bank_pair_fast.lib"
 
 # =============================================================================
 # Scan
