@@ -98,6 +98,7 @@ module ilex_ref_model #(
   // L2 reads by tag, and the core reset generation each was issued in
   logic [36:0] read_addr      [int][$];
   int          read_gen       [int][$];
+  int          reads_of_word  [logic [36:0]];
 
   // Core reset tracking
   int          generation;
@@ -311,6 +312,7 @@ module ilex_ref_model #(
     end
     l2_version.delete();
     seen_version.delete();
+    reads_of_word.delete();
     poison.delete();
     touched.delete();
     for (int i = 0; i < 256; i++) begin
@@ -403,6 +405,12 @@ module ilex_ref_model #(
       fail($sformatf("read of word %010h while the cache still holds newer data: L2 has version %0d, a load returned version %0d",
                      w, l2_ver(w), seen_ver(w)));
     end
+    if (!in_reset) begin
+      if (reads_of_word.exists(w) && reads_of_word[w] > 0) begin
+        fail($sformatf("word %010h requested from L2 again while its first read is out", w));
+      end
+      reads_of_word[w] = reads_of_word.exists(w) ? reads_of_word[w] + 1 : 1;
+    end
     read_addr[key].push_back(w);
     read_gen[key].push_back(in_reset ? -1 : generation);
   endtask
@@ -422,6 +430,8 @@ module ilex_ref_model #(
     if (issued != generation || in_reset) begin
       stale_fills = stale_fills + 1;
       top_clean   = 1'b0;
+    end else if (reads_of_word.exists(w) && reads_of_word[w] > 0) begin
+      reads_of_word[w] = reads_of_word[w] - 1;
     end
     if (error) begin
       error_fills = error_fills + 1;
