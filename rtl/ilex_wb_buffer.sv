@@ -143,12 +143,18 @@ module ilex_wb_buffer
   assign evict_take = evict_take_q;
 
   // ===========================================================================
-  // Drain: one word per beat, staying on a slot until it is empty. The slot
-  // stays reserved until L2 has taken its last beat.
+  // Drain: complete slots in the order they completed, one word per beat
   // ===========================================================================
 
-  logic [SLOT_W-1:0]     drain_pointer_q;
-  logic [WB_SLOTS-1:0]   drainable;
+  // Two victims of one sector hold the same word, and L2 must see the older
+  // copy first. The bank drains one victim at a time, so completion order is
+  // age order. A slot stays reserved until L2 has taken its last beat.
+  logic [WB_SLOTS-1:0][SLOT_W-1:0] order_q;
+  logic [SLOT_W-1:0]     order_head_q;
+  logic [SLOT_W-1:0]     order_tail_q;
+  logic [SLOT_W:0]       order_count_q;
+  logic                  order_push;
+  logic                  order_pop;
   logic [WB_SLOTS-1:0]   drain_onehot;
   logic [SLOT_W-1:0]     drain_slot;
   logic [WORDS-1:0]      drain_present;
@@ -158,27 +164,21 @@ module ilex_wb_buffer
   logic [SET_W-1:0]      drain_set;
   logic [TAG_W-1:0]      drain_tag;
   logic                  drain_go;
+  logic                  drain_last;
   logic                  beat_valid_q;
   logic [WORD_ADDR_W-1:0] beat_addr_q;
   logic [SLOT_W-1:0]     beat_slot_q;
   logic                  beat_last_q;
 
   always_comb begin
-    logic [WB_SLOTS-1:0] ahead;
-    logic [WB_SLOTS-1:0] pick;
-    for (int s = 0; s < WB_SLOTS; s++) begin
-      drainable[s] = slot_valid_q[s] && slot_complete_q[s] && |slot_present_q[s];
-      ahead[s]     = drainable[s] && (SLOT_W'(s) >= drain_pointer_q);
-    end
-    pick          = (|ahead) ? ahead : drainable;
-    drain_onehot  = pick & (~pick + 1'b1);
-    drain_slot    = '0;
+    drain_slot    = order_q[order_head_q];
+    drain_onehot  = '0;
+    drain_onehot[drain_slot] = 1'b1;
     drain_present = '0;
     drain_bank    = '0;
     drain_set     = '0;
     drain_tag     = '0;
     for (int s = 0; s < WB_SLOTS; s++) begin
-      drain_slot    = drain_slot    | ({SLOT_W{drain_onehot[s]}} & SLOT_W'(s));
       drain_present = drain_present | ({WORDS{drain_onehot[s]}}  & slot_present_q[s]);
       drain_bank    = drain_bank    | ({2{drain_onehot[s]}}      & slot_bank_q[s]);
       drain_set     = drain_set     | ({SET_W{drain_onehot[s]}}  & slot_set_q[s]);
@@ -189,23 +189,40 @@ module ilex_wb_buffer
     for (int w = 0; w < WORDS; w++) begin
       drain_word = drain_word | ({WORD_W{drain_word_onehot[w]}} & WORD_W'(w));
     end
+    drain_last = (drain_present == drain_word_onehot);
   end
 
   // The macro output holds the word of the last read, so the next read waits
   // until the beat on it has been taken.
-  assign drain_go = (|drainable) && (!beat_valid_q || beat_take);
+  assign drain_go   = (order_count_q != '0) && (!beat_valid_q || beat_take);
+  assign order_pop  = drain_go && drain_last;
+  assign order_push = evict_any && evict_last_sel && !evict_none_sel;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      drain_pointer_q <= '0;
-      beat_valid_q    <= 1'b0;
+      order_head_q  <= '0;
+      order_tail_q  <= '0;
+      order_count_q <= '0;
+      beat_valid_q  <= 1'b0;
     end else begin
-      if (drain_go) begin
-        drain_pointer_q <= drain_slot;
-        beat_valid_q    <= 1'b1;
-      end else if (beat_take) begin
-        beat_valid_q    <= 1'b0;
+      if (order_push) begin
+        order_tail_q <= order_tail_q + 1'b1;
       end
+      if (order_pop) begin
+        order_head_q <= order_head_q + 1'b1;
+      end
+      order_count_q <= order_count_q + (SLOT_W+1)'(order_push) - (SLOT_W+1)'(order_pop);
+      if (drain_go) begin
+        beat_valid_q <= 1'b1;
+      end else if (beat_take) begin
+        beat_valid_q <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (order_push) begin
+      order_q[order_tail_q] <= evict_slot;
     end
   end
 
@@ -213,7 +230,7 @@ module ilex_wb_buffer
     if (drain_go) begin
       beat_addr_q <= {drain_tag, drain_set, drain_word, HALF, drain_bank};
       beat_slot_q <= drain_slot;
-      beat_last_q <= (drain_present == drain_word_onehot);
+      beat_last_q <= drain_last;
     end
   end
 
