@@ -254,7 +254,7 @@ if {$design eq "ilex_bank_pair"} {
   foreach {west east} [lmap entry $row {lindex $entry 1}] {
     if {$east eq ""} break
     foreach inst [list $west $east] {
-      if {[[$inst getBBox] yMin] != [$core yMin]} { lappend problems "[$inst getName] not on the south core edge" }
+      if {abs([[$inst getBBox] yMin] - [$core yMin]) > $dbu / 2} { lappend problems "[$inst getName] not on the south core edge" }
     }
     if {[$west getOrient] ne "MY" || [$east getOrient] ne "R0"} {
       lappend problems "[$west getName] [$west getOrient] and [$east getName] [$east getOrient] do not face each other"

@@ -44,6 +44,37 @@ foreach inst [$block getInsts] {
     incr faults
   }
 }
+# Every signal pin of a macro on a routing track of its layer
+set off_track {}
+foreach inst $macros {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+    foreach mpin [[$iterm getMTerm] getMPins] {
+      foreach box [$mpin getGeometry] {
+        set layer [$box getTechLayer]
+        if {$layer eq "NULL"} continue
+        set grid [$block findTrackGrid $layer]
+        if {$grid eq "NULL"} continue
+        set bbox [$iterm getBBox]
+        if {[$layer getDirection] eq "HORIZONTAL"} {
+          set tracks [$grid getGridY]
+          set centre [expr {([$bbox yMin] + [$bbox yMax]) / 2}]
+        } else {
+          set tracks [$grid getGridX]
+          set centre [expr {([$bbox xMin] + [$bbox xMax]) / 2}]
+        }
+        if {[lsearch -exact -integer -sorted $tracks $centre] < 0} {
+          lappend off_track "[$inst getName]/[[$iterm getMTerm] getName]"
+        }
+      }
+    }
+  }
+}
+if {[llength $off_track]} {
+  puts "CHECK FAIL [llength $off_track] macro pins lie on no track, such as [lrange $off_track 0 2]"
+  incr faults
+}
+
 foreach first $macros {
   foreach second $macros {
     if {[$first getName] >= [$second getName]} continue

@@ -25,11 +25,9 @@ proc macros_of {block master_name} {
   lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $found
 }
 
+# place_macro moves the macro onto the grid with its pins on their tracks
 proc place_macro_at {inst x y orient} {
-  set block [$inst getBlock]
-  set dbu [$block getDbUnitsPerMicron]
-  $inst setOrient $orient
-  $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient
   $inst setPlacementStatus FIRM
 }
 
