@@ -296,7 +296,7 @@ verdict [expr {![llength $problems] && [llength $macros]}] macro_orientation \
 # Scan chains
 # =============================================================================
 
-# Loads behind a net, through buffers
+# Loads behind a net, through buffers and inverters
 proc sinks_of {net} {
   set found {}
   set nets [list $net]
@@ -306,7 +306,7 @@ proc sinks_of {net} {
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} continue
       set inst [$iterm getInst]
-      if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+      if {[regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} {
         foreach out [$inst getITerms] {
           if {[$out isOutputSignal]} { lappend nets [$out getNet] }
         }

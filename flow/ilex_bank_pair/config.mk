@@ -71,7 +71,7 @@ export IO_PLACER_H     = M4 M6
 export IO_PLACER_V     = M5
 export PLACE_PINS_ARGS = -min_distance 2 -min_distance_in_tracks
 
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
 
 # =============================================================================
 # Clock tree and repair
