@@ -59,7 +59,7 @@ PAIR_STAGE_INPUTS := \
   2_1_floorplan:$(PAIR_CONFIG),$(PAIR_FLOW_DIR)/pins.tcl,$(PAIR_FLOW_DIR)/scan_swap.tcl \
   2_2_floorplan_macro:$(PAIR_FLOW_DIR)/macros.tcl \
   2_4_floorplan_pdn:$(PAIR_FLOW_DIR)/pdn.tcl \
-  3_3_place_gp:$(PAIR_FLOW_DIR)/scan_stitch.tcl \
+  3_1_place_gp_skip_io:$(PAIR_FLOW_DIR)/scan_stitch.tcl \
   4_1_cts:$(PAIR_FLOW_DIR)/post_cts.tcl
 
 pair-restart:
