@@ -1,7 +1,7 @@
 # -----------------------------------------------------------------------------
 # check_floorplan.tcl : placed design against floorplan and scan targets
 # -----------------------------------------------------------------------------
-# CHECK_DEF=placed.def CHECK_CONFIG=flow/NAME/config.mk openroad -exit THIS
+# CHECK_DEF=placed.def CHECK_CONFIG=flow/NAME/config.mk openroad -exit scripts/check_floorplan.tcl
 
 # =============================================================================
 # Targets

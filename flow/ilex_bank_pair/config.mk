@@ -12,8 +12,7 @@ FLOW_DIR := flow/ilex_bank_pair
 # Sources
 # =============================================================================
 
-export VERILOG_FILES = rtl/ilex_pkg.sv $(filter-out rtl/ilex_pkg.sv rtl/ilex_l1d.sv,$(wildcard rtl/*.sv)) \
-                       rtl/macros/fakeram_256x64.sv rtl/macros/fakeram7_64x28.sv
+export VERILOG_FILES = $(shell python3 scripts/design_files.py designs/ilex_bank_pair.json files)
 export SDC_FILE      = constraints/ilex_bank_pair_flow.sdc
 export FLOW_SDC_FILE = $(SDC_FILE)
 
@@ -28,9 +27,9 @@ export ADDITIONAL_LIBS = $(MACRO_LIBS)
 # =============================================================================
 
 # Flip-flops and clock buffers take the first flavour.
-export ASAP7_USE_VT = RVT LVT SLVT
-export CORNER       = WC
-export CORNERS      = slow fast
+export ASAP7_USE_VT   = RVT LVT SLVT
+export CORNER         = WC
+export CORNERS        = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MACRO_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS)
 
@@ -80,6 +79,6 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FLOW_DIR)/post_cts.tcl
 
-export SETUP_SLACK_MARGIN = 0
-export HOLD_SLACK_MARGIN  = 15
+export SETUP_SLACK_MARGIN  = 0
+export HOLD_SLACK_MARGIN   = 15
 export SKIP_REPORT_METRICS = 0
