@@ -48,19 +48,24 @@ module ilex_return_crossbar
     end
   end
 
+  // With a fill response, the first offer moves to port 1 and the second
+  // waits, so port 1 selects between banks only.
+  logic [BANKS-1:0]    port1_pick;
   logic [ITEM_W-1:0]   first_item;
-  logic [ITEM_W-1:0]   second_item;
+  logic [ITEM_W-1:0]   port1_item;
   logic [BANK_W-1:0]   first_bank;
   logic [BANK_W-1:0]   second_bank;
 
+  assign port1_pick = fill_rsp_valid ? first : second;
+
   always_comb begin
     first_item  = '0;
-    second_item = '0;
+    port1_item  = '0;
     first_bank  = '0;
     second_bank = '0;
     for (int b = 0; b < BANKS; b++) begin
-      first_item  = first_item  | ({ITEM_W{first[b]}}  & {rsp_data[b], rsp_id[b]});
-      second_item = second_item | ({ITEM_W{second[b]}} & {rsp_data[b], rsp_id[b]});
+      first_item  = first_item  | ({ITEM_W{first[b]}}      & {rsp_data[b], rsp_id[b]});
+      port1_item  = port1_item  | ({ITEM_W{port1_pick[b]}} & {rsp_data[b], rsp_id[b]});
       first_bank  = first_bank  | ({BANK_W{first[b]}}  & BANK_W'(b));
       second_bank = second_bank | ({BANK_W{second[b]}} & BANK_W'(b));
     end
@@ -90,13 +95,13 @@ module ilex_return_crossbar
         pointer_q <= first_bank + 1'b1;
       end
       out_valid_q[0] <= fill_rsp_valid || (|first);
-      out_valid_q[1] <= fill_rsp_valid ? (|first) : (|second);
+      out_valid_q[1] <= |port1_pick;
     end
   end
 
   always_ff @(posedge clk) begin
     out_item_q[0] <= fill_rsp_valid ? {fill_rsp_data, fill_rsp_id} : first_item;
-    out_item_q[1] <= fill_rsp_valid ? first_item : second_item;
+    out_item_q[1] <= port1_item;
   end
 
   assign rsp_take = take_q;
