@@ -151,10 +151,24 @@ foreach chain $chains {
 # A partition's chain ends in a lockup latch that passes on the falling edge,
 # which leaves no time for the wire to the south edge within the port budget.
 # Each such chain gets one more stage at the top, a flip-flop on the rising
-# edge next to its port. The chain grows by one bit and stays inverted.
+# edge of the chain's own clock, next to its port. The chain grows by one bit
+# and stays inverted. The chain's clock is the partition clock pin that has
+# a timing arc to the chain's output in the partition's view.
 set retime_master [[ord::get_db] findMaster DFFHQNx1_ASAP7_75t_R]
-set clock_net [[$block findBTerm clk] getNet]
 set retimed 0
+set ring_chains {}
+
+proc chain_clock {inst pin} {
+  foreach clock {clk ring_clk} {
+    set from [get_pins [$inst getName]/$clock]
+    set to [get_pins [$inst getName]/$pin]
+    if {[llength [get_timing_edges -from $from -to $to]] > 0} {
+      return $clock
+    }
+  }
+  utl::error FLW 975 "no clock of [$inst getName] reaches its $pin"
+}
+
 proc net_driver {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -190,19 +204,23 @@ foreach bterm [$block getBTerms] {
     $port disconnect
     $port connect $out_net
   }
+  set clock [chain_clock [$driver getInst] [[$driver getMTerm] getName]]
   set flop [odb::dbInst_create $block $retime_master "scan_out_retime_$bit"]
   [$flop findITerm D] connect $net
-  [$flop findITerm CLK] connect $clock_net
+  [$flop findITerm CLK] connect [[$block findBTerm $clock] getNet]
   [$flop findITerm QN] connect $out_net
   set pin_box [$bterm getBBox]
   $flop setLocation [$pin_box xMin] [expr {[[$block getCoreArea] yMin] + 1000}]
   $flop setPlacementStatus PLACED
+  if {$clock eq "ring_clk"} {
+    lappend ring_chains $bit
+  }
   incr retimed
 }
 if {$retimed != $first_chain} {
   utl::error FLW 974 "$retimed of $first_chain partition chain ends found at the scan outputs"
 }
-utl::info FLW 973 "$retimed partition chain ends retimed at the top"
+utl::info FLW 973 "$retimed partition chain ends retimed at the top, [llength $ring_chains] of them on ring_clk"
 
 # The new stages came after the grid's connections
 global_connect
