@@ -40,6 +40,9 @@ export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) \
 # rows with one channel between them, and a margin to the core all round.
 # Its height follows the 1.6:1 outline unless the partitions need more.
 PAIR_SIZE             := $(shell awk '$$1 == "SIZE" { print $$2, $$4; exit }' $(PAIR_LEF) 2>/dev/null)
+ifeq ($(PAIR_SIZE),)
+  $(error no partition outline in $(PAIR_LEF): write the partition views first)
+endif
 PAIR_WIDTH            := $(word 1,$(PAIR_SIZE))
 PAIR_HEIGHT           := $(word 2,$(PAIR_SIZE))
 
@@ -58,30 +61,30 @@ export DIE_AREA        = 0 0 $(DIE_WIDTH) $(DIE_HEIGHT)
 export CORE_AREA       = $(ILEX_CORE_MARGIN) $(ILEX_CORE_MARGIN) \
                          $(shell awk 'BEGIN { printf "%.3f %.3f", $(DIE_WIDTH) - $(ILEX_CORE_MARGIN), $(DIE_HEIGHT) - $(ILEX_CORE_MARGIN) }')
 
-export POST_FLOORPLAN_TCL = $(TOP_FLOW_DIR)/floorplan.tcl
-export ILEX_SCAN_SWAP     = $(PROJECT_ROOT)/flow/ilex_bank_pair/scan_swap.tcl
-export IO_CONSTRAINTS     = $(TOP_FLOW_DIR)/pins.tcl
-export PDN_TCL            = $(TOP_FLOW_DIR)/pdn.tcl
-export POST_PDN_TCL       = $(TOP_FLOW_DIR)/reserved_tracks.tcl
+export POST_FLOORPLAN_TCL    = $(TOP_FLOW_DIR)/floorplan.tcl
+export ILEX_SCAN_SWAP        = $(PROJECT_ROOT)/flow/ilex_bank_pair/scan_swap.tcl
+export IO_CONSTRAINTS        = $(TOP_FLOW_DIR)/pins.tcl
+export PDN_TCL               = $(TOP_FLOW_DIR)/pdn.tcl
+export POST_PDN_TCL          = $(TOP_FLOW_DIR)/reserved_tracks.tcl
 
-export MACRO_PLACE_HALO   = 2 2
-export MACRO_ROWS_HALO_X  = 2
-export MACRO_ROWS_HALO_Y  = 2
+export MACRO_PLACE_HALO      = 2 2
+export MACRO_ROWS_HALO_X     = 2
+export MACRO_ROWS_HALO_Y     = 2
 
 # Pin edges in the spine hold about 450 pins in 45 um, so pins may sit on
 # neighbouring tracks.
-export IO_PLACER_H        = M4
-export IO_PLACER_V        = M5
-export PLACE_PINS_ARGS    = -min_distance 1 -min_distance_in_tracks
+export IO_PLACER_H           = M4
+export IO_PLACER_V           = M5
+export PLACE_PINS_ARGS       = -min_distance 1 -min_distance_in_tracks
 
 # ---- Placement ---------------------------------------------------------------
 
-export PLACE_DENSITY      = 0.55
+export PLACE_DENSITY         = 0.55
+export TNS_END_PERCENT       = 100
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/scan_stitch.tcl
-export TNS_END_PERCENT    = 100
 export POST_DETAIL_PLACE_TCL = $(TOP_FLOW_DIR)/place_repair.tcl
 
 # ---- Routing -----------------------------------------------------------------
 
-export MIN_ROUTING_LAYER  = M2
-export MAX_ROUTING_LAYER  = M7
+export MIN_ROUTING_LAYER     = M2
+export MAX_ROUTING_LAYER     = M7

@@ -74,6 +74,44 @@ set pin_layers [lsort -decreasing -command {apply {{a b} {
   expr {[track_pitch_y $a] - [track_pitch_y $b]}
 }}} $pin_layers]
 
+# The top's horizontal tracks take the phase of the partition's pins on each
+# pin layer, so that the copies in R0 and MY put every pin on a track. The
+# partition's own track offsets decide the phase, and they may differ from
+# the platform's.
+foreach layer $pin_layers {
+  set grid [$block findTrackGrid $layer]
+  lassign [$grid getGridPatternX 0] x_origin x_count x_step
+  lassign [$grid getGridPatternY 0] y_origin y_count y_step
+  set phases {}
+  foreach mterm [$pair_master getMTerms] {
+    if {[$mterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        if {[$box getTechLayer] eq $layer} {
+          set phase [expr {(([$box yMin] + [$box yMax]) / 2) % $y_step}]
+          if {$phase ni $phases} {
+            lappend phases $phase
+          }
+        }
+      }
+    }
+  }
+  if {[llength $phases] != 1} {
+    utl::error FLW 905 "ilex_bank_pair [$layer getName] pins sit at [llength $phases] track phases"
+  }
+  set phase [lindex $phases 0]
+  if {$phase != $y_origin % $y_step} {
+    odb::dbTrackGrid_destroy $grid
+    set grid [odb::dbTrackGrid_create $block $layer]
+    $grid addGridPatternX $x_origin $x_count $x_step
+    set y_origin [expr {$y_origin + ($phase - $y_origin) % $y_step}]
+    $grid addGridPatternY $y_origin [expr {int(($die_height * $dbu - $y_origin) / $y_step)}] $y_step
+    utl::info FLW 906 "[$layer getName] tracks moved to the partition's phase, first at [to_um $y_origin] um"
+  }
+}
+
 # A copy that is flipped top to bottom puts the pins of two layers on the
 # top's tracks only if the partition's track offsets on both layers are
 # symmetric. Such a copy is placed so that the coarsest layer stays on its
@@ -137,9 +175,20 @@ foreach inst $pairs {
   report_pins_off_track $inst $pin_layers
 }
 
-set spine_lx [expr {$west_x + $pair_width}]
-set spine_ux $east_x
+# Spine and channel as placed
+set boxes {}
+foreach inst $pairs {
+  regexp {u_pair(\d)$} [$inst getName] -> index
+  dict set boxes $index [$inst getBBox]
+}
+set spine_lx [to_um [[dict get $boxes 0] xMax]]
+set spine_ux [to_um [[dict get $boxes 2] xMin]]
 set spine_cx [expr {($spine_lx + $spine_ux) / 2.0}]
+set channel_placed [to_um [expr {[[dict get $boxes 0] yMin] - [[dict get $boxes 1] yMax]}]]
+if {$channel_placed > 10.0} {
+  utl::error FLW 912 [format "channel between partition rows is %.3f um, more than 10 um" $channel_placed]
+}
+utl::info FLW 913 [format "spine %.3f um wide, channel %.3f um" [expr {$spine_ux - $spine_lx}] $channel_placed]
 
 # ---- Write-back macros -------------------------------------------------------
 
