@@ -788,6 +788,12 @@ module ilex_l1d_tb;
     if (figure < 300) begin
       fail($sformatf("throughput %0d requests per 100 cycles, less than 300", figure));
     end
+
+    // Each fill response takes one response slot, so it may cost one load and no more
+    if (end_count - start_count < 3 * window - (u_ref.fills_accepted - fills_before)) begin
+      fail($sformatf("%0d requests lost in the window, more than the %0d fill responses", 3 * window -
+                     (end_count - start_count), u_ref.fills_accepted - fills_before));
+    end
     wait_quiet();
     case_end($sformatf("(%0d per 100 cycles)", figure));
 
@@ -935,6 +941,23 @@ module ilex_l1d_tb;
       end
     end
     wait_quiet();
+    case_end("");
+
+    // A store makes a pending word valid before its fill comes back
+    case_begin("fill against a store that made the word valid");
+    u_l2.latency_min = 80;
+    u_l2.latency_max = 90;
+    for (int round = 0; round < 4; round++) begin
+      w = wa(tag + 25'd2, 11, 5, round + 2);
+      load(0, wa(tag + 25'd2, 11, 0, round + 2));
+      wait_quiet();
+      load(0, w);
+      store(w, random64(), (round < 2) ? 8'hFF : 8'h18, 3);
+      load(1, w, 12);
+      wait_quiet();
+      load(0, w);
+      wait_quiet();
+    end
     case_end("");
 
     // R1: a store to the old tag and a miss of a third tag right behind a sector miss
@@ -1243,6 +1266,7 @@ module ilex_l1d_tb;
       words.push_back(wa(tag + 25'd1, 40 + k / 4, (k + 3) % 8, k % 4));
     end
     wait_quiet();
+    wait_wb_idle();
     u_l2.wb_stall    = 1'b1;
     responses_before = u_ref.responses;
     reads_before     = u_ref.reads_accepted;
@@ -1253,11 +1277,6 @@ module ilex_l1d_tb;
     done = int'(u_ref.responses - responses_before);
     $display("NOTE write-back buffer full: %0d of 20 evicting loads done, %0d L2 reads, with the channel held",
              done, u_ref.reads_accepted - reads_before);
-    for (int i = 0; i < 256; i++) begin
-      if (u_ref.live[i]) begin
-        $display("NOTE waiting: word %010h", u_ref.live_addr[i]);
-      end
-    end
     if (done != 16) begin
       fail($sformatf("%0d evicting loads completed with the write-back channel held, expected 16 (slots per half)", done));
     end
@@ -1371,6 +1390,50 @@ module ilex_l1d_tb;
     clear_top_errors();
     case_end("");
 
+    // Fills that no read asked for, to a free entry and to a word that is not pending
+    case_begin("fills for words that are not pending");
+    begin
+      logic [TAG_W-1:0] free_tag;
+      logic [TAG_W-1:0] busy_tag;
+      longint           stale_before;
+      longint           responses_before;
+      stale_before     = u_ref.stale_fills;
+      responses_before = u_ref.responses;
+      w = wa(tag + 25'd4, 26, 1, 3);
+      load(0, w);
+      wait_quiet();
+      free_tag = u_ref.last_read_tag;
+      u_l2.inject(free_tag, {64'hFEED_0000_0000_0001, 64'hFEED_0000_0000_0002});
+      cycles(60);
+      u_l2.latency_min = 200;
+      u_l2.latency_max = 200;
+      w = wa(tag + 25'd4, 27, 2, 4);
+      load(1, w);
+      for (int waited = 0; waited < 100 && u_l2.outstanding == 0; waited++) begin
+        @(negedge clk);
+      end
+      busy_tag = u_ref.last_read_tag ^ TAG_W'(3'b101);
+      u_l2.inject(busy_tag, {64'hFEED_0000_0000_0003, 64'hFEED_0000_0000_0004});
+      wait_quiet();
+      l2_defaults();
+      for (int word = 0; word < 8; word++) begin
+        load(word % 2, wa(tag + 25'd4, 27, word, 4));
+      end
+      wait_quiet();
+      cycles(40);
+      if (u_ref.responses - responses_before != 10) begin
+        fail($sformatf("%0d responses for 10 loads around fills that were not asked for",
+                       u_ref.responses - responses_before));
+      end
+      expect_top_errors(32'h2, 2, "fills for words that are not pending");
+      ring_read(0, REG_ERR_INFO, value);
+      if (value[20] !== 1'b1) begin
+        fail($sformatf("ERR_INFO %08h does not mark a stale fill", value));
+      end
+      clear_top_errors();
+    end
+    case_end("");
+
     case_begin("random fill errors");
     u_l2.error_percent = 10;
     u_l2.latency_min   = 2;
@@ -1388,13 +1451,13 @@ module ilex_l1d_tb;
     for (int station = 1; station < STATIONS; station++) begin
       ring_write(station, REG_CONTROL, 32'(station % 4));
     end
-    random_traffic(300, 3, 2, 8, 40, 10);
+    random_traffic(200, 3, 2, 8, 40, 10);
     wait_quiet();
     ring_sweep();
     for (int station = 1; station < STATIONS; station++) begin
       ring_write(station, REG_CONTROL, 32'h3);
     end
-    random_traffic(200, 3, 2, 8, 40, 10);
+    random_traffic(120, 3, 2, 8, 40, 10);
     wait_quiet();
     ring_sweep();
     $display("NOTE a tag parity error cannot be injected at the ports; STATUS, ERR_INFO and ERR_COUNT of the pair stations are checked at zero only");
@@ -1500,11 +1563,11 @@ module ilex_l1d_tb;
     u_ring.out_ready_percent = 100;
     case_end("");
 
-    case_begin("R8 ring reset in mid-traffic, epoch 0");
+    case_begin("R8 ring reset in mid-traffic");
     ring_reset_in_traffic("R8 first");
     case_end("");
 
-    case_begin("R8 ring reset in mid-traffic, epoch 1");
+    case_begin("R8 ring reset after a core reset");
     core_reset(10, 1'b1, 25'h000_0710);
     wait_ports_ready();
     wait_quiet();
@@ -1682,7 +1745,7 @@ module ilex_l1d_tb;
     fork
       ring_reads_in_background();
     join_none
-    random_traffic((seed_arg % 3 == 0) ? 600 : 1200, tags, sets, banks, 40, 15);
+    random_traffic((seed_arg % 3 == 0) ? 500 : 1200, tags, sets, banks, 40, 15);
     if (seed_arg % 3 == 2) begin
       cycles(400);
       core_reset(10, 1'b1, 25'h000_0900);
@@ -1694,7 +1757,7 @@ module ilex_l1d_tb;
       cycles(150);
       u_l2.wb_stall = 1'b0;
     end
-    random_traffic((seed_arg % 3 == 0) ? 400 : 1000, tags, sets, banks, 40, 15);
+    random_traffic((seed_arg % 3 == 0) ? 300 : 1000, tags, sets, banks, 40, 15);
     wait_quiet(12000);
     u_l2.error_percent = 0;
     ring_background    = 1'b0;

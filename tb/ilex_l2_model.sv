@@ -129,6 +129,24 @@ module ilex_l2_model #(
     end
   endtask
 
+  // A fill that no read asked for
+  task automatic inject(input logic [TAG_W-1:0] tag, input logic [127:0] data);
+    for (int i = 0; i < SLOTS; i++) begin
+      if (!slot_busy[i]) begin
+        slot_busy[i]  = 1'b1;
+        slot_tag[i]   = tag;
+        slot_addr[i]  = '1;
+        slot_data[i]  = data;
+        slot_error[i] = 1'b0;
+        slot_due[i]   = cycle;
+        slot_order[i] = order_count;
+        order_count   = order_count + 1;
+        outstanding   = outstanding + 1;
+        return;
+      end
+    end
+  endtask
+
   function automatic bit eligible(input int i);
     if (!slot_busy[i] || slot_due[i] > cycle) begin
       return 1'b0;

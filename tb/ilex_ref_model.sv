@@ -131,6 +131,8 @@ module ilex_ref_model #(
   longint      fills_accepted;
   longint      error_fills;
   longint      stale_fills;
+  longint      unsolicited_fills;
+  logic [TAG_W-1:0] last_read_tag;
   longint      poison_returned;
   int          last_latency;
   int          min_latency;
@@ -182,6 +184,8 @@ module ilex_ref_model #(
     fills_accepted        = 0;
     error_fills           = 0;
     stale_fills           = 0;
+    unsolicited_fills     = 0;
+    last_read_tag         = '0;
     poison_returned       = 0;
     last_latency          = 0;
     min_latency           = 1 << 30;
@@ -391,6 +395,7 @@ module ilex_ref_model #(
     int key;
     key = int'(tag);
     reads_accepted = reads_accepted + 1;
+    last_read_tag  = tag;
     if (tag[2:0] != w[5:3]) begin
       fail($sformatf("l2_req_tag %0h does not carry the word %0d of address %010h", tag, w[5:3], w));
     end
@@ -422,7 +427,9 @@ module ilex_ref_model #(
     key = int'(tag);
     fills_accepted = fills_accepted + 1;
     if (!read_addr.exists(key) || read_addr[key].size() == 0) begin
-      fail($sformatf("fill with tag %0h that was never requested", tag));
+      unsolicited_fills = unsolicited_fills + 1;
+      stale_fills       = stale_fills + 1;
+      top_clean         = 1'b0;
       return;
     end
     w      = read_addr[key].pop_front();
