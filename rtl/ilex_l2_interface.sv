@@ -233,10 +233,11 @@ module ilex_l2_interface
   assign release_valid[1] = wb_valid_q && l2_wb_ready && wb_last_q && wb_addr_q[2];
   assign release_slot     = wb_slot_q;
 
-  // The word sits in the half of the beat given by address bit 3
+  // The word goes out in both halves of the beat, and the mask selects the
+  // half given by address bit 3
   assign l2_wb_valid = wb_valid_q;
   assign l2_wb_addr  = wb_addr_q[WORD_ADDR_W-1:1];
-  assign l2_wb_data  = wb_addr_q[0] ? {wb_data_q, DATA_W'(0)} : {DATA_W'(0), wb_data_q};
+  assign l2_wb_data  = {wb_data_q, wb_data_q};
   assign l2_wb_mask  = wb_addr_q[0] ? 16'hFF00 : 16'h00FF;
 
   assign out_hold = wb_valid_q && (wb_addr_q == query_addr);
