@@ -4,7 +4,8 @@
 # ---------------------------------------------------------------------------
 # usage: check.sh MODEL.m BUILD_DIR NAME EXPECT [SWITCH...]
 # EXPECT is "pass" or the text the failure must print. A SWITCH named
-# OLD_* is set true and one named CHECK_* is set false.
+# OLD_* is set true, one named CHECK_* is set false, and NAME=VALUE sets
+# a number.
 
 set -eu
 
@@ -19,6 +20,8 @@ source_file=$build/$name.m
 cp "$model" "$source_file"
 for switch in "$@"; do
     case $switch in
+        *=*)     sed -i "s/^\(  ${switch%%=*} *: *\)[0-9]*;/\1${switch#*=};/" "$source_file"
+                 switch=${switch%%=*} ;;
         CHECK_*) sed -i "s/^\(  $switch *: *\)true;/\1false;/" "$source_file" ;;
         *)       sed -i "s/^\(  $switch *: *\)false;/\1true;/" "$source_file" ;;
     esac
