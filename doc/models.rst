@@ -23,18 +23,19 @@ case.
 and runs both models and all variants. Outputs (generated Murphi, C,
 binaries and logs) go to ``build/model/``. The targets are listed below.
 
-=========================  ====================================================
-Target                     Runs
-=========================  ====================================================
-``all``                    Every target below
-``l2_protocol``            The L1 to L2 model as specified, must pass
-``bank_pipeline``          The bank pipeline model as specified, must pass
-``l2_protocol_variants``   Six old-rule variants, each must fail as listed
-``bank_pipeline_variants`` Six old-rule variants, each must fail as listed
-=========================  ====================================================
+==========================  ===================================================
+Target                      Runs
+==========================  ===================================================
+``all``                     Every target below
+``l2_protocol``             The L1 to L2 model as specified, must pass
+``bank_pipeline``           The bank pipeline model as specified, must pass
+``l2_protocol_variants``    Six old-rule variants, each must fail as listed
+``bank_pipeline_variants``  Six old-rule variants, each must fail as listed
+==========================  ===================================================
 
 A run that finds no error when one is expected, or that takes more than five
-minutes, fails.
+minutes, fails. The whole of ``make model`` takes about four and a half
+minutes on two threads.
 
 2. L1 to L2 Message Model
 =========================
@@ -102,9 +103,9 @@ Deadlock          From every state the cache can reach idle: no entry, no slot,
 The run of the model as specified is shown in the table below.
 
 ==================  ===========  ============  =========  =========================
-Model               States       Rules fired   Time      Result
+Model               States       Rules fired   Time       Result
 ==================  ===========  ============  =========  =========================
-``l2_protocol``     288,951      1,820,299     11 s       No error
+``l2_protocol``     288,951      1,820,299     12 s       No error
 ==================  ===========  ============  =========  =========================
 
 2.4 Decisions
@@ -131,16 +132,20 @@ specification takes each one.
 Each old rule was put back and the model run again. The results are shown in
 the table below. Variant names are those of the ``make`` target.
 
-===  ======================  ===========================================  ========  =======
-ID   Variant                 Property that failed                         States    Time
-===  ======================  ===========================================  ========  =======
-C1   ``l2p_empty_entry``     Deadlock (liveness)                          223,515   9 s
-C2   ``l2p_two_resets``      Load miss returns a stale word               101,943   2 s
-C3   ``l2p_no_epoch``        Load miss returns a stale word               95,530    1 s
-C4   ``l2p_read_overtake``   Load miss returns a stale word               10,777    1 s
-C5   ``l2p_drain_order``     Newest value of an absent word               5,948     1 s
-C6   ``l2p_victim_word``     Load miss returns a stale word               17,005    1 s
-===  ======================  ===========================================  ========  =======
+===  ======================  ===========================================
+ID   Variant                 Property that failed
+===  ======================  ===========================================
+C1   ``l2p_empty_entry``     Deadlock (liveness)
+C2   ``l2p_two_resets``      Load miss returns a stale word
+C3   ``l2p_no_epoch``        Load miss returns a stale word
+C4   ``l2p_read_overtake``   Load miss returns a stale word
+C5   ``l2p_drain_order``     Newest value of an absent word
+C6   ``l2p_victim_word``     Load miss returns a stale word
+===  ======================  ===========================================
+
+Every variant fails within ten seconds. The search runs on two threads and
+stops at the first error, so the state count at that point changes from run
+to run.
 
 **C1. Full-word store sector miss keeps an empty entry (design review R2).**
 The set holds sector A. A full-word store to sector B misses, and the old
@@ -299,9 +304,9 @@ Deadlock          From every state the bank can reach idle (Rumur liveness)
 The run of the model as specified is shown in the table below.
 
 ==================  ===========  ============  =========  =========================
-Model               States       Rules fired   Time      Result
+Model               States       Rules fired   Time       Result
 ==================  ===========  ============  =========  =========================
-``bank_pipeline``   159,347      8,261,088     111 s      No error
+``bank_pipeline``   159,347      8,261,088     107 s      No error
 ==================  ===========  ============  =========  =========================
 
 3.4 Decisions
@@ -327,16 +332,19 @@ The plan left the following open, and the model fixes them as stated.
 
 The results of the old-rule variants are shown in the table below.
 
-===  ========================  ===========================================  ========  =======
-ID   Variant                   Property that failed                         States    Time
-===  ========================  ===========================================  ========  =======
-P1   ``bpp_load_passes_store``  Load miss returns a stale word              210,388   20 s
-P2   ``bpp_no_squash``          Second miss while a miss is outstanding     2,449     1 s
-P3   ``bpp_merge_in_flight``    Load hit returns a stale word               28,966    3 s
-P4   ``bpp_fill_pw_busy``       Pending-write register overwritten          10,780    1 s
-P5   ``bpp_write_in_drain``     Newest value of an absent word              22,563    2 s
-P6   ``bpp_lock_bit``           Live entry outside the locked sector        23,861    2 s
-===  ========================  ===========================================  ========  =======
+===  ==========================  ===========================================
+ID   Variant                     Property that failed
+===  ==========================  ===========================================
+P1   ``bpp_load_passes_store``   Load miss returns a stale word
+P2   ``bpp_no_squash``           Second miss while a miss is outstanding
+P3   ``bpp_merge_in_flight``     Load hit returns a stale word
+P4   ``bpp_fill_pw_busy``        Pending-write register overwritten
+P5   ``bpp_write_in_drain``      Newest value of an absent word
+P6   ``bpp_lock_bit``            Live entry outside the locked sector
+===  ==========================  ===========================================
+
+Every variant fails within 25 seconds, P1 being the longest since it needs
+four requests.
 
 **P1. Load passing an older store in the port buffers.** Two requests fill
 the queue. A full-word store to tag 0, word 0 is accepted and waits in its

@@ -10,12 +10,12 @@ const
   WATCH_WORD : 0;
 
   -- rule switches, all false for the plan as fixed
-  OLD_NO_AGE_ORDER      : false;
-  OLD_NO_SQUASH         : false;
-  OLD_NO_MERGE_WAIT     : false;
-  OLD_NO_DRAIN_WITHHOLD : false;
-  OLD_WRITE_DURING_DRAIN: false;
-  OLD_LOCK_BIT          : false;
+  OLD_NO_AGE_ORDER       : false;
+  OLD_NO_SQUASH          : false;
+  OLD_NO_MERGE_WAIT      : false;
+  OLD_NO_DRAIN_WITHHOLD  : false;
+  OLD_WRITE_DURING_DRAIN : false;
+  OLD_LOCK_BIT           : false;
 
 type
   Tag   : 0..1;
