@@ -41,13 +41,24 @@ set_output_delay {*}$core_clock -min 0   $offers
 
 set ring_clock [at_mean_arrival ring_clk]
 
-set ring_inputs [get_ports {ring_rst_n ring_in_valid ring_in_frame* ring_out_ready}]
+# Ring from the neighbouring station's registers
+set ring_inputs [get_ports {ring_rst_n ring_in_valid ring_in_frame*}]
 set_input_delay {*}$ring_clock -max 3000 $ring_inputs
 set_input_delay {*}$ring_clock -min 0    $ring_inputs
 
-set ring_outputs [get_ports {ring_in_ready ring_out_valid ring_out_frame*}]
+set ring_outputs [get_ports ring_in_ready]
 set_output_delay {*}$ring_clock -max 3000 $ring_outputs
 set_output_delay {*}$ring_clock -min 0    $ring_outputs
+
+# The last pair's ring exit runs to the die's west pins, so it takes the
+# top's 5 ns ring budget and the wire across the die
+set ring_exit_inputs [get_ports ring_out_ready]
+set_input_delay {*}$ring_clock -max 5300 $ring_exit_inputs
+set_input_delay {*}$ring_clock -min 0    $ring_exit_inputs
+
+set ring_exit_outputs [get_ports {ring_out_valid ring_out_frame*}]
+set_output_delay {*}$ring_clock -max 5300 $ring_exit_outputs
+set_output_delay {*}$ring_clock -min 0    $ring_exit_outputs
 
 # =============================================================================
 # Scan
@@ -55,11 +66,11 @@ set_output_delay {*}$ring_clock -min 0    $ring_outputs
 
 # The last chain holds the ring clock's flip-flops, the others the core's
 set scan_inputs [get_ports {scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
-set_input_delay {*}$core_clock -max 420 $scan_inputs
+set_input_delay {*}$core_clock -max 500 $scan_inputs
 set_input_delay {*}$core_clock -min 0   $scan_inputs
 
 set ring_scan_input [get_ports {scan_in[7]}]
-set_input_delay {*}$ring_clock -max 420 $ring_scan_input
+set_input_delay {*}$ring_clock -max 500 $ring_scan_input
 set_input_delay {*}$ring_clock -min 0   $ring_scan_input
 
 # Chains leave through a lockup latch that opens on the falling edge

@@ -5,7 +5,7 @@
 # Resets
 # Both reset pins are asynchronous and pass a two-flop reset synchronizer
 # first, so the wire to it is bounded to one core period. Their input delays
-# only give the timer a start; the bound replaces the clocked check.
+# only give the timer a start, and the bound replaces the clocked check.
 set_max_delay 1176 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
 # The synchronizer settles the reset pins, so their hold check is dropped.
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]

@@ -83,7 +83,8 @@ name     = "req_*"
 modes    = ["func"]
 input_ns = [0.0, 0.75]
 
-# Ring ports leave room for the station's pass-through at either side.
+# Ring ports between stations leave room for the wire at either side. The
+# last pair's exit takes the top's 5 ns and the wire across the die.
 [[timing.port]]
 name      = "ring_in_*"
 modes     = ["func", "shift"]
@@ -93,8 +94,8 @@ output_ns = [0.0, 3.0]
 [[timing.port]]
 name      = "ring_out_*"
 modes     = ["func", "shift"]
-input_ns  = [0.0, 3.0]
-output_ns = [0.0, 3.0]
+input_ns  = [0.0, 5.3]
+output_ns = [0.0, 5.3]
 
 [[timing.port]]
 name     = "ring_rst_n"
@@ -115,9 +116,14 @@ output_ns = [0.0, 4.5]
 [[timing.port]]
 name     = "scan_*"
 modes    = ["func"]
-input_ns = [0.0, 0.42]
+input_ns = [0.0, 0.50]
 
-# Takes, answers, fills and the reset come from top registers; offers and
+[[timing.port]]
+name     = "scan_in*"
+modes    = ["shift"]
+input_ns = [0.0, 5.3]
+
+# Takes, answers, fills and the reset come from top registers. Offers and
 # credits leave partition registers and feed top logic.
 [[timing.port]]
 name      = "*"

@@ -5,7 +5,7 @@
 include = "signoff/ilex_l1d.limits.toml"
 design  = "designs/ilex_l1d.json"
 
-# The partition's views; an early run may point at the placed partition's
+# The partition's views. An early run may point at the placed partition's
 # views with -D pair_views=FOLDER.
 [vars]
 pair_views = "build/ilex_bank_pair/results/asap7/ilex_bank_pair/base"

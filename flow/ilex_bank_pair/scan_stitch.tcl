@@ -73,8 +73,9 @@ foreach root [dict keys $domains] {
   dict set plan $root $need
   incr used $need
 }
+
 # With more flip-flops than the chains can hold, every clock keeps one
-# chain and the rest are shared by size; the floorplan check reports the
+# chain and the rest are shared by size. The floorplan check reports the
 # chains that run long.
 if {$used > $chain_count} {
   utl::warn FLW 931 "$used chains of at most $chain_limit flip-flops needed, $chain_count available"
