@@ -526,8 +526,10 @@ Complete    The last victim word is taken                Its last word has left 
 ---------------
 
 A complete slot sends its words to L2 one per beat on ``l2_wb_``, and the
-two buffers share the channel round robin. The order among complete slots is
-free. A beat carries the 16-byte address {tag, set, word, bank}[39:4]. The
+two buffers share the channel round robin. Within one buffer, slots drain in
+the order in which they became complete. One word can sit in two slots (a
+sector evicted, fetched again, stored to and evicted again), and a bank fills
+one victim at a time, so this order puts the older copy into L2 first. A beat carries the 16-byte address {tag, set, word, bank}[39:4]. The
 word goes into the half of the 16 bytes given by bank bit 0 (address bit 3),
 and the eight mask bits of that half are set. The slot becomes free after
 its last beat is taken.
