@@ -168,6 +168,7 @@ top-place: $(TOP_RESULTS)/1_2_yosys.v
 
 # The partition's placement check, on the top's database and constraints
 top-place-check:
+	rm -f $(TOP_LOGS)/3_7_check.log
 	$(TOP_ORFS) run RUN_SCRIPT=flow/ilex_bank_pair/check_place.tcl \
 	  RUN_LOG_NAME_STEM=3_7_check CHECK_SDC=$(TOP_SDC)
 	@! grep -E "STA-[0-9]+.*not found|unconstrained endpoint" $(TOP_LOGS)/3_7_check.log \
@@ -176,6 +177,7 @@ top-place-check:
 
 # Slack of the placed top at each corner, and its worst paths
 top-report:
+	rm -f $(TOP_LOGS)/3_8_report.log
 	$(TOP_ORFS) run RUN_SCRIPT=flow/ilex_l1d/report_place.tcl \
 	  RUN_LOG_NAME_STEM=3_8_report REPORT_SDC=$(TOP_SDC)
 	grep "^PLACE" $(TOP_LOGS)/3_8_report.log
