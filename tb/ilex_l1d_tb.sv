@@ -1590,6 +1590,8 @@ module ilex_l1d_tb;
     logic [31:0] value;
     longint      stale_before;
     int          waited;
+    logic [TAG_W-1:0] old_tag;
+    int          tries;
 
     tag = 25'h000_0800;
 
@@ -1638,6 +1640,7 @@ module ilex_l1d_tb;
         @(negedge clk);
         waited = waited + 1;
       end
+      old_tag = u_ref.last_read_tag;
       cycles(5);
       core_reset(8, 1'b0, tag);
       cycles(20);
@@ -1645,8 +1648,19 @@ module ilex_l1d_tb;
       u_l2.latency_min = 4;
       u_l2.latency_max = 12;
       load(0, w_new);
-      load(1, wa(tag + 25'd5, 52 + round, 3, 3), 1);
       wait_ports_ready(1000);
+      wait_quiet();
+
+      // Further misses until one reuses the stale read's tag
+      tries = 1;
+      while (u_ref.last_read_tag !== old_tag && tries < 20) begin
+        load(0, wa(tag + 25'd5, 54 + tries, 2, 3));
+        wait_quiet();
+        tries = tries + 1;
+      end
+      $display("NOTE (e) round %0d: stale read tag %02h reused by miss %0d", round, old_tag,
+               (u_ref.last_read_tag === old_tag) ? tries : -1);
+      load(1, wa(tag + 25'd5, 52 + round, 3, 3), 1);
       wait_quiet();
       load(0, w_old);
       load(1, w_new);
