@@ -397,10 +397,11 @@ foreach input $scan_inputs {
   lappend lengths "$index:[lindex $clocks 0]:$length"
 }
 set loose [llength [lsearch -all [dict values $scan_flops] 0]]
-if {$loose} { lappend chain_faults "$loose scan flip-flops on no chain" }
+if {$loose} { set chain_faults [linsert $chain_faults 0 "$loose scan flip-flops on no chain"] }
 if {![llength $scan_inputs]} { lappend chain_faults "no scan input" }
+set chained [expr {[dict size $scan_flops] - $loose}]
 verdict [expr {![llength $chain_faults]}] scan_chains \
-  "[dict size $scan_flops] scan flip-flops in chains {$lengths}, at most $chain_limit each [lrange $chain_faults 0 5]"
+  "$chained of [dict size $scan_flops] scan flip-flops in chains {$lengths}, at most $chain_limit each [lrange $chain_faults 0 5]"
 
 # =============================================================================
 # Routing layers and supply
