@@ -15,6 +15,9 @@ set chain_limit     600
 set halo_um         2.0
 set supply_layers   {ilex_bank_pair {M5 M6} ilex_l1d {M8 M9}}
 
+# Chains that leave a partition end in a lockup latch
+set lockup_levels   {ilex_bank_pair}
+
 set failures 0
 proc verdict {ok name text} {
   if {$ok} {
@@ -351,50 +354,69 @@ set lengths {}
 set scan_inputs [lsort -dictionary [lmap bterm [$block getBTerms] {
   if {[string match {scan_in\[*\]} [$bterm getName]]} { $bterm getName } else continue
 }]]
+# At the top a chain may pass through a hardened partition, whose own check
+# holds its flip-flops and lockup latch.
 foreach input $scan_inputs {
   set index [string trim [string range $input 7 end] {[]}]
   set net [[$block findBTerm $input] getNet]
   set clocks {}
+  set blocks {}
   set length 0
   set ended ""
-  while {$length <= 2 * $chain_limit} {
+  for {set step 0} {$step <= 2 * $chain_limit} {incr step} {
     set next ""
+    set entry_pin ""
     foreach entry [sinks_of $net] {
       lassign $entry kind sink
       if {$kind eq "port"} continue
       set inst [$sink getInst]
       set pin [[$sink getMTerm] getName]
-      set master [[$inst getMaster] getName]
-      if {[string match SDFH* $master] && $pin eq "SI"} { set next $inst }
-      if {[string match DLL* $master] && $pin eq "D"} { set ended $inst }
+      set master [$inst getMaster]
+      if {[string match SDFH* [$master getName]] && $pin eq "SI"} { set next $inst }
+      if {[string match DLL* [$master getName]] && $pin eq "D"} { set ended $inst }
+      if {[$master getType] eq "BLOCK" && [string match {scan_in\[*\]} $pin]} { set entry_pin $sink }
+      if {[string match DFF* [$master getName]] && $pin eq "D"} { set next $inst }
     }
-    if {$next eq ""} break
-    incr length
-    dict set scan_flops [$next getName] 1
-    lappend clocks [clock_root [[$next findITerm CLK] getNet]]
-    set net [[$next findITerm QN] getNet]
+    if {$next ne ""} {
+      incr length
+      dict set scan_flops [$next getName] 1
+      lappend clocks [clock_root [[$next findITerm CLK] getNet]]
+      set output [$next findITerm QN]
+      if {$output eq "NULL"} { set output [$next findITerm Q] }
+      set net [$output getNet]
+    } elseif {$entry_pin ne "" && $ended eq ""} {
+      set inst [$entry_pin getInst]
+      lappend blocks [$inst getName]
+      set pin [string map {scan_in scan_out} [[$entry_pin getMTerm] getName]]
+      set net [[$inst findITerm $pin] getNet]
+    } else {
+      break
+    }
   }
-  set clocks [lsort -unique $clocks]
-  if {$ended eq ""} {
-    lappend chain_faults "chain $index ends in no lockup latch"
-  } else {
+  set out_ports [lmap entry [sinks_of $net] {
+    lassign $entry kind sink
+    if {$kind eq "port"} { $sink getName } else continue
+  }]
+  if {$ended ne ""} {
     lappend clocks [clock_root [[$ended findITerm CLK] getNet]]
     set out_ports [lmap entry [sinks_of [[$ended findITerm Q] getNet]] {
       lassign $entry kind sink
       if {$kind eq "port"} { $sink getName } else continue
     }]
-    if {$out_ports ne [list "scan_out\[$index\]"]} {
-      lappend chain_faults "chain $index leaves on {$out_ports}"
-    }
+  } elseif {$design in $lockup_levels} {
+    lappend chain_faults "chain $index ends in no lockup latch"
+  }
+  if {$out_ports ne [list "scan_out\[$index\]"]} {
+    lappend chain_faults "chain $index leaves on {$out_ports}"
   }
   set clocks [lsort -unique $clocks]
-  if {[llength $clocks] != 1 || [lindex $clocks 0] eq ""} {
+  if {($length || $ended ne "") && ([llength $clocks] != 1 || [lindex $clocks 0] eq "")} {
     lappend chain_faults "chain $index on clocks {$clocks}"
   }
-  if {$length == 0 || $length > $chain_limit} {
+  if {(!$length && ![llength $blocks]) || $length > $chain_limit} {
     lappend chain_faults "chain $index holds $length flip-flops"
   }
-  lappend lengths "$index:[lindex $clocks 0]:$length"
+  lappend lengths "$index:[join [concat $blocks [lindex $clocks 0]] +]:$length"
 }
 set loose [llength [lsearch -all [dict values $scan_flops] 0]]
 if {$loose} { set chain_faults [linsert $chain_faults 0 "$loose scan flip-flops on no chain"] }
