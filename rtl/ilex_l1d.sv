@@ -84,8 +84,8 @@ module ilex_l1d
     .rst_n_out (ring_domain_rst_n)
   );
 
-  // With the core reset it clears the epoch bit, which survives core resets
-  // alone
+  // Ring reset in clk, for the epoch bit and the control synchronizer, which
+  // both survive a core reset alone
   ilex_reset_sync u_ring_reset_clk_sync (
     .clk       (clk),
     .rst_n_in  (ring_rst_n),
@@ -438,6 +438,7 @@ module ilex_l1d
     .ring_rst_n       (ring_domain_rst_n),
     .clk              (clk),
     .rst_n            (core_rst_n),
+    .ring_rst_clk_n   (ring_rst_clk_n),
     .ring_in_valid    (ring_in_valid),
     .ring_in_ready    (ring_in_ready),
     .ring_in_frame    (ring_in_frame),

@@ -11,6 +11,7 @@ module ilex_top_registers
   input  logic                       ring_rst_n,
   input  logic                       clk,
   input  logic                       rst_n,
+  input  logic                       ring_rst_clk_n,
 
   // Ring, master side and toward the first partition
   input  logic                       ring_in_valid,
@@ -28,7 +29,7 @@ module ilex_top_registers
 );
 
   localparam int INFO_W  = 21;
-  localparam int COUNT_W = 8;
+  localparam int COUNT_W = 16;
 
   localparam logic [RING_REG_W-1:0] REG_INFO      = 4'd0;
   localparam logic [RING_REG_W-1:0] REG_CONTROL   = 4'd1;
@@ -167,7 +168,7 @@ module ilex_top_registers
   assign status_write = reg_write && (reg_addr == REG_STATUS);
   assign status_base  = status_write ? (status_q & ~reg_wdata[1:0]) : status_q;
   assign count_base   = status_write ? 16'd0 : err_count_q;
-  assign count_sum    = 17'(count_base) + 17'(send_count_q);
+  assign count_sum    = {1'b0, count_base} + {1'b0, send_count_q};
 
   always_ff @(posedge ring_clk) begin
     if (!ring_rst_n) begin
@@ -205,10 +206,11 @@ module ilex_top_registers
     endcase
   end
 
-  // Control is quasi-static
+  // Control is quasi-static. Its synchronizer follows the ring reset, so a
+  // core reset alone leaves the control bits seen in clk unchanged.
   ilex_sync #(.WIDTH(1), .RESET_VALUE(1'b1)) u_control_sync (
     .clk      (clk),
-    .rst_n    (rst_n),
+    .rst_n    (ring_rst_clk_n),
     .async_in (control_q),
     .sync_out (log_stale_enable)
   );
