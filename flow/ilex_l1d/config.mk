@@ -46,7 +46,11 @@ endif
 PAIR_WIDTH            := $(word 1,$(PAIR_SIZE))
 PAIR_HEIGHT           := $(word 2,$(PAIR_SIZE))
 
-export ILEX_SPINE_WIDTH   = 45.0
+# The spine carries nearly all of the top's vertical wiring. At 45 um a global
+# route of the placed top overflowed on 7,509 edges, nearly all vertical in the
+# spine's southern half; at 52 um on 61, at 56 um on 4. With partitions of
+# 120 x 88 um, 56 um also gives the 1.6:1 outline.
+export ILEX_SPINE_WIDTH   = 56.0
 export ILEX_CHANNEL_WIDTH = 8.0
 export ILEX_CORE_MARGIN   = 1.08
 ILEX_ASPECT_RATIO        = 1.6
