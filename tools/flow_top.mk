@@ -47,8 +47,8 @@ VIEW_LIBS_slow     = $(strip $(call view_libs,SS))
 VIEW_LIBS_typical  = $(strip $(call view_libs,TT))
 VIEW_LIBS_fast     = $(strip $(call view_libs,FF))
 
-.PHONY: pair-abstract top-synth top-cells top-cells-one top-floorplan top-place top-place-check top-report \
-        top-early top-clean-layout
+.PHONY: pair-abstract top-synth top-cells top-cells-one top-floorplan top-place top-place-check \
+        top-report top-route-trial top-early top-clean-layout
 
 pair-abstract: $(PAIR_VIEW_LIB)
 
@@ -181,6 +181,12 @@ top-report:
 	$(TOP_ORFS) run RUN_SCRIPT=flow/ilex_l1d/report_place.tcl \
 	  RUN_LOG_NAME_STEM=3_8_report REPORT_SDC=$(TOP_SDC)
 	grep "^PLACE" $(TOP_LOGS)/3_8_report.log
+
+# Global route of the placed top, to judge the floorplan by its overflow
+top-route-trial:
+	rm -f $(TOP_LOGS)/3_9_route_trial.log
+	$(TOP_ORFS) run RUN_SCRIPT=flow/ilex_l1d/route_trial.tcl RUN_LOG_NAME_STEM=3_9_route_trial
+	grep -E "GRT-0018|^Total  " $(TOP_LOGS)/3_9_route_trial.log
 
 top-clean-layout:
 	rm -rf $(TOP_BUILD)/results $(TOP_BUILD)/logs $(TOP_BUILD)/reports $(TOP_BUILD)/objects
