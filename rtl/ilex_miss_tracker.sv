@@ -332,6 +332,7 @@ module ilex_miss_tracker
     for (int e = 0; e < MISS_ENTRIES; e++) begin
       logic merge;
       logic load;
+      logic id_source;
       merge       = hit[e] && accept[entry_bank_q[e]];
       write_words[e] = '0;
       write_id[e]    = '0;
@@ -342,9 +343,12 @@ module ilex_miss_tracker
       for (int k = 0; k < SLOTS; k++) begin
         alloc_source[e][k] = free_onehot[k][e] && slot_alloc[k];
         write_source[e][k] = alloc_source[e][k] || (merge && slot_sel[k][entry_bank_q[e]]);
+        // The ID only counts where its valid bit is set, so it is taken from
+        // the entry's slot without waiting for the answer.
+        id_source = entry_valid_q[e] ? slot_sel[k][entry_bank_q[e]] : free_onehot[k][e];
         write_words[e][slot_word[k]] = write_words[e][slot_word[k]] | write_source[e][k];
         load        = load | (write_source[e][k] && (slot_kind[k] == MISS_LOAD));
-        write_id[e] = write_id[e] | ({ID_W{write_source[e][k]}} & slot_id[k]);
+        write_id[e] = write_id[e] | ({ID_W{id_source}} & slot_id[k]);
         write_bank[e] = write_bank[e] | ({BANK_W{free_onehot[k][e]}} & slot_bank[k]);
         write_set[e]  = write_set[e]  | ({SET_W{free_onehot[k][e]}}  & slot_set[k]);
         write_tag[e]  = write_tag[e]  | ({TAG_W{free_onehot[k][e]}}  & slot_tag[k]);
