@@ -11,7 +11,8 @@ module ilex_l1d_tb;
 
   localparam int MISS_ENTRIES = 16;
   localparam int TAG_W        = $clog2(MISS_ENTRIES) + 4;
-  localparam int CYCLE_LIMIT  = 60000;
+  localparam int CYCLE_LIMIT  = 30000;
+  localparam int ERROR_LIMIT  = 60;
 
   localparam logic [24:0] FLUSH_TAG = 25'h1F0_0001;
 
@@ -346,11 +347,16 @@ module ilex_l1d_tb;
     end
   end
 
-  // Watchdog
+  // Watchdog, and an early end once the run has clearly failed
   always @(posedge clk) begin
-    if (cycle > CYCLE_LIMIT) begin
+    if (cycle > longint'(CYCLE_LIMIT)) begin
       $display("ERROR watchdog: run exceeded %0d cycles in case %s", CYCLE_LIMIT, case_name);
       report_stuck();
+      $display("BENCH FAIL");
+      $finish;
+    end
+    if (total_errors() > ERROR_LIMIT) begin
+      $display("ERROR more than %0d errors, run stopped in case %s", ERROR_LIMIT, case_name);
       $display("BENCH FAIL");
       $finish;
     end
@@ -461,6 +467,8 @@ module ilex_l1d_tb;
     if (waited >= limit) begin
       fail($sformatf("requests did not complete within %0d cycles", limit));
       report_stuck();
+      $display("BENCH FAIL");
+      $finish;
     end
     cycles(24);
   endtask
@@ -469,7 +477,7 @@ module ilex_l1d_tb;
   task automatic wait_wb_idle(input int quiet = 120, input int limit = 6000);
     int waited;
     waited = 0;
-    while (cycle - u_l2.last_wb_cycle < quiet && waited < limit) begin
+    while (cycle - u_l2.last_wb_cycle < longint'(quiet) && waited < limit) begin
       @(negedge clk);
       waited = waited + 1;
     end
@@ -704,7 +712,7 @@ module ilex_l1d_tb;
     longint      fills_before;
     int          figure;
     int          latency;
-    int          window;
+    longint      window;
 
     tag = 25'h000_0100;
 
@@ -773,7 +781,7 @@ module ilex_l1d_tb;
     window       = 1500;
     start_count  = accepted_requests();
     fills_before = u_ref.fills_accepted;
-    cycles(window);
+    cycles(int'(window));
     end_count = accepted_requests();
     figure    = int'(((end_count - start_count) * 100 + window / 2) / window);
     $display("FIGURE requests_per_100_cycles %0d", figure);
@@ -1308,7 +1316,7 @@ module ilex_l1d_tb;
     clear_top_errors();
     w = wa(tag, 17, 5, 6);
     u_l2.poison_always[w] = 1'b1;
-    load(0, w, 0, 8'h5A);
+    load(0, w, 0, 'h5A);
     wait_quiet();
     cycles(40);
     if (u_ref.poison_returned != 1) begin
@@ -1327,7 +1335,7 @@ module ilex_l1d_tb;
     if (value !== 32'd1) begin
       fail($sformatf("ERR_COUNT %0d after one fill error", value));
     end
-    load(1, w, 0, 8'h21);
+    load(1, w, 0, 'h21);
     wait_quiet();
     u_l2.poison_always.delete(w);
     load(0, w);
@@ -1489,7 +1497,7 @@ module ilex_l1d_tb;
     repeat (3) @(posedge ring_clk);
     @(negedge clk);
     ring_run = 1'b0;
-    repeat (8) @(posedge ring_clk);
+    repeat (10) @(posedge ring_clk);
     u_ring.send_queue.delete();
     u_ring.received.delete();
     u_ring.first_offer_cycle = -1;
@@ -1738,6 +1746,8 @@ module ilex_l1d_tb;
     int tags;
     int sets;
     int banks;
+    int store_share;
+    int gap_share;
 
     case_begin($sformatf("random traffic seed %0d", seed_arg));
     tags  = 4;
@@ -1759,7 +1769,9 @@ module ilex_l1d_tb;
     fork
       ring_reads_in_background();
     join_none
-    random_traffic((seed_arg % 3 == 0) ? 500 : 1200, tags, sets, banks, 40, 15);
+    store_share = 25 + random_below(40);
+    gap_share   = random_below(30);
+    random_traffic((seed_arg % 3 == 0) ? 500 : 1200, tags, sets, banks, store_share, gap_share);
     if (seed_arg % 3 == 2) begin
       cycles(400);
       core_reset(10, 1'b1, 25'h000_0900);
@@ -1771,7 +1783,7 @@ module ilex_l1d_tb;
       cycles(150);
       u_l2.wb_stall = 1'b0;
     end
-    random_traffic((seed_arg % 3 == 0) ? 300 : 1000, tags, sets, banks, 40, 15);
+    random_traffic((seed_arg % 3 == 0) ? 300 : 1000, tags, sets, banks, store_share, gap_share);
     wait_quiet(12000);
     u_l2.error_percent = 0;
     ring_background    = 1'b0;

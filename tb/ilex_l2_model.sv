@@ -124,7 +124,7 @@ module ilex_l2_model #(
   task automatic delay_all(input int cycles);
     for (int i = 0; i < SLOTS; i++) begin
       if (slot_busy[i] && i != offered_slot) begin
-        slot_due[i] = cycle + cycles;
+        slot_due[i] = cycle + longint'(cycles);
       end
     end
   endtask
@@ -216,7 +216,7 @@ module ilex_l2_model #(
       slot_addr[free_slot]  = w;
       slot_data[free_slot]  = {high_word, low_word};
       slot_error[free_slot] = 1'b0;
-      slot_due[free_slot]   = cycle + latency;
+      slot_due[free_slot]   = cycle + longint'(latency);
       slot_order[free_slot] = order_count;
       order_count           = order_count + 1;
       outstanding           = outstanding + 1;

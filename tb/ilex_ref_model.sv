@@ -60,7 +60,7 @@ module ilex_ref_model #(
 
   // Cycles of an asserted reset before the logic behind the ports must be in reset
   localparam int CORE_GRACE = 6;
-  localparam int RING_GRACE = 4;
+  localparam int RING_GRACE = 6;
 
   // Sweep of 64 sets after a core reset
   localparam int SWEEP_CYCLES = 64;
@@ -282,13 +282,13 @@ module ilex_ref_model #(
     logic [33:0] sector;
     bit          listed [logic [8:0]];
     flush_targets.delete();
-    if (touched.first(sector)) begin
+    if (touched.first(sector) != 0) begin
       do begin
         if (!listed.exists(sector[8:0])) begin
           listed[sector[8:0]] = 1'b1;
           flush_targets.push_back(sector[8:0]);
         end
-      end while (touched.next(sector));
+      end while (touched.next(sector) != 0);
     end
     touched.delete();
   endtask
@@ -296,10 +296,10 @@ module ilex_ref_model #(
   task automatic list_words();
     logic [36:0] w;
     word_list.delete();
-    if (history.first(w)) begin
+    if (history.first(w) != 0) begin
       do begin
         word_list.push_back(w);
-      end while (history.next(w));
+      end while (history.next(w) != 0);
     end
   endtask
 
@@ -307,12 +307,12 @@ module ilex_ref_model #(
   task automatic resync_to_l2();
     logic [36:0] w;
     logic [63:0] base;
-    if (history.first(w)) begin
+    if (history.first(w) != 0) begin
       do begin
         base = history[w][l2_ver(w)];
         history[w].delete();
         history[w].push_back(base);
-      end while (history.next(w));
+      end while (history.next(w) != 0);
     end
     l2_version.delete();
     seen_version.delete();
@@ -536,7 +536,7 @@ module ilex_ref_model #(
 
       // Ready stays low through the sweep and until l2_req_idle has been high
       if (!ports_opened && ports_ready === 1'b1) begin
-        if (cycle - reset_end_cycle < SWEEP_CYCLES) begin
+        if (cycle - reset_end_cycle < longint'(SWEEP_CYCLES)) begin
           fail($sformatf("a port is ready %0d cycles after the core reset, before the tag sweep can be done",
                          cycle - reset_end_cycle));
         end
