@@ -547,8 +547,14 @@ module ilex_miss_tracker
     end
   end
 
+  // The check address is reset because it drives the write-back hold
+  // compare, whose result picks the request register's next value.
   always_ff @(posedge clk) begin
-    if (select) begin
+    if (!rst_n) begin
+      check_entry_q <= '0;
+      check_word_q  <= '0;
+      check_addr_q  <= '0;
+    end else if (select) begin
       check_entry_q <= chosen_entry;
       check_word_q  <= chosen_word;
       check_addr_q  <= {chosen_tag, chosen_set, chosen_word, chosen_bank};
