@@ -33,7 +33,7 @@ while {[lindex $m7_tracks $first] < $core_lx + 2 * $dbu || $first % 3 != 1} {
 }
 set m7_offset  [expr {double([lindex $m7_tracks $first] - $core_lx) / $dbu}]
 set m7_spacing [expr {double($m7_pitch) / $dbu - $m7_width}]
-set m7_strap_pitch [expr {28 * 3 * double($m7_pitch) / $dbu}]
+set m7_strap_pitch [expr {14 * 3 * double($m7_pitch) / $dbu}]
 
 # ---- Core grid ---------------------------------------------------------------
 
@@ -85,6 +85,11 @@ add_pdn_connect -grid pair -layers [list [$pair_supply_layer getName] M7] -cut_p
 
 # ---- Write-back macros -------------------------------------------------------
 
+# The macro's rails run on M4 across its width. The core's M5 straps cross it
+# only once or twice, which left the worst drop of the top at its pins, so
+# the macro gets M5 straps of its own.
 define_pdn_grid -name wb_ram -macro -cells fakeregfile_128x64 -voltage_domains CORE \
   -orient {R0 MY} -halo {2.0 2.0 2.0 2.0}
+add_pdn_stripe -grid wb_ram -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.5
 add_pdn_connect -grid wb_ram -layers {M4 M5}
+add_pdn_connect -grid wb_ram -layers {M5 M6}
