@@ -363,7 +363,7 @@ module ilex_l1d_tb;
   end
 
   // ===========================================================================
-  // Helpers
+  // Bench tasks
   // ===========================================================================
 
   function automatic int total_errors();
@@ -546,7 +546,7 @@ module ilex_l1d_tb;
   endtask
 
   // ===========================================================================
-  // Ring helpers
+  // Ring tasks
   // ===========================================================================
 
   task automatic ring_read(input int hop, input logic [3:0] register, output logic [31:0] value);

@@ -1,5 +1,5 @@
 // -----------------------------------------------------------------------------
-// ilex_tb_pkg.sv : testbench types, address helpers and random numbers
+// ilex_tb_pkg.sv : testbench types, address functions and random numbers
 // -----------------------------------------------------------------------------
 
 package ilex_tb_pkg;
