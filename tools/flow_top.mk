@@ -20,13 +20,7 @@ TOP_VIEWS    := $(TOP_BUILD)/abstract
 # The top's own RTL and the partition's, which stays a black box. Macro
 # models are left out, so that their Liberty cells stand.
 TOP_DESIGN   := designs/ilex_l1d.json
-TOP_SOURCES   = $(if $(wildcard $(TOP_DESIGN)), \
-                  $(shell python3 scripts/design_files.py $(TOP_DESIGN) files), \
-                  rtl/ilex_pkg.sv rtl/ilex_clock_gate.sv rtl/ilex_sync.sv rtl/ilex_reset_sync.sv \
-                  rtl/ilex_ring_station.sv rtl/ilex_wb_ram.sv rtl/ilex_wb_buffer.sv \
-                  rtl/ilex_miss_tracker.sv rtl/ilex_port_buffer.sv rtl/ilex_request_crossbar.sv \
-                  rtl/ilex_return_crossbar.sv rtl/ilex_l2_interface.sv rtl/ilex_top_registers.sv \
-                  rtl/ilex_bank_pair.sv rtl/ilex_l1d.sv)
+TOP_SOURCES   = $(shell python3 scripts/design_files.py $(TOP_DESIGN) files)
 TOP_SYNTH_SOURCES = $(filter-out rtl/macros/%,$(TOP_SOURCES))
 
 # ---------------------------------------------------------------- partition views
