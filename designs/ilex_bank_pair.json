@@ -79,8 +79,11 @@
       "+test=errors",
       "+test=ring",
       "+test=core_reset",
-      "+test=random +seed=1"
-    ]
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=random +seed=3"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/spec.rst",
   "model": null,

@@ -78,8 +78,11 @@
       "+test=errors",
       "+test=ring",
       "+test=core_reset",
-      "+test=random +seed=1"
-    ]
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=random +seed=3"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/spec.rst",
   "model": "tb/ilex_ref_model.sv",

@@ -683,15 +683,15 @@ module ilex_miss_tracker
     end
 
     one_entry_per_set : assert property (
-      @(posedge clk) disable iff (!rst_n)
+      @(posedge clk) disable iff (rst_n !== 1'b1)
       (bank_hits & (bank_hits - 1'b1)) == '0);
 
     entry_holds_offered_sector : assert property (
-      @(posedge clk) disable iff (!rst_n)
+      @(posedge clk) disable iff (rst_n !== 1'b1)
       !taken[b] || tag_agrees);
 
     full_store_never_merges : assert property (
-      @(posedge clk) disable iff (!rst_n)
+      @(posedge clk) disable iff (rst_n !== 1'b1)
       !(matched[b] && taken[b] && (miss_kind[b] == MISS_STORE_FULL)));
   end
 

@@ -93,7 +93,7 @@ module ilex_request_crossbar
 
   for (genvar b = 0; b < BANKS; b++) begin : g_check
     credits_within_queue : assert property (
-      @(posedge clk) disable iff (!rst_n)
+      @(posedge clk) disable iff (rst_n !== 1'b1)
       credit_count_q[b] <= 3'(QUEUE_DEPTH));
   end
 

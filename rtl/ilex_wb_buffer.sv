@@ -363,7 +363,7 @@ module ilex_wb_buffer
   // ===========================================================================
 
   evict_into_reserved_slot : assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (rst_n !== 1'b1)
     !evict_any || victim_busy_q[evict_bank]);
 
 endmodule
