@@ -418,6 +418,17 @@ foreach input $scan_inputs {
   }
   lappend lengths "$index:[join [concat $blocks [lindex $clocks 0]] +]:$length"
 }
+# Plain flip-flops stand only as synchronizer first stages or in a chain
+set plain {}
+foreach inst $cells {
+  if {![string match DFF* [[$inst getMaster] getName]]} continue
+  if {[string match *stage1_q* [$inst getName]] || [dict exists $scan_flops [$inst getName]]} continue
+  lappend plain [$inst getName]
+}
+if {[llength $plain]} {
+  lappend chain_faults "[llength $plain] flip-flops without scan, such as [lrange $plain 0 2]"
+}
+
 set loose [llength [lsearch -all [dict values $scan_flops] 0]]
 if {$loose} { set chain_faults [linsert $chain_faults 0 "$loose scan flip-flops on no chain"] }
 if {![llength $scan_inputs]} { lappend chain_faults "no scan input" }
