@@ -5,7 +5,7 @@
 module ilex_l1d
   import ilex_pkg::*;
 #(
-  parameter int MISS_ENTRIES = 16,
+  parameter int MISS_ENTRIES = 24,
   parameter int L2_TAG_W     = $clog2(MISS_ENTRIES) + 4
 ) (
   input  logic                         clk,

@@ -9,7 +9,7 @@ module ilex_l1d_tb;
   import ilex_pkg::*;
   import ilex_tb_pkg::*;
 
-  localparam int MISS_ENTRIES = 16;
+  localparam int MISS_ENTRIES = 24;
   localparam int TAG_W        = $clog2(MISS_ENTRIES) + 4;
   localparam int CYCLE_LIMIT  = 30000;
   localparam int ERROR_LIMIT  = 60;
