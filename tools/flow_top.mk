@@ -6,7 +6,7 @@
 # layout is ORFS run on laypnr. One run at a time, on TOP_THREADS threads.
 
 TOP_THREADS  ?= 4
-MISS_ENTRIES ?= 16
+MISS_ENTRIES ?= 24
 
 TOP_BUILD    := $(BUILD)/ilex_l1d
 TOP_CONFIG   := flow/ilex_l1d/config.mk
