@@ -4,3 +4,5 @@ pair_place_02,ilex_bank_pair,3_place,0.000,0.000,-0.011,0.100,,3319,53.3,outline
 pair_cts_01,ilex_bank_pair,4_cts,0.000,0.000,0.013,,,,,tree of 311 buffers; 2608 hold buffers; worst setup +0.030 ns
 pair_grt_01,ilex_bank_pair,5_1_grt,0.000,0.000,,12 gcells on M6,,,,macro pins put on tracks by place_macro; worst setup +0.056 ns
 pair_place_03,ilex_bank_pair,3_place,0.000,0.000,-0.002,,,3315,53.2,chains stitched after the first global placement; worst setup +0.099 ns
+pair_cts_02,ilex_bank_pair,4_cts,0.000,0.000,0.009,,,,,chains stitched before main placement; worst setup +0.065 ns
+pair_grt_02,ilex_bank_pair,5_1_grt,0.000,0.000,,9 gcells on M6,,,,wire 214070 um; worst setup +0.080 ns
