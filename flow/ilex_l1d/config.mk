@@ -88,7 +88,35 @@ export TNS_END_PERCENT       = 100
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(TOP_FLOW_DIR)/place_repair.tcl
 
+# ---- Clock tree --------------------------------------------------------------
+
+# The write-back macros leave the clock net for the tree and join a register
+# leaf behind it. Repair waits for the constraints to be read again against
+# the built tree. The skew bound keeps the port registers inside the sign-off
+# window of 30 ps about the mean.
+export TOP_FLOW_DIR
+export TOP_FLOW_SDC           = $(PROJECT_ROOT)/constraints/ilex_l1d_flow.sdc
+export PRE_CTS_TCL            = $(TOP_FLOW_DIR)/pre_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(TOP_FLOW_DIR)/post_cts.tcl
+export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -max_skew 40
+export SETUP_SLACK_MARGIN     = 0
+export HOLD_SLACK_MARGIN      = 15
+
 # ---- Routing -----------------------------------------------------------------
 
 export MIN_ROUTING_LAYER     = M2
 export MAX_ROUTING_LAYER     = M7
+export POST_DETAIL_ROUTE_TCL = $(TOP_FLOW_DIR)/check_m7.tcl
+
+# ---- Finish ------------------------------------------------------------------
+
+# M8 and M9 have no resistance in the platform, which stops the drop
+# analysis of the final report.
+export PRE_FINAL_REPORT_TCL  = $(TOP_FLOW_DIR)/final_rc.tcl
+export SKIP_REPORT_METRICS   = 1
+
+# The partitions' layout comes from their own GDS. The memories have none.
+PAIR_GDS                    ?= $(PROJECT_ROOT)/build/ilex_bank_pair/results/asap7/ilex_bank_pair/base/6_final.gds
+export ADDITIONAL_GDS        = $(PAIR_GDS)
+export GDS_ALLOW_EMPTY       = fake.*

@@ -11,7 +11,16 @@ foreach lib $::env(VIEW_LIBS) {
   read_liberty $lib
 }
 read_db $::env(VIEW_DB)
+
+# Behind a built tree the budgets count from the mean clock arrival, and the
+# view carries the tree's latency.
+if {$::env(VIEW_CLOCKS) eq "propagated"} {
+  set ::clock_tree_built 1
+}
 read_sdc $::env(VIEW_SDC)
+if {$::env(VIEW_CLOCKS) eq "propagated"} {
+  set_propagated_clock [all_clocks]
+}
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 
 # ---- Timing view -------------------------------------------------------------
