@@ -42,7 +42,7 @@ VIEW_LIBS_typical  = $(strip $(call view_libs,TT))
 VIEW_LIBS_fast     = $(strip $(call view_libs,FF))
 
 .PHONY: pair-abstract top-synth top-cells top-cells-one top-floorplan top-place top-place-check \
-        top-report top-route-trial top-early top-clean-layout
+        top-report top-clock-report top-route-trial top-cts top-route top-finish top-early top-clean-layout
 
 pair-abstract: $(PAIR_VIEW_LIB)
 
@@ -59,6 +59,7 @@ $(PAIR_VIEW_SDC): $(wildcard constraints/ilex_bank_pair_*.sdc)
 define pair_view
 	@echo "pair view $(1)"
 	@VIEW_DB=$(PAIR_VIEW_DB) VIEW_SDC=$(PAIR_VIEW_SDC) VIEW_CORNER=$(1) VIEW_DIR=$(TOP_VIEWS) \
+	VIEW_CLOCKS=$(if $(findstring 3_place,$(PAIR_VIEW_DB)),ideal,propagated) \
 	VIEW_LIBS="$(VIEW_LIBS_$(1))" \
 	  $(LAYOUT_EXE) -threads $(TOP_THREADS) -no_init -exit flow/ilex_l1d/pair_views.tcl \
 	  > $(TOP_VIEWS)/pair_views_$(1).log 2>&1 \
@@ -148,7 +149,7 @@ TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # A new netlist restarts the layout from the floorplan
 $(TOP_RESULTS)/1_2_yosys.v: $(TOP_SYNTH)
 	mkdir -p $(TOP_RESULTS)
-	rm -f $(TOP_RESULTS)/1_synth.* $(TOP_RESULTS)/2_* $(TOP_RESULTS)/3_*
+	rm -f $(TOP_RESULTS)/1_synth.* $(TOP_RESULTS)/[2-6]_*
 	cp $(TOP_SYNTH) $@
 	cp $(TOP_SDC) $(TOP_RESULTS)/1_2_yosys.sdc
 
@@ -170,17 +171,36 @@ top-place-check:
 	@! grep -E "^CHECK FAIL" $(TOP_LOGS)/3_7_check.log
 
 # Slack of the placed top at each corner, and its worst paths
+REPORT_STAGE ?= 3_place
 top-report:
-	rm -f $(TOP_LOGS)/3_8_report.log
+	rm -f $(TOP_LOGS)/$(REPORT_STAGE)_report.log
 	$(TOP_ORFS) run RUN_SCRIPT=flow/ilex_l1d/report_place.tcl \
-	  RUN_LOG_NAME_STEM=3_8_report REPORT_SDC=$(TOP_SDC)
-	grep "^PLACE" $(TOP_LOGS)/3_8_report.log
+	  RUN_LOG_NAME_STEM=$(REPORT_STAGE)_report REPORT_SDC=$(TOP_SDC) REPORT_STAGE=$(REPORT_STAGE)
+	grep "^STAGE" $(TOP_LOGS)/$(REPORT_STAGE)_report.log
 
 # Global route of the placed top, to judge the floorplan by its overflow
 top-route-trial:
 	rm -f $(TOP_LOGS)/3_9_route_trial.log
 	$(TOP_ORFS) run RUN_SCRIPT=flow/ilex_l1d/route_trial.tcl RUN_LOG_NAME_STEM=3_9_route_trial
 	grep -E "GRT-0018|^Total  " $(TOP_LOGS)/3_9_route_trial.log
+
+# Clock tree, routing and the GDS, each stage saved as a database and the
+# last as the DEF that sign-off reads
+top-cts: $(TOP_RESULTS)/1_2_yosys.v
+	$(TOP_ORFS) cts
+
+# Insertion delay and skew at the port registers of a saved stage
+top-clock-report:
+	rm -f $(TOP_LOGS)/$(REPORT_STAGE)_clock.log
+	$(TOP_ORFS) run RUN_SCRIPT=flow/ilex_l1d/report_stage_clock.tcl \
+	  RUN_LOG_NAME_STEM=$(REPORT_STAGE)_clock REPORT_SDC=$(TOP_SDC) REPORT_STAGE=$(REPORT_STAGE)
+	grep -A1 "^CLOCK\|^PORTS" $(TOP_LOGS)/$(REPORT_STAGE)_clock.log
+
+top-route: $(TOP_RESULTS)/1_2_yosys.v
+	$(TOP_ORFS) route
+
+top-finish: $(TOP_RESULTS)/1_2_yosys.v
+	$(TOP_ORFS) finish
 
 top-clean-layout:
 	rm -rf $(TOP_BUILD)/results $(TOP_BUILD)/logs $(TOP_BUILD)/reports $(TOP_BUILD)/objects
