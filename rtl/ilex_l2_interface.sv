@@ -190,48 +190,110 @@ module ilex_l2_interface
   assign {fill_head_tag, fill_head_error, fill_head_data} = fill_entry_q[fill_head_q];
 
   // ===========================================================================
-  // Write-back beat register, halves in round robin
+  // Write-back beat registers, halves in round robin
   // ===========================================================================
 
+  // A skid register stands behind the output register, so the take of a beat
+  // depends on registers alone and l2_wb_ready only enables registers. The
+  // halves are offered a beat whenever the skid register is empty. The skid
+  // register copies every beat taken, and its valid bit says whether the copy
+  // is still needed, which keeps l2_wb_ready off its enables.
+  localparam int SLOT_W = $clog2(WB_SLOTS);
+  localparam int CTRL_W = WORD_ADDR_W + SLOT_W + 1;
+
   logic                      wb_valid_q;
-  logic [WORD_ADDR_W-1:0]    wb_addr_q;
+  logic [CTRL_W-1:0]         wb_ctrl_q;
   logic [DATA_W-1:0]         wb_data_q;
-  logic [$clog2(WB_SLOTS)-1:0] wb_slot_q;
-  logic                      wb_last_q;
+  logic                      skid_valid_q;
+  logic [CTRL_W-1:0]         skid_ctrl_q;
+  logic [DATA_W-1:0]         skid_data_q;
   logic                      wb_turn_q;
-  logic                      wb_free;
+  logic                      wb_open;
   logic                      wb_half;
+  logic                      wb_in_valid;
+  logic [CTRL_W-1:0]         wb_in_ctrl;
+  logic                      wb_advance;
+  logic                      wb_load;
 
-  assign wb_free = !wb_valid_q || l2_wb_ready;
-  assign wb_half = (beat_valid[0] && beat_valid[1]) ? wb_turn_q : beat_valid[1];
+  logic [WORD_ADDR_W-1:0]    wb_addr_q;
+  logic [SLOT_W-1:0]         wb_slot_q;
+  logic                      wb_last_q;
+  logic [WORD_ADDR_W-1:0]    skid_addr_q;
 
-  assign beat_take[0] = wb_free && beat_valid[0] && !wb_half;
-  assign beat_take[1] = wb_free && beat_valid[1] && wb_half;
+  assign wb_open     = !skid_valid_q;
+  assign wb_half     = (beat_valid[0] && beat_valid[1]) ? wb_turn_q : beat_valid[1];
+  assign wb_in_valid = wb_open && (|beat_valid);
+  assign wb_in_ctrl  = {beat_addr[wb_half], beat_slot[wb_half], beat_last[wb_half]};
+  assign wb_advance  = !wb_valid_q || l2_wb_ready;
+  assign wb_load     = wb_advance && (skid_valid_q || wb_in_valid);
+
+  assign beat_take[0] = wb_open && beat_valid[0] && !wb_half;
+  assign beat_take[1] = wb_open && beat_valid[1] && wb_half;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      wb_valid_q <= 1'b0;
-      wb_addr_q  <= '0;
-      wb_data_q  <= '0;
-      wb_slot_q  <= '0;
-      wb_last_q  <= 1'b0;
-      wb_turn_q  <= 1'b0;
-    end else if (wb_free) begin
-      wb_valid_q <= |beat_valid;
-      if (|beat_valid) begin
-        wb_addr_q <= beat_addr[wb_half];
-        wb_data_q <= beat_data[wb_half];
-        wb_slot_q <= beat_slot[wb_half];
-        wb_last_q <= beat_last[wb_half];
+      wb_valid_q   <= 1'b0;
+      skid_valid_q <= 1'b0;
+      wb_turn_q    <= 1'b0;
+    end else begin
+      if (wb_advance) begin
+        wb_valid_q   <= skid_valid_q || wb_in_valid;
+        skid_valid_q <= 1'b0;
+      end else if (wb_in_valid) begin
+        skid_valid_q <= 1'b1;
+      end
+      if (wb_in_valid) begin
         wb_turn_q <= !wb_half;
       end
     end
   end
 
-  // The half is address bit 5, the top bit of the bank
-  assign release_valid[0] = wb_valid_q && l2_wb_ready && wb_last_q && !wb_addr_q[2];
-  assign release_valid[1] = wb_valid_q && l2_wb_ready && wb_last_q && wb_addr_q[2];
-  assign release_slot     = wb_slot_q;
+  // Address, slot and last are reset, because they reach the read hold
+  // compare and the slot release. The data are not.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      wb_ctrl_q   <= '0;
+      skid_ctrl_q <= '0;
+    end else begin
+      if (wb_load) begin
+        wb_ctrl_q <= skid_valid_q ? skid_ctrl_q : wb_in_ctrl;
+      end
+      if (wb_in_valid) begin
+        skid_ctrl_q <= wb_in_ctrl;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (wb_load) begin
+      wb_data_q <= skid_valid_q ? skid_data_q : beat_data[wb_half];
+    end
+    if (wb_in_valid) begin
+      skid_data_q <= beat_data[wb_half];
+    end
+  end
+
+  assign {wb_addr_q, wb_slot_q, wb_last_q} = wb_ctrl_q;
+  assign skid_addr_q = skid_ctrl_q[CTRL_W-1 -: WORD_ADDR_W];
+
+  // A slot is released one cycle after L2 takes its last beat. The half is
+  // address bit 5, the top bit of the bank.
+  logic [1:0]                    release_valid_q;
+  logic [SLOT_W-1:0]             release_slot_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      release_valid_q <= '0;
+      release_slot_q  <= '0;
+    end else begin
+      release_slot_q     <= wb_slot_q;
+      release_valid_q[0] <= wb_valid_q && l2_wb_ready && wb_last_q && !wb_addr_q[2];
+      release_valid_q[1] <= wb_valid_q && l2_wb_ready && wb_last_q && wb_addr_q[2];
+    end
+  end
+
+  assign release_valid = release_valid_q;
+  assign release_slot  = release_slot_q;
 
   // The word goes out in both halves of the beat, and the mask selects the
   // half given by address bit 3
@@ -240,6 +302,8 @@ module ilex_l2_interface
   assign l2_wb_data  = {wb_data_q, wb_data_q};
   assign l2_wb_mask  = wb_addr_q[0] ? 16'hFF00 : 16'h00FF;
 
-  assign out_hold = wb_valid_q && (wb_addr_q == query_addr);
+  // A word in either beat register has left its slot but not yet reached L2
+  assign out_hold = (wb_valid_q && (wb_addr_q == query_addr))
+                 || (skid_valid_q && (skid_addr_q == query_addr));
 
 endmodule
