@@ -260,6 +260,7 @@ module ilex_l1d
   logic [1:0][1:0]           wb_reserve_bank;
   logic [1:0][TAG_W-1:0]     wb_reserve_tag;
   logic [1:0][SET_W-1:0]     wb_reserve_set;
+  logic [1:0]                wb_reserve_cancel;
   logic                      fill_head_valid;
   logic [L2_TAG_W-1:0]       fill_head_tag;
   logic [BEAT_W-1:0]         fill_head_data;
@@ -302,6 +303,7 @@ module ilex_l1d
     .wb_reserve_bank   (wb_reserve_bank),
     .wb_reserve_tag    (wb_reserve_tag),
     .wb_reserve_set    (wb_reserve_set),
+    .wb_reserve_cancel (wb_reserve_cancel),
     .fill_head_valid   (fill_head_valid),
     .fill_head_tag     (fill_head_tag),
     .fill_head_data    (fill_head_data),
@@ -346,31 +348,32 @@ module ilex_l1d
     ilex_wb_buffer #(
       .HALF (1'(h))
     ) u_wb_buffer (
-      .clk           (clk),
-      .rst_n         (core_rst_n),
-      .scan_en       (scan_en),
-      .evict_valid   (evict_valid[4*h +: 4]),
-      .evict_word    (evict_word[4*h +: 4]),
-      .evict_data    (evict_data[4*h +: 4]),
-      .evict_last    (evict_last[4*h +: 4]),
-      .evict_none    (evict_none[4*h +: 4]),
-      .evict_take    (evict_take[4*h +: 4]),
-      .free_avail    (wb_free[h]),
-      .victim_busy   (wb_victim_busy[4*h +: 4]),
-      .reserve_valid (wb_reserve_valid[h]),
-      .reserve_bank  (wb_reserve_bank[h]),
-      .reserve_tag   (wb_reserve_tag[h]),
-      .reserve_set   (wb_reserve_set[h]),
-      .query_addr    (req_addr),
-      .hold          (wb_hold[h]),
-      .beat_valid    (beat_valid[h]),
-      .beat_addr     (beat_addr[h]),
-      .beat_data     (beat_data[h]),
-      .beat_slot     (beat_slot[h]),
-      .beat_last     (beat_last[h]),
-      .beat_take     (beat_take[h]),
-      .release_valid (release_valid[h]),
-      .release_slot  (release_slot)
+      .clk            (clk),
+      .rst_n          (core_rst_n),
+      .scan_en        (scan_en),
+      .evict_valid    (evict_valid[4*h +: 4]),
+      .evict_word     (evict_word[4*h +: 4]),
+      .evict_data     (evict_data[4*h +: 4]),
+      .evict_last     (evict_last[4*h +: 4]),
+      .evict_none     (evict_none[4*h +: 4]),
+      .evict_take     (evict_take[4*h +: 4]),
+      .free_avail     (wb_free[h]),
+      .victim_busy    (wb_victim_busy[4*h +: 4]),
+      .reserve_valid  (wb_reserve_valid[h]),
+      .reserve_bank   (wb_reserve_bank[h]),
+      .reserve_tag    (wb_reserve_tag[h]),
+      .reserve_set    (wb_reserve_set[h]),
+      .reserve_cancel (wb_reserve_cancel[h]),
+      .query_addr     (req_addr),
+      .hold           (wb_hold[h]),
+      .beat_valid     (beat_valid[h]),
+      .beat_addr      (beat_addr[h]),
+      .beat_data      (beat_data[h]),
+      .beat_slot      (beat_slot[h]),
+      .beat_last      (beat_last[h]),
+      .beat_take      (beat_take[h]),
+      .release_valid  (release_valid[h]),
+      .release_slot   (release_slot)
     );
   end
 

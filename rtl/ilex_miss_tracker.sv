@@ -36,6 +36,7 @@ module ilex_miss_tracker
   output logic [1:0][1:0]                    wb_reserve_bank,
   output logic [1:0][TAG_W-1:0]              wb_reserve_tag,
   output logic [1:0][SET_W-1:0]              wb_reserve_set,
+  output logic [1:0]                         wb_reserve_cancel,
 
   // Fill beat at the head of the fill buffer
   input  logic                               fill_head_valid,
@@ -90,25 +91,34 @@ module ilex_miss_tracker
   // Offer selection: up to three banks, round robin
   // ===========================================================================
 
-  logic [BANK_W-1:0]                 miss_pointer_q;
+  // The pointer is kept as a mask of the banks at or after it, and the offers
+  // are laid out twice, masked banks first. Round robin order is then index
+  // order, and an offer's place is the number of offers below it, found by
+  // prefix ORs without an adder.
+  localparam int ORDER = 2 * BANKS;
+
+  logic [BANKS-1:0]                  miss_mask_q;
+  logic [ORDER-1:0]                  ordered;
+  logic [SLOTS:0][ORDER-1:0]         ordered_below;   // [n][i]: at least n offers below place i
   logic [SLOTS-1:0][BANKS-1:0]       slot_sel;
   logic [BANKS-1:0]                  taken;
-  logic [BANKS-1:0][BANKS-1:0]       precedes;   // [j][b]: bank j comes before bank b this cycle
+
+  assign ordered = {miss_valid & ~miss_mask_q, miss_valid & miss_mask_q};
 
   always_comb begin
+    ordered_below[0] = '1;
+    for (int n = 1; n <= SLOTS; n++) begin
+      for (int i = 0; i < ORDER; i++) begin
+        ordered_below[n][i] = |(ordered & ordered_below[n-1] & ((ORDER'(1) << i) - 1'b1));
+      end
+    end
     for (int b = 0; b < BANKS; b++) begin
-      logic [BANK_W-1:0] ahead;
-      ahead = '0;
-      for (int j = 0; j < BANKS; j++) begin
-        precedes[j][b] = (BANK_W'(j) - miss_pointer_q) < (BANK_W'(b) - miss_pointer_q);
-        if (miss_valid[j] && precedes[j][b]) begin
-          ahead = ahead + 1'b1;
-        end
-      end
       for (int k = 0; k < SLOTS; k++) begin
-        slot_sel[k][b] = miss_valid[b] && (ahead == BANK_W'(k));
+        slot_sel[k][b] = (ordered[b] && ordered_below[k][b] && !ordered_below[k+1][b])
+                      || (ordered[b+BANKS] && ordered_below[k][b+BANKS] && !ordered_below[k+1][b+BANKS]);
       end
-      taken[b] = miss_valid[b] && (ahead < BANK_W'(SLOTS));
+      taken[b] = (ordered[b] && !ordered_below[SLOTS][b])
+              || (ordered[b+BANKS] && !ordered_below[SLOTS][b+BANKS]);
     end
   end
 
@@ -207,13 +217,18 @@ module ilex_miss_tracker
   logic [SLOTS-1:0][MISS_ENTRIES-1:0]  free_onehot;
   logic [SLOTS-1:0]                    free_avail;
 
+  logic [SLOTS:0][MISS_ENTRIES-1:0]    free_below;   // [n][e]: at least n free entries below e
+
   always_comb begin
-    logic [MISS_ENTRIES-1:0] remaining;
-    remaining = ~entry_valid_q;
+    free_below[0] = '1;
+    for (int n = 1; n <= SLOTS; n++) begin
+      for (int e = 0; e < MISS_ENTRIES; e++) begin
+        free_below[n][e] = |(~entry_valid_q & free_below[n-1] & ((MISS_ENTRIES'(1) << e) - 1'b1));
+      end
+    end
     for (int k = 0; k < SLOTS; k++) begin
-      free_onehot[k] = remaining & (~remaining + 1'b1);
-      free_avail[k]  = |remaining;
-      remaining      = remaining & ~free_onehot[k];
+      free_onehot[k] = ~entry_valid_q & free_below[k] & ~free_below[k+1];
+      free_avail[k]  = |free_onehot[k];
     end
   end
 
@@ -223,6 +238,8 @@ module ilex_miss_tracker
 
   logic [BANKS-1:0]      need_entry;
   logic [BANKS-1:0]      need_wb;
+  logic [ORDER-1:0]      wb_ordered;
+  logic [BANKS-1:0]      wb_lead;
   logic [BANKS-1:0]      wb_first;
   logic [BANKS-1:0]      entry_ok;
   logic [BANKS-1:0]      wb_ok;
@@ -230,10 +247,22 @@ module ilex_miss_tracker
   logic [BANKS-1:0]      lock;
 
   // One write-back reservation per half and cycle: the first bank in round
-  // robin order that needs one gets it, and a later one in that half is refused.
+  // robin order that needs one gets it, and a later one in that half is
+  // refused. An offer ahead of a taken one is taken too, so the lead among
+  // the offers of a half is found without waiting for the selection.
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
       need_wb[b] = miss_replace[b] && miss_victim_valid[b];
+    end
+    wb_ordered = {miss_valid & need_wb & ~miss_mask_q, miss_valid & need_wb & miss_mask_q};
+    for (int b = 0; b < BANKS; b++) begin
+      logic [ORDER-1:0] same_half;
+      same_half = '0;
+      for (int i = 0; i < ORDER; i++) begin
+        same_half[i] = ((i % BANKS) / 4) == (b / 4);
+      end
+      wb_lead[b] = (wb_ordered[b] && !(|(wb_ordered & same_half & ((ORDER'(1) << b) - 1'b1))))
+                || (wb_ordered[b+BANKS] && !(|(wb_ordered & same_half & ((ORDER'(1) << (b + BANKS)) - 1'b1))));
     end
     for (int b = 0; b < BANKS; b++) begin
       need_entry[b] = (miss_kind[b] != MISS_STORE_FULL) && !matched[b];
@@ -241,17 +270,12 @@ module ilex_miss_tracker
       for (int k = 0; k < SLOTS; k++) begin
         entry_ok[b] = entry_ok[b] | (slot_sel[k][b] && free_avail[k]);
       end
-      wb_first[b] = taken[b] && need_wb[b];
-      for (int j = 0; j < BANKS; j++) begin
-        if ((j / 4) == (b / 4)) begin
-          wb_first[b] = wb_first[b] && !(taken[j] && need_wb[j] && precedes[j][b]);
-        end
-      end
-      wb_ok[b]  = wb_first[b] && wb_free[b / 4] && !wb_victim_busy[b];
-      accept[b] = taken[b]
-               && (matched[b] ? merge_fine[b] : (!need_entry[b] || entry_ok[b]))
-               && (!need_wb[b] || wb_ok[b]);
-      lock[b]   = accept[b] && ((miss_kind[b] != MISS_STORE_FULL) || matched[b]);
+      wb_first[b] = taken[b] && wb_lead[b];
+      wb_ok[b]    = wb_first[b] && wb_free[b / 4] && !wb_victim_busy[b];
+      accept[b]   = taken[b]
+                 && (matched[b] ? merge_fine[b] : (!need_entry[b] || entry_ok[b]))
+                 && (!need_wb[b] || wb_ok[b]);
+      lock[b]     = accept[b] && ((miss_kind[b] != MISS_STORE_FULL) || matched[b]);
     end
   end
 
@@ -276,15 +300,17 @@ module ilex_miss_tracker
   assign grant_lock   = grant_lock_q;
 
   // Pointer moves past the last bank taken
+  logic [BANKS-1:0]  last_taken;
+
+  assign last_taken = slot_valid[2] ? slot_sel[2] : (slot_valid[1] ? slot_sel[1] : slot_sel[0]);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      miss_pointer_q <= '0;
-    end else if (slot_valid[2]) begin
-      miss_pointer_q <= slot_bank[2] + 1'b1;
-    end else if (slot_valid[1]) begin
-      miss_pointer_q <= slot_bank[1] + 1'b1;
+      miss_mask_q <= '1;
     end else if (slot_valid[0]) begin
-      miss_pointer_q <= slot_bank[0] + 1'b1;
+      for (int b = 0; b < BANKS; b++) begin
+        miss_mask_q[b] <= |(last_taken & ((BANKS'(1) << b) - 1'b1));
+      end
     end
   end
 
@@ -294,28 +320,54 @@ module ilex_miss_tracker
 
   logic [SLOTS-1:0]  slot_alloc;
 
+  // Equal to taking accept and need_entry, but the lookup result comes in
+  // last: a hit entry is the only one of its bank and set, so it merges
+  // exactly when its own check passes and the bank's other checks do.
+  logic [BANKS-1:0]  answer_ok;
+  logic [BANKS-1:0]  alloc_ok;
+
   always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      answer_ok[b] = taken[b] && (!need_wb[b] || wb_ok[b]);
+      alloc_ok[b]  = answer_ok[b] && (miss_kind[b] != MISS_STORE_FULL);
+    end
     for (int k = 0; k < SLOTS; k++) begin
-      slot_alloc[k]       = |(slot_sel[k] & accept & need_entry);
+      slot_alloc[k] = free_avail[k] && |(slot_sel[k] & alloc_ok & ~matched);
     end
   end
+
+  // The slot is reserved as soon as the bank leads its half, before the
+  // lookup has settled, which keeps the lookup off the write-back buffer's
+  // state. A reservation whose miss was refused is cancelled next cycle.
+  logic [1:0]  wb_confirm;
+  logic [1:0]  wb_cancel_q;
 
   always_comb begin
     for (int h = 0; h < 2; h++) begin
       wb_reserve_valid[h] = 1'b0;
+      wb_confirm[h]       = 1'b0;
       wb_reserve_bank[h]  = '0;
       wb_reserve_tag[h]   = '0;
       wb_reserve_set[h]   = '0;
       for (int i = 0; i < 4; i++) begin
-        logic reserve;
-        reserve             = accept[4*h+i] && wb_first[4*h+i];
-        wb_reserve_valid[h] = wb_reserve_valid[h] | reserve;
+        wb_reserve_valid[h] = wb_reserve_valid[h] | wb_ok[4*h+i];
+        wb_confirm[h]       = wb_confirm[h] | (wb_ok[4*h+i] && accept[4*h+i]);
         wb_reserve_bank[h]  = wb_reserve_bank[h] | ({2{wb_first[4*h+i]}}     & 2'(i));
         wb_reserve_tag[h]   = wb_reserve_tag[h]  | ({TAG_W{wb_first[4*h+i]}} & miss_victim_tag[4*h+i]);
         wb_reserve_set[h]   = wb_reserve_set[h]  | ({SET_W{wb_first[4*h+i]}} & miss_set[4*h+i]);
       end
     end
   end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      wb_cancel_q <= '0;
+    end else begin
+      wb_cancel_q <= wb_reserve_valid & ~wb_confirm;
+    end
+  end
+
+  assign wb_reserve_cancel = wb_cancel_q;
 
   // Per entry: which slot writes it, and what
   logic [MISS_ENTRIES-1:0][SLOTS-1:0]   alloc_source;
@@ -333,7 +385,7 @@ module ilex_miss_tracker
       logic merge;
       logic load;
       logic id_source;
-      merge       = hit[e] && accept[entry_bank_q[e]];
+      merge       = hit[e] && merge_ok[e] && answer_ok[entry_bank_q[e]];
       write_words[e] = '0;
       write_id[e]    = '0;
       write_bank[e]  = '0;
@@ -443,7 +495,11 @@ module ilex_miss_tracker
     if (!rst_n) begin
       fill_valid_q     <= '0;
       fill_rsp_valid_q <= 1'b0;
+      fill_error_q     <= 1'b0;
+      fill_last_q      <= 1'b0;
     end else begin
+      fill_error_q     <= fill_head_error;
+      fill_last_q      <= fill_is_last;
       for (int b = 0; b < BANKS; b++) begin
         fill_valid_q[b] <= fill_go && (fill_entry_bank == BANK_W'(b));
       end
@@ -455,8 +511,6 @@ module ilex_miss_tracker
     fill_set_q    <= fill_entry_set;
     fill_word_q   <= fill_word_index;
     fill_data_q   <= fill_entry_bank[0] ? fill_head_data[BEAT_W-1:DATA_W] : fill_head_data[DATA_W-1:0];
-    fill_error_q  <= fill_head_error;
-    fill_last_q   <= fill_is_last;
     fill_rsp_id_q <= fill_entry_id;
   end
 

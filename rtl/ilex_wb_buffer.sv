@@ -26,6 +26,7 @@ module ilex_wb_buffer
   input  logic [1:0]                      reserve_bank,
   input  logic [TAG_W-1:0]                reserve_tag,
   input  logic [SET_W-1:0]                reserve_set,
+  input  logic                            reserve_cancel,
 
   // Hold check of the next L2 read
   input  logic [WORD_ADDR_W-1:0]          query_addr,
@@ -63,23 +64,52 @@ module ilex_wb_buffer
   assign victim_busy = victim_busy_q;
 
   // ===========================================================================
-  // Reservation into the first free slot
+  // Reservation into a free slot chosen a cycle ahead
   // ===========================================================================
 
-  logic [WB_SLOTS-1:0]   free_onehot;
-  logic [SLOT_W-1:0]     free_slot;
+  // The choice is registered, so a reservation only enables registers. It is
+  // made from the slots free now, less the one being reserved, so a slot that
+  // frees in this cycle is offered one cycle later.
+  logic [WB_SLOTS-1:0]   choice_q;
+  logic [SLOT_W-1:0]     choice_slot;
+  logic                  choice_valid_q;
+  logic [WB_SLOTS-1:0]   idle_slots;
+  logic [WB_SLOTS-1:0]   idle_after;
+  logic [WB_SLOTS-1:0]   first_idle;
+  logic [WB_SLOTS-1:0]   first_idle_after;
   logic [WB_SLOTS-1:0]   reserve_slot;
+  logic [WB_SLOTS-1:0]   reserved_q;
+  logic [1:0]            reserved_bank_q;
 
   always_comb begin
-    free_onehot = ~slot_valid_q & (slot_valid_q + 1'b1);
-    free_slot   = '0;
+    idle_slots = ~slot_valid_q;
+    idle_after = idle_slots & ~choice_q;
     for (int s = 0; s < WB_SLOTS; s++) begin
-      free_slot = free_slot | ({SLOT_W{free_onehot[s]}} & SLOT_W'(s));
+      first_idle[s]       = idle_slots[s] && !(|(idle_slots & ((WB_SLOTS'(1) << s) - 1'b1)));
+      first_idle_after[s] = idle_after[s] && !(|(idle_after & ((WB_SLOTS'(1) << s) - 1'b1)));
     end
-    reserve_slot = reserve_valid ? free_onehot : '0;
+    choice_slot = '0;
+    for (int s = 0; s < WB_SLOTS; s++) begin
+      choice_slot = choice_slot | ({SLOT_W{choice_q[s]}} & SLOT_W'(s));
+    end
+    reserve_slot = reserve_valid ? choice_q : '0;
   end
 
-  assign free_avail = !(&slot_valid_q);
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      choice_q        <= '0;
+      choice_valid_q  <= 1'b0;
+      reserved_q      <= '0;
+      reserved_bank_q <= '0;
+    end else begin
+      choice_q        <= reserve_valid ? first_idle_after : first_idle;
+      choice_valid_q  <= reserve_valid ? (|idle_after) : (|idle_slots);
+      reserved_q      <= reserve_slot;
+      reserved_bank_q <= reserve_bank;
+    end
+  end
+
+  assign free_avail = choice_valid_q;
 
   // ===========================================================================
   // Write port: round robin over the four banks
@@ -150,9 +180,9 @@ module ilex_wb_buffer
   // copy first. The bank drains one victim at a time, so completion order is
   // age order. A slot stays reserved until L2 has taken its last beat.
   logic [WB_SLOTS-1:0][SLOT_W-1:0] order_q;
-  logic [SLOT_W-1:0]     order_head_q;
-  logic [SLOT_W-1:0]     order_tail_q;
-  logic [SLOT_W:0]       order_count_q;
+  logic [SLOT_W:0]       order_head_q;
+  logic [SLOT_W:0]       order_tail_q;
+  logic                  order_empty;
   logic                  order_push;
   logic                  order_pop;
   logic [WB_SLOTS-1:0]   drain_onehot;
@@ -171,7 +201,7 @@ module ilex_wb_buffer
   logic                  beat_last_q;
 
   always_comb begin
-    drain_slot    = order_q[order_head_q];
+    drain_slot    = order_q[order_head_q[SLOT_W-1:0]];
     drain_onehot  = '0;
     drain_onehot[drain_slot] = 1'b1;
     drain_present = '0;
@@ -192,17 +222,18 @@ module ilex_wb_buffer
     drain_last = (drain_present == drain_word_onehot);
   end
 
-  // The macro output holds the word of the last read, so the next read waits
-  // until the beat on it has been taken.
-  assign drain_go   = (order_count_q != '0) && (!beat_valid_q || beat_take);
-  assign order_pop  = drain_go && drain_last;
-  assign order_push = evict_any && evict_last_sel && !evict_none_sel;
+  // The pointers carry a wrap bit, so equal pointers mean empty. The macro
+  // output holds the word of the last read, so the next read waits until the
+  // beat on it has been taken.
+  assign order_empty = (order_head_q == order_tail_q);
+  assign drain_go    = !order_empty && (!beat_valid_q || beat_take);
+  assign order_pop   = drain_go && drain_last;
+  assign order_push  = evict_any && evict_last_sel && !evict_none_sel;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       order_head_q  <= '0;
       order_tail_q  <= '0;
-      order_count_q <= '0;
       beat_valid_q  <= 1'b0;
     end else begin
       if (order_push) begin
@@ -211,7 +242,6 @@ module ilex_wb_buffer
       if (order_pop) begin
         order_head_q <= order_head_q + 1'b1;
       end
-      order_count_q <= order_count_q + (SLOT_W+1)'(order_push) - (SLOT_W+1)'(order_pop);
       if (drain_go) begin
         beat_valid_q <= 1'b1;
       end else if (beat_take) begin
@@ -222,12 +252,18 @@ module ilex_wb_buffer
 
   always_ff @(posedge clk) begin
     if (order_push) begin
-      order_q[order_tail_q] <= evict_slot;
+      order_q[order_tail_q[SLOT_W-1:0]] <= evict_slot;
     end
   end
 
+  // The beat's address reaches the read hold compare and its slot and last
+  // bit the slot release, so they are reset. The data come from the macro.
   always_ff @(posedge clk) begin
-    if (drain_go) begin
+    if (!rst_n) begin
+      beat_addr_q <= '0;
+      beat_slot_q <= '0;
+      beat_last_q <= 1'b0;
+    end else if (drain_go) begin
       beat_addr_q <= {drain_tag, drain_set, drain_word, HALF, drain_bank};
       beat_slot_q <= drain_slot;
       beat_last_q <= drain_last;
@@ -255,7 +291,9 @@ module ilex_wb_buffer
         logic drained;
         written = evict_any && (evict_slot == SLOT_W'(s));
         drained = drain_go && drain_onehot[s];
-        if (reserve_slot[s]) begin
+        if (reserve_cancel && reserved_q[s]) begin
+          slot_valid_q[s]    <= 1'b0;
+        end else if (reserve_slot[s]) begin
           slot_valid_q[s]    <= 1'b1;
           slot_complete_q[s] <= 1'b0;
           slot_present_q[s]  <= '0;
@@ -275,6 +313,9 @@ module ilex_wb_buffer
         end
       end
       for (int b = 0; b < 4; b++) begin
+        if (reserve_cancel && (reserved_bank_q == 2'(b))) begin
+          victim_busy_q[b] <= 1'b0;
+        end
         if (reserve_valid && (reserve_bank == 2'(b))) begin
           victim_busy_q[b] <= 1'b1;
         end
@@ -286,9 +327,13 @@ module ilex_wb_buffer
   end
 
   always_ff @(posedge clk) begin
-    for (int b = 0; b < 4; b++) begin
-      if (reserve_valid && (reserve_bank == 2'(b))) begin
-        drain_slot_q[b] <= free_slot;
+    if (!rst_n) begin
+      drain_slot_q <= '0;
+    end else begin
+      for (int b = 0; b < 4; b++) begin
+        if (reserve_valid && (reserve_bank == 2'(b))) begin
+          drain_slot_q[b] <= choice_slot;
+        end
       end
     end
   end
