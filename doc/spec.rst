@@ -505,8 +505,11 @@ to be taken, and the request waits at the head of its queue.
 The write-back buffer has two halves, one per side of the floorplan.
 Buffer 0 serves banks 0 to 3 (pairs 0 and 1) and buffer 1 serves banks 4 to
 7 (pairs 2 and 3). Each is one 128x64 macro with 16 slots of eight words.
-The write port of each macro is shared round robin by the victim offers of
-its four banks, and ``evict_take`` goes back from a register in the next
+The tracker reserves a slot from a free-slot choice registered a cycle
+ahead. It reserves as soon as a bank with a valid victim leads its half, and
+cancels the reservation in the next cycle if the miss was refused, so a freed
+slot can be chosen again one cycle later. The write port of each macro is
+shared round robin by the victim offers of its four banks, and ``evict_take`` goes back from a register in the next
 cycle, once the word is in the macro. The top records for each bank the slot
 its present victim drains into. The states of a slot are given in the table
 below.
@@ -529,16 +532,19 @@ A complete slot sends its words to L2 one per beat on ``l2_wb_``, and the
 two buffers share the channel round robin. Within one buffer, slots drain in
 the order in which they became complete. One word can sit in two slots (a
 sector evicted, fetched again, stored to and evicted again), and a bank fills
-one victim at a time, so this order puts the older copy into L2 first. A beat carries the 16-byte address {tag, set, word, bank}[39:4]. The
-word goes into the half of the 16 bytes given by bank bit 0 (address bit 3),
-and the eight mask bits of that half are set. The slot becomes free after
-its last beat is taken.
+one victim at a time, so this order puts the older copy into L2 first. A
+beat carries the 16-byte address {tag, set, word, bank}[39:4]. The word goes
+into the half of the 16 bytes given by bank bit 0 (address bit 3), and the
+eight mask bits of that half are set. The beat leaves from an output register
+with a skid register behind it, so ``l2_wb_ready`` only enables registers.
+The slot becomes free one cycle after its last beat is taken.
 
 7.4 Reads of buffered words
 ---------------------------
 
 The tracker holds a word request while a slot that is not free holds the
-same sector and that word has not yet left on ``l2_wb_``. A slot that is not
+same sector and that word has not yet left on ``l2_wb_``, or while the beat
+sits in the output or skid register. A slot that is not
 yet complete counts as holding all eight words. With the lock of section 5.5
 a miss on a victim word can only reach the tracker once the victim is
 complete, so the hold waits at most for the slot's drain.
