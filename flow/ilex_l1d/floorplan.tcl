@@ -131,9 +131,10 @@ proc place_flipped_pair {inst x y orient pin_layers pair_height} {
 proc report_pins_off_track {inst pin_layers} {
   set block [ord::get_db_block]
   foreach layer $pin_layers {
-    set tracks [[$block findTrackGrid $layer] getGridY]
-    set origin [lindex $tracks 0]
-    set pitch [expr {[lindex $tracks 1] - $origin}]
+    set on_track {}
+    foreach y [[$block findTrackGrid $layer] getGridY] {
+      dict set on_track $y 1
+    }
     set off 0
     foreach iterm [$inst getITerms] {
       if {[$iterm getSigType] in {POWER GROUND}} {
@@ -144,10 +145,9 @@ proc report_pins_off_track {inst pin_layers} {
           if {[$box getTechLayer] ne $layer} {
             continue
           }
-          set transform [$inst getTransform]
           set rect [odb::Rect [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-          $transform apply $rect
-          if {(([$rect yMin] + [$rect yMax]) / 2 - $origin) % $pitch != 0} {
+          [$inst getTransform] apply $rect
+          if {![dict exists $on_track [expr {([$rect yMin] + [$rect yMax]) / 2}]]} {
             incr off
           }
         }
@@ -172,6 +172,63 @@ foreach inst $pairs {
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient
   }
   $inst setPlacementStatus FIRM
+}
+
+# ---- Tracks over the flipped copies -----------------------------------------
+
+# The flipped copies in the north row keep their coarsest pin layer on its
+# tracks, but no position puts the finer pin layers there too, because the
+# partition's track offsets are not symmetric. The finer layers therefore get
+# a second pattern of tracks over the north row, in the flipped pins' phase.
+# The south pattern ends in the channel, and the north one starts at least
+# one pitch above its last track.
+set north_pair [lindex $pairs [lsearch -regexp [lmap inst $pairs {$inst getName}] {u_pair0$}]]
+set split_y [expr {[[$north_pair getBBox] yMin] - round(1.0 * $dbu)}]
+foreach layer [lrange $pin_layers 1 end] {
+  set grid [$block findTrackGrid $layer]
+  lassign [$grid getGridPatternX 0] x_origin x_count x_step
+  lassign [$grid getGridPatternY 0] y_origin y_count y_step
+  set phases {}
+  foreach iterm [$north_pair getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    foreach mpin [[$iterm getMTerm] getMPins] {
+      foreach box [$mpin getGeometry] {
+        if {[$box getTechLayer] ne $layer} {
+          continue
+        }
+        set rect [odb::Rect [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        [$north_pair getTransform] apply $rect
+        set phase [expr {(([$rect yMin] + [$rect yMax]) / 2) % $y_step}]
+        if {$phase ni $phases} {
+          lappend phases $phase
+        }
+      }
+    }
+  }
+  if {[llength $phases] != 1} {
+    utl::error FLW 907 "[$north_pair getName] [$layer getName] pins sit at [llength $phases] track phases"
+  }
+  set phase [lindex $phases 0]
+  if {$phase == $y_origin % $y_step} {
+    continue
+  }
+  set south_count [expr {($split_y - $y_origin) / $y_step + 1}]
+  set south_last [expr {$y_origin + ($south_count - 1) * $y_step}]
+  set north_origin [expr {$south_last + $y_step}]
+  set north_origin [expr {$north_origin + ($phase - $north_origin) % $y_step}]
+  set north_count [expr {([$die yMax] - $north_origin) / $y_step}]
+  odb::dbTrackGrid_destroy $grid
+  set grid [odb::dbTrackGrid_create $block $layer]
+  $grid addGridPatternX $x_origin $x_count $x_step
+  $grid addGridPatternY $y_origin $south_count $y_step
+  $grid addGridPatternY $north_origin $north_count $y_step
+  utl::info FLW 908 [format "%s tracks over the north row from %.3f um in the flipped pins' phase" \
+    [$layer getName] [to_um $north_origin]]
+}
+
+foreach inst $pairs {
   report_pins_off_track $inst $pin_layers
 }
 

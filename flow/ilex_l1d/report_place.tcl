@@ -18,10 +18,12 @@ if {$placed} {
   estimate_parasitics -placement
 } else {
   set_propagated_clock [all_clocks]
-  if {[string match {[4]_*} $stage]} {
+  if {[string match {4_*} $stage]} {
     estimate_parasitics -placement
-  } else {
+  } elseif {[string match {5_1_*} $stage]} {
     estimate_parasitics -global_routing
+  } else {
+    read_spef $::env(RESULTS_DIR)/6_final.spef
   }
 }
 
