@@ -5,10 +5,12 @@
 include = "signoff/ilex_l1d.limits.toml"
 design  = "designs/ilex_l1d.json"
 
-# The partition's views. An early run may point at the placed partition's
-# views with -D pair_views=FOLDER.
+# The partition's views, as the top's flow writes them from the partition's
+# database, one timing view per corner. Another set of views can be named with
+# -D pair_views=FOLDER, and the partition's GDS with -D pair_gds=FILE.
 [vars]
-pair_views = "build/ilex_bank_pair/results/asap7/ilex_bank_pair/base"
+pair_views = "build/ilex_l1d/abstract"
+pair_gds   = "build/ilex_bank_pair/results/asap7/ilex_bank_pair/base/6_final.gds"
 
 [files]
 synth = "build/ilex_l1d/synth/ilex_l1d.v"
@@ -43,11 +45,10 @@ model = ["rtl/macros/fakeram7_64x28.sv"]
 name  = "fakeregfile_128x64"
 model = ["rtl/macros/fakeregfile_128x64.sv"]
 
-# Views of the routed partition, one timing view per corner
 [[macro]]
 name = "ilex_bank_pair"
 lef  = "$pair_views/ilex_bank_pair.lef"
-gds  = "build/ilex_bank_pair/results/asap7/ilex_bank_pair/base/6_final.gds"
+gds  = "$pair_gds"
 
 [macro.lib]
 slow    = "$pair_views/ilex_bank_pair_slow.lib"
