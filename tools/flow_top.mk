@@ -205,6 +205,33 @@ top-finish: $(TOP_RESULTS)/1_2_yosys.v
 top-clean-layout:
 	rm -rf $(TOP_BUILD)/results $(TOP_BUILD)/logs $(TOP_BUILD)/reports $(TOP_BUILD)/objects
 
+# ---------------------------------------------------------------- flat timing
+
+# Both levels' final netlists and extracted parasitics, one laypnr session a
+# corner. The kit has one set of extraction rules, so one SPEF a level serves
+# both corners.
+FLAT_DIR          := $(TOP_BUILD)/flat
+FLAT_TOP_NETLIST  ?= $(TOP_RESULTS)/6_final.v
+FLAT_TOP_SPEF     ?= $(TOP_RESULTS)/6_final.spef
+FLAT_PAIR_NETLIST ?= $(PAIR_RESULTS)/6_final.v
+FLAT_PAIR_SPEF    ?= $(PAIR_RESULTS)/6_final.spef
+FLAT_LIBS_slow     = $(VIEW_LIBS_slow) $(ASAP7_LIBS)/fakeregfile_128x64.lib
+FLAT_LIBS_fast     = $(VIEW_LIBS_fast) $(ASAP7_LIBS)/fakeregfile_128x64.lib
+
+.PHONY: top-flat
+top-flat: $(FLAT_TOP_NETLIST) $(FLAT_TOP_SPEF) $(FLAT_PAIR_NETLIST) $(FLAT_PAIR_SPEF)
+	mkdir -p $(FLAT_DIR)
+	for corner in slow fast; do \
+	  libs="$(FLAT_LIBS_slow)"; [ $$corner = fast ] && libs="$(FLAT_LIBS_fast)"; \
+	  FLAT_CORNER=$$corner FLAT_LIBS="$$libs" FLAT_SDC=constraints/ilex_l1d_func.sdc \
+	  FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) \
+	  FLAT_PAIR_NETLIST=$(FLAT_PAIR_NETLIST) FLAT_PAIR_SPEF=$(FLAT_PAIR_SPEF) \
+	  FLAT_BUDGETS=signoff/ilex_bank_pair.toml FLAT_REPORT=$(FLAT_DIR)/boundary_$$corner.txt \
+	    $(LAYOUT_EXE) -threads $(TOP_THREADS) -no_init -exit scripts/flat_timing.tcl \
+	    > $(FLAT_DIR)/flat_$$corner.log 2>&1 || { tail -20 $(FLAT_DIR)/flat_$$corner.log; exit 1; }; \
+	  grep "^FLAT" $(FLAT_DIR)/flat_$$corner.log; \
+	done
+
 # ---------------------------------------------------------------- checks
 
 top-early: $(TOP_PLACED)
