@@ -142,5 +142,7 @@ ci-flow:
 	  echo "TIME pair-eqcheck $$(( $$(date +%s) - start )) s"
 	@start=$$(date +%s); $(FLOW_MAKE) pair-early && \
 	  echo "TIME pair-early $$(( $$(date +%s) - start )) s"
+	@start=$$(date +%s); $(FLOW_MAKE) pair-check-cases && \
+	  echo "TIME pair-check-cases $$(( $$(date +%s) - start )) s"
 	@start=$$(date +%s); $(FLOW_MAKE) pair-check && \
 	  echo "TIME pair-check $$(( $$(date +%s) - start )) s"
