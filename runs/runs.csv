@@ -6,3 +6,4 @@ pair_grt_01,ilex_bank_pair,5_1_grt,0.000,0.000,,12 gcells on M6,,,,macro pins pu
 pair_place_03,ilex_bank_pair,3_place,0.000,0.000,-0.002,,,3315,53.2,chains stitched after the first global placement; worst setup +0.099 ns
 pair_cts_02,ilex_bank_pair,4_cts,0.000,0.000,0.009,,,,,chains stitched before main placement; worst setup +0.065 ns
 pair_grt_02,ilex_bank_pair,5_1_grt,0.000,0.000,,9 gcells on M6,,,,wire 214070 um; worst setup +0.080 ns
+pair_ci_01,ilex_bank_pair,3_place,0.000,0.000,-0.001,,,,,clean CI run; worst setup +0.085 ns; 8.4 min loaded
