@@ -60,6 +60,7 @@ define pair_view
 	@echo "pair view $(1)"
 	@VIEW_DB=$(PAIR_VIEW_DB) VIEW_SDC=$(PAIR_VIEW_SDC) VIEW_CORNER=$(1) VIEW_DIR=$(TOP_VIEWS) \
 	VIEW_CLOCKS=$(if $(findstring 3_place,$(PAIR_VIEW_DB)),ideal,propagated) \
+	VIEW_SPEF=$(if $(findstring 6_final,$(PAIR_VIEW_DB)),$(PAIR_VIEW_DB:.odb=.spef)) \
 	VIEW_LIBS="$(VIEW_LIBS_$(1))" \
 	  $(LAYOUT_EXE) -threads $(TOP_THREADS) -no_init -exit flow/ilex_l1d/pair_views.tcl \
 	  > $(TOP_VIEWS)/pair_views_$(1).log 2>&1 \
@@ -142,7 +143,7 @@ top-cells-one:
 
 TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_BUILD) PAIR_VIEWS=$(abspath $(TOP_VIEWS)) \
-  OPENROAD_EXE=$(LAYOUT_EXE) NUM_CORES=$(TOP_THREADS) \
+  OPENROAD_EXE=$(LAYOUT_EXE) NUM_CORES=$(TOP_THREADS) LAYOUT_SETTINGS=$(abspath tools/layout_settings.tcl) \
   SYNTH_NETLIST_FILES=$(TOP_SYNTH) DONT_USE_CELLS='$(PAIR_DONT_USE)' \
   -o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc
 
