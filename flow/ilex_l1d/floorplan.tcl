@@ -292,3 +292,11 @@ foreach inst [concat $pairs $wb_rams] {
 # The partition's swap serves the top as it stands. Chains are stitched after
 # the first global placement.
 source $::env(ILEX_SCAN_SWAP)
+
+# ---- Layout tool settings ----------------------------------------------------
+
+# Settings that only the layout tool knows come from the make include, and
+# stay in the database for the later stages.
+if {[info exists ::env(LAYOUT_SETTINGS)] && $::env(LAYOUT_SETTINGS) ne ""} {
+  source $::env(LAYOUT_SETTINGS)
+}

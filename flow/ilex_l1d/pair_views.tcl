@@ -25,7 +25,12 @@ source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 
 # ---- Timing view -------------------------------------------------------------
 
-estimate_parasitics -placement
+# A routed partition is timed with its extracted parasitics.
+if {$::env(VIEW_SPEF) ne ""} {
+  read_spef $::env(VIEW_SPEF)
+} else {
+  estimate_parasitics -placement
+}
 write_timing_model -library_name ilex_bank_pair_$corner $view_dir/ilex_bank_pair_$corner.lib
 
 report_checks -path_delay max -group_path_count 1 -format end
