@@ -11,12 +11,13 @@ floorplan check, whose chain length target the interface cannot meet.
 ==================
 
 The machine was shared with other flows (load 6 to 8 on 15 cores), which
-stretched the layout steps. The idle column is pair_place_02's run. Each layout stage also spends about 15 s
-starting the tool and reading both corners' libraries.
+stretched the layout steps. The idle column is the CI run of pair_place_02.
+Each layout stage also spends about 15 s starting the tool and reading both
+corners' libraries.
 
-========================  ===========  ===========
+========================  ===========  ================
 Step                      Loaded       Idle
-========================  ===========  ===========
+========================  ===========  ================
 Synthesis                 7 s          5 s
 Floorplan to placement    308 s        46 s
 Equivalence               9 s          6 s
@@ -24,7 +25,7 @@ Early sign-off            142 s        120 s
 Bad floorplan cases       28 s         not in that run
 Floorplan check           3 s          3 s
 Total                     8.4 min      3.0 min
-========================  ===========  ===========
+========================  ===========  ================
 
 2. Results
 ==========
