@@ -1,6 +1,6 @@
-==================================================
+==========================================
 pair_ci_01: the CI flow from a clean build
-==================================================
+==========================================
 
 The whole CI flow of the partition ran from an empty build folder, through
 the top Makefile, on the RTL of the partition as it stood after the bank's

@@ -1,6 +1,6 @@
-==================================================
+===============================================
 pair_cts_01: clock tree on the placed bank pair
-==================================================
+===============================================
 
 This run carried the placed design of pair_place_02 through clock tree
 synthesis, to see what the tree does to the paths that placement left with

@@ -1,6 +1,6 @@
-==================================================
+========================================
 pair_grt_01: macro pins off their tracks
-==================================================
+========================================
 
 A first global route of the partition, run past CI's stop at placement to
 see whether the floorplan routes, stopped before routing began.

@@ -1,6 +1,6 @@
-==================================================
+===============================================
 pair_place_01: first placement of the bank pair
-==================================================
+===============================================
 
 The first full RTL of the partition was synthesized and placed in the
 planned outline of 120 x 78 um, with the data row on the south edge, the tag

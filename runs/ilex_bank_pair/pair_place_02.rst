@@ -1,6 +1,6 @@
-==================================================
+===================================================
 pair_place_02: bank pair in the 120 x 88 um outline
-==================================================
+===================================================
 
 The partition was synthesized again from the current RTL and placed in the
 outline of 120 x 88 um that pair_place_01 called for. The run is the whole

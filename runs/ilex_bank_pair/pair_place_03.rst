@@ -1,6 +1,6 @@
-==================================================
+========================================================
 pair_place_03: chains stitched before the main placement
-==================================================
+========================================================
 
 The chains were stitched after the placement of pair_place_02, so the
 placer never saw the 5,500 scan nets. This run stitches them after the
