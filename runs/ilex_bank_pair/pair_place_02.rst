@@ -34,13 +34,13 @@ No path fails. The paths with the least slack are inside the banks and in
 the pair registers, and they are the ones to watch when the clock tree
 comes in.
 
-==================================================  ==========  ======  =======
-Path                                                Arrival     Levels  Slack
-==================================================  ==========  ======  =======
-``u_queue.head_q`` to ``lookup_row_q`` (bank 1)     1,041 ps    16      +70 ps
-``lookup_set_q`` to ``u_output.data_q`` (bank 0)    1,023 ps    15      +76 ps
-tag macro ``rd_out`` to ``u_registers.batch_count``  1,020 ps    19      +79 ps
-==================================================  ==========  ======  =======
+====================================================  ==========  ======  =======
+Path                                                  Arrival     Levels  Slack
+====================================================  ==========  ======  =======
+``u_queue.head_q`` to ``lookup_row_q`` (bank 1)       1,041 ps    16      +70 ps
+``lookup_set_q`` to ``u_output.data_q`` (bank 0)      1,023 ps    15      +76 ps
+tag macro ``rd_out`` to ``u_registers.batch_count``   1,020 ps    19      +79 ps
+====================================================  ==========  ======  =======
 
 The first runs from the queue head pointer through the head entry's
 selection and the set checks of the slot choice to the row register, with a
