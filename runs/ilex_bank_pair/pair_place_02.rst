@@ -76,15 +76,15 @@ Longest chain              763              772
 
 The CI flow took 3 minutes on 8 threads.
 
-=====================  ======
-Step                   Time
-=====================  ======
-Synthesis              5 s
-Floorplan to placement 46 s
-Equivalence            6 s
-Early sign-off         120 s
-Floorplan check        3 s
-=====================  ======
+========================  ======
+Step                      Time
+========================  ======
+Synthesis                 5 s
+Floorplan to placement    46 s
+Equivalence               6 s
+Early sign-off            120 s
+Floorplan check           3 s
+========================  ======
 
 5. Sign-off checks on the placed layout
 =======================================
