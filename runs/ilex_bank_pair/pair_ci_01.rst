@@ -38,7 +38,6 @@ meets setup and is proved equal to the RTL.
   SUMMARY 3_place slow setup 0.085 ns
   SUMMARY 3_place fast setup 0.198 ns
   SUMMARY 3_place fast hold -0.001 ns
-  Verdict: EQUIVALENT (exit 0)
   SIGNOFF PARTIAL ilex_bank_pair (not signed off): 5 passed
   CHECK FAIL scan_chains: 5514 of 5514 scan flip-flops in chains ... at most 600 each
 

@@ -12,14 +12,13 @@ setup and hold are then repaired at both corners.
 ==========
 
 The core clock's tree has 311 buffers in six levels over 5,415 sinks, with
-243 to 271 ps of latency and 28 ps of skew. The ring clock's tree has 10
-buffers. Setup and hold are met at both corners with estimated wires.
+243 to 271 ps of latency, 28 ps of skew and at most 46 ps of slew at a
+register. The ring clock's tree has 10 buffers. Hold repair found 1,802
+endpoints short and inserted 2,608 buffers. Setup and hold are then met at
+both corners with estimated wires.
 
 ::
 
-  CTS-0901  Latency 243.3 - 270.9 ps, skew 27.6 ps, largest slew at a register 46.0 ps
-  RSZ-0046  Found 1802 endpoints with hold violations.
-  RSZ-0032  Inserted 2608 hold buffers.
   SUMMARY 4_cts slow setup 0.030 ns
   SUMMARY 4_cts slow hold 0.022 ns
   SUMMARY 4_cts fast setup 0.134 ns

@@ -8,15 +8,11 @@ see whether the floorplan routes, stopped before routing began.
 1. Failure
 ==========
 
-::
-
-  [ERROR DRT-0073] No access point for g_bank\[0\].u_bank.u_tag_ram.u_macro/rd_out[0]
-  (fakeram7_64x28). 686 pins have none ... 686 pins of blocks lie on no track
-  of their layer (place_macro puts them on tracks)
-
-Every signal pin of the six memories was off the M4 tracks. The macro script
-set each memory's location directly, on the core's south edge at 1.080 um,
-which is not a multiple of the 48 nm M4 pitch, so no pin could be reached.
+The router found no access point on 686 pins of the memories, starting
+with ``rd_out[0]`` of the tag macro of bank 0, and stopped. Every signal
+pin of the six memories was off the M4 tracks. The macro script set each
+memory's location directly, on the core's south edge at 1.080 um, which is
+not a multiple of the 48 nm M4 pitch, so no pin could be reached.
 Neither the placement check nor the early sign-off run looks at pin access,
 so both had passed.
 
@@ -37,7 +33,7 @@ The table gives global routing after the fix.
 Figure                          Before             After
 ==============================  =================  ====================
 Macro pins off their tracks     686                0
-Global route                    stops (DRT-0073)   done, 12 gcells over
+Global route                    stops              done, 12 gcells over
                                                    on M6
 Worst setup slack at global     n/a                +0.056 ns
 route, slow

@@ -37,7 +37,7 @@ the interface or the limit changes (ten chains per partition would do).
 
 Two faults of the flow itself showed on the way. The first power grid gave
 the memories their own M5 straps and left M2 rails beside the tag macros
-without a strap (PDN-0179), so the memories now take the core's M5 straps
+without a strap, which the grid builder could not repair, so the memories now take the core's M5 straps
 with M4 to M5 vias only. The lockup latches were created after the grid's
 connections and had open supply pins, which the placement check caught, so
 the stitch script ends with ``global_connect``.

@@ -24,7 +24,6 @@ checks. The floorplan check passes all but the chain length.
   CHECK PASS utilization: 53.3% (3319 um2 of cells over 6233 um2, ...)
   CHECK FAIL scan_chains: 5514 scan flip-flops in chains {0:clk:771 ...
              7:ring_clk:115}, at most 600 each
-  Verdict: EQUIVALENT (exit 0) ... assuming inputs held at constants: scan_en=0
   SIGNOFF PARTIAL ilex_bank_pair (not signed off): 5 passed
 
 2. Nearest paths
