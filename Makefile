@@ -1,0 +1,47 @@
+# ==========================================================================
+# Makefile : Ilex-L1D checks, flow and hand-off views
+# ==========================================================================
+
+BUILD   ?= build
+PAIR    := ilex_bank_pair
+TOP     := ilex_l1d
+SIGNOFF ?= signoff
+FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
+FUNCTION_CORES  ?= 4
+
+.PHONY: all ci ci-function-pair ci-function-top ci-flow-all ci-top-early lock model
+all: ci
+
+include tools/sim.mk
+include tools/flow.mk
+include tools/flow_top.mk
+-include tools/flow_pair_finish.mk
+
+# ---------------------------------------------------------------- checks
+lock:
+	$(SIGNOFF) lock
+
+ci-function-pair:
+	$(SIGNOFF) run signoff/$(PAIR).toml --only $(FUNCTION_CHECKS) -j $(FUNCTION_CORES) \
+	  --out $(BUILD)/ci/$(PAIR)
+
+ci-function-top:
+	$(SIGNOFF) run signoff/$(TOP).toml --only $(FUNCTION_CHECKS) -j $(FUNCTION_CORES) \
+	  --out $(BUILD)/ci/$(TOP)
+
+# The top is not placed in CI: its early run reads the synthesized netlist,
+# with the partition's views taken from the placed partition.
+ci-top-early: pair-abstract top-synth
+	$(SIGNOFF) run signoff/$(TOP).toml --early $(TOP_SYNTH) --out $(BUILD)/ci/$(TOP).early
+
+ci-flow-all:
+	$(MAKE) --no-print-directory ci-flow
+	$(MAKE) --no-print-directory ci-top-early
+
+model:
+	$(MAKE) -C model
+
+# ---------------------------------------------------------------- CI
+# The function checks of both levels run beside the partition flow.
+ci:
+	$(MAKE) --no-print-directory -j 3 --output-sync=target ci-function-pair ci-function-top ci-flow-all
