@@ -178,19 +178,22 @@ proc net_driver {net} {
   return ""
 }
 
-# Placement may have buffered the wire already: the stage then goes right
-# behind the partition's pin, ahead of every buffer.
+# Placement may have buffered the wire already, with buffers or pairs of
+# inverters: the stage then goes right behind the partition's pin, ahead of
+# all of them, so the chain keeps its polarity.
 foreach bterm [$block getBTerms] {
   if {![regexp {^scan_out\[(\d+)\]$} [$bterm getName] -> bit] || $bit >= $first_chain} {
     continue
   }
   set net [$bterm getNet]
   set driver [net_driver $net]
-  while {$driver ne "" && [regexp {^(BUF|HB)} [[[$driver getInst] getMaster] getName]]} {
+  while {$driver ne "" && [regexp {^(BUF|HB|INV)} [[[$driver getInst] getMaster] getName]]} {
     set net [[[$driver getInst] findITerm A] getNet]
     set driver [net_driver $net]
   }
   if {$driver eq "" || [[[$driver getInst] getMaster] getName] ne "ilex_bank_pair"} {
+    set found [expr {$driver eq "" ? "nothing" : "[[$driver getInst] getName] ([[[$driver getInst] getMaster] getName])"}]
+    utl::warn FLW 976 "[$bterm getName] traces back to $found on [$net getName]"
     continue
   }
   set out_net [odb::dbNet_create $block "scan_out_retimed_$bit"]
