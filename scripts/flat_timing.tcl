@@ -36,6 +36,7 @@ if {$::env(FLAT_TOP_SPEF) ne ""} {
 # each key the first entry whose name and mode match binds.
 set budgets {}
 set entry {}
+set in_port 0
 set file [open $::env(FLAT_BUDGETS)]
 foreach line [split [read $file] "\n"] {
   set line [string trim [regsub {#.*$} $line ""]]
@@ -81,9 +82,13 @@ proc rise_arrival {pin} {
 }
 
 set mean {}
+set register_pins [all_registers -clock_pins]
 foreach instance $instances {
   set sums {}
-  foreach pin [get_pins -hierarchical $instance/*/CLK] {
+  foreach pin $register_pins {
+    if {[string first $instance/ [get_full_name $pin]] != 0} {
+      continue
+    }
     set found [rise_arrival $pin]
     if {$found eq {}} {
       continue
@@ -178,7 +183,7 @@ foreach instance $instances {
 }
 close $out
 
-puts [format "FLAT %s setup %.1f tns %.1f hold %.1f worst budget margin %s" $corner \
+puts [format "FLAT %s setup %.1f tns %.1f hold %.1f worst budget margin %.1f" $corner \
   [sta::worst_slack -max] [sta::total_negative_slack -max] [sta::worst_slack -min] $worst_margin]
 report_checks -path_delay max -group_path_count 5 -format end
 report_checks -path_delay min -group_path_count 5 -format end

@@ -5,6 +5,9 @@
 include = "signoff/ilex_l1d.limits.toml"
 design  = "designs/ilex_l1d.json"
 
+# Every tool of a whole run gets three times its time-out at this size.
+patience = 3
+
 # The partition's views, as the top's flow writes them from the partition's
 # database, one timing view per corner. Another set of views can be named with
 # -D pair_views=FOLDER, and the partition's GDS with -D pair_gds=FILE.
