@@ -1,0 +1,36 @@
+# -----------------------------------------------------------------------------
+# config.mk : bank-pair settings from clock tree to GDS
+# -----------------------------------------------------------------------------
+
+include flow/ilex_bank_pair/config.mk
+
+FINISH_DIR := flow/ilex_bank_pair/finish
+
+# The hooks read the constraints again once the tree stands, and the flow has
+# dropped SDC_FILE by then.
+export PAIR_FINISH_SDC = constraints/ilex_bank_pair_flow.sdc
+
+# =============================================================================
+# Clock tree
+# =============================================================================
+
+# The memories' clock pins leave the net for the tree build and join a
+# register leaf net after it, so the tree does not clock them apart.
+export PRE_CTS_TCL  = $(FINISH_DIR)/pre_cts.tcl
+export POST_CTS_TCL = $(FINISH_DIR)/post_cts.tcl
+
+# Port registers must sit within 30 ps of the mean arrival.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 20
+
+export SKIP_CTS_REPAIR_TIMING = 1
+
+# =============================================================================
+# Routing
+# =============================================================================
+
+export PRE_GLOBAL_ROUTE_TCL = $(FINISH_DIR)/route_layers.tcl
+
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 3
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
+
+export SKIP_REPORT_METRICS = 1
