@@ -78,6 +78,7 @@
       "+test=errors",
       "+test=ring",
       "+test=core_reset",
+      "+test=resources",
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=random +seed=3"

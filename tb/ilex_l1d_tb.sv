@@ -508,6 +508,7 @@ module ilex_l1d_tb;
     u_l2.reorder           = 1'b1;
     u_l2.hold_fills        = 1'b0;
     u_l2.wb_stall          = 1'b0;
+    u_l2.req_hold          = 1'b0;
   endtask
 
   // L2 must hold what the reference holds for these words
@@ -1822,6 +1823,273 @@ module ilex_l1d_tb;
   endtask
 
   // ===========================================================================
+  // Test: every set, tracker entry, output place and bank credit
+  // ===========================================================================
+
+  // Acceptances of a load burst per port
+  bit     burst_armed [2];
+  longint burst_first [2];
+  longint burst_last  [2];
+  int     burst_count [2];
+
+  initial begin
+    for (int p = 0; p < 2; p++) begin
+      burst_armed[p] = 1'b0;
+      burst_first[p] = -1;
+      burst_last[p]  = -1;
+      burst_count[p] = 0;
+    end
+  end
+
+  always @(posedge clk) begin
+    logic taken [2];
+    taken[0] = ls_ld0_valid === 1'b1 && ls_ld0_ready === 1'b1;
+    taken[1] = ls_ld1_valid === 1'b1 && ls_ld1_ready === 1'b1;
+    for (int p = 0; p < 2; p++) begin
+      if (burst_armed[p] && taken[p]) begin
+        if (burst_first[p] < 0) begin
+          burst_first[p] = cycle;
+        end
+        burst_last[p]  = cycle;
+        burst_count[p] = burst_count[p] + 1;
+      end
+    end
+  end
+
+  task automatic test_resources();
+    logic [24:0] tag;
+    logic [36:0] words [$];
+    longint      held_before;
+
+    tag = 25'h000_0A00;
+
+    // A miss locks its set against another sector of that set, which must
+    // wait for the fill; stores and merges then set valid and dirty bits
+    // that loads and the final write-back read back
+    case_begin("every set of every bank: lock, valid, dirty");
+    u_l2.latency_min = 12;
+    u_l2.latency_max = 20;
+    for (int set = 0; set < 64; set++) begin
+      for (int bank = 0; bank < 8; bank++) begin
+        load(0, wa(tag, set, 0, bank));
+        load(1, wa(tag + 25'd1, set, 1, bank));
+      end
+      for (int bank = 0; bank < 8; bank++) begin
+        store(wa(tag + 25'd1, set, 2, bank), random64());
+        store(wa(tag + 25'd1, set, 1, bank), random64(), 8'h3C);
+      end
+      for (int bank = 0; bank < 8; bank++) begin
+        load(bank % 2, wa(tag + 25'd1, set, 2, bank));
+        load(1 - bank % 2, wa(tag + 25'd1, set, 1, bank));
+      end
+    end
+    wait_quiet(12000);
+    l2_defaults();
+    case_end("");
+
+    case_begin("every set write-back check");
+    flush_and_check("every set");
+    case_end("");
+
+    // Fills return in request order and slowly, so each bank's later
+    // sectors are still pending when their second load comes. All entries
+    // are in use, and the rounds move the banks over the entries. A refusal
+    // round has nothing else in flight to the sector, since a merge ahead
+    // of the refused load would retire the entry first.
+    case_begin("every tracker entry: merges and refusals");
+    for (int round = 0; round < 10; round++) begin
+      logic [24:0] round_tag;
+      round_tag             = tag + 25'd2 + 25'(round);
+      u_l2.latency_min      = 100;
+      u_l2.latency_max      = 100;
+      u_l2.reorder          = 1'b0;
+      u_l2.fill_gap_percent = 80;
+      for (int k = 0; k < MISS_ENTRIES; k++) begin
+        load(k % 2, wa(round_tag, 40 + k / 8, 0, (k + round) % 8));
+      end
+      if (round < 8) begin
+        for (int k = 0; k < MISS_ENTRIES; k++) begin
+          load(1 - k % 2, wa(round_tag, 40 + k / 8, 0, (k + round) % 8));
+        end
+      end else begin
+        for (int k = 0; k < MISS_ENTRIES; k++) begin
+          load(1 - k % 2, wa(round_tag, 40 + k / 8, 3, (k + round) % 8));
+          store(wa(round_tag, 40 + k / 8, 0, (k + round) % 8), random64(), 8'h81);
+        end
+        cycles(30);
+        for (int k = 0; k < MISS_ENTRIES; k++) begin
+          load(k % 2, wa(round_tag, 40 + k / 8, 3, (k + round) % 8));
+        end
+      end
+      wait_quiet();
+    end
+    l2_defaults();
+    case_end("");
+
+    // Fill responses take one response port in most cycles while hits
+    // stream in on both load ports, so every bank re-offers from all places
+    case_begin("every output place: hits against fill responses");
+    for (int bank = 0; bank < 8; bank++) begin
+      for (int word = 0; word < 8; word++) begin
+        load(word % 2, wa(tag + 25'd8, 60, word, bank));
+      end
+    end
+    wait_quiet();
+    for (int round = 0; round < 3; round++) begin
+      u_l2.hold_fills = 1'b1;
+      for (int k = 0; k < MISS_ENTRIES; k++) begin
+        for (int word = 0; word < 8; word += 2) begin
+          load((k + word / 2) % 2, wa(tag + 25'd9 + 25'(round), 20 + k / 8, word + round % 2, k % 8));
+        end
+      end
+      for (int waited = 0; waited < 600 && (port_work() > 0 || l2_req_valid === 1'b1); waited++) begin
+        @(negedge clk);
+      end
+      u_l2.hold_fills = 1'b0;
+      for (int i = 0; i < 240; i++) begin
+        load(0, wa(tag + 25'd8, 60, i % 8, (i + round) % 8));
+        load(1, wa(tag + 25'd8, 60, (i + 3) % 8, (i + 4 + round) % 8));
+      end
+      wait_quiet();
+    end
+    case_end("");
+
+    // One port streams hits into one bank: with four queue places the bank
+    // takes one request per cycle, so no acceptance may be skipped whatever
+    // round robin state the contention before the burst has left
+    case_begin("bank credits: one request per cycle");
+    for (int round = 0; round < 16; round++) begin
+      int bank0;
+      int bank1;
+      int length;
+      bank0 = round % 8;
+      bank1 = (round + 1 + round / 8) % 8;
+      for (int k = 0; k < 2; k++) begin
+        length = 2 + random_below(6);
+        for (int i = 0; i < length; i++) begin
+          load(0, wa(tag + 25'd8, 60, i % 8, (k == 0) ? bank0 : bank1));
+          load(1, wa(tag + 25'd8, 60, (i + 1) % 8, (k == 0) ? bank0 : bank1));
+          store(wa(tag + 25'd8, 60, (i + 4) % 8, (k == 0) ? bank0 : bank1), random64());
+        end
+      end
+      wait_quiet();
+      for (int p = 0; p < 2; p++) begin
+        burst_first[p] = -1;
+        burst_last[p]  = -1;
+        burst_count[p] = 0;
+        burst_armed[p] = 1'b1;
+      end
+      for (int i = 0; i < 16; i++) begin
+        load(0, wa(tag + 25'd8, 60, i % 8, bank0));
+        load(1, wa(tag + 25'd8, 60, (i + 5) % 8, bank1));
+      end
+      wait_quiet();
+      for (int p = 0; p < 2; p++) begin
+        burst_armed[p] = 1'b0;
+        if (burst_count[p] != 16 || burst_last[p] - burst_first[p] != 15) begin
+          fail($sformatf("load port %0d: 16 hits to bank %0d accepted over %0d cycles, expected 16", p,
+                         (p == 0) ? bank0 : bank1, burst_last[p] - burst_first[p] + 1));
+        end
+      end
+    end
+    case_end("");
+
+    // Valid must not wait for ready
+    case_begin("L2 valids rise while ready is held low");
+    held_before  = u_l2.req_valid_held;
+    u_l2.req_hold = 1'b1;
+    for (int bank = 0; bank < 8; bank++) begin
+      load(bank % 2, wa(tag + 25'd12, 33, bank, bank));
+    end
+    cycles(120);
+    if (u_l2.req_valid_held == held_before) begin
+      fail("l2_req_valid stayed low while l2_req_ready was held low");
+    end
+    u_l2.req_hold = 1'b0;
+    wait_quiet();
+    words.delete();
+    for (int bank = 0; bank < 8; bank++) begin
+      dirty_sector(tag + 25'd12, 34, bank, words);
+    end
+    wait_quiet();
+    held_before   = u_l2.wb_valid_held;
+    u_l2.wb_stall = 1'b1;
+    for (int bank = 0; bank < 8; bank++) begin
+      load(bank % 2, wa(tag + 25'd13, 34, 0, bank));
+    end
+    cycles(200);
+    if (u_l2.wb_valid_held == held_before) begin
+      fail("l2_wb_valid stayed low while l2_wb_ready was held low");
+    end
+    u_l2.wb_stall = 1'b0;
+    wait_quiet();
+    wait_wb_idle();
+    check_l2_words(words, "write-back after a held channel");
+    case_end("");
+
+    // Loads and stores to a few words of three banks from all ports, so
+    // requests to one bank queue up in all six port entries
+    case_begin("acceptance order over six port entries");
+    u_l2.wb_ready_percent = 50;
+    for (int i = 0; i < 900; i++) begin
+      logic [36:0] w;
+      w = wa(tag + 25'd14, 12, random_below(3), 1 + 3 * random_below(3));
+      case (random_below(4))
+        0:       store(w, random64(), 8'hFF, random_below(2));
+        1:       store(w, random64(), 8'(1 + random_below(255)), 0);
+        default: load(random_below(2), w, random_below(3) == 0 ? 1 : 0);
+      endcase
+    end
+    wait_quiet();
+    l2_defaults();
+    case_end("");
+
+    // Every set of every bank held a valid sector before this reset. With
+    // both write-back halves full and the channel held, a miss that finds a
+    // valid victim is refused, so loads to swept sets must all complete.
+    case_begin("after a core reset every sector is invalid");
+    core_reset(10, 1'b0, tag);
+    wait_ports_ready(1000);
+    wait_quiet();
+    for (int set = 60; set < 64; set++) begin
+      for (int bank = 0; bank < 8; bank++) begin
+        store(wa(tag + 25'd20, set, bank, bank), random64());
+      end
+    end
+    wait_quiet();
+    u_l2.wb_stall = 1'b1;
+    for (int set = 60; set < 64; set++) begin
+      for (int bank = 0; bank < 8; bank++) begin
+        load(bank % 2, wa(tag + 25'd21, set, 0, bank));
+      end
+    end
+    for (int waited = 0; waited < 1000 && (port_work() > 0 || u_ref.live_count > 0); waited++) begin
+      @(negedge clk);
+    end
+    held_before = u_ref.responses;
+    for (int set = 0; set < 60; set++) begin
+      for (int bank = 0; bank < 8; bank++) begin
+        load(bank % 2, wa(tag + 25'd22, set, (set + bank) % 8, bank));
+      end
+    end
+    for (int waited = 0; waited < 4000 && (port_work() > 0 || u_ref.live_count > 0); waited++) begin
+      @(negedge clk);
+    end
+    if (u_ref.responses - held_before != 480) begin
+      fail($sformatf("%0d of 480 loads to sets swept by the core reset completed with the write-back channel held",
+                     u_ref.responses - held_before));
+    end
+    u_l2.wb_stall = 1'b0;
+    wait_quiet();
+    wait_wb_idle();
+    case_end("");
+
+    case_begin("resources write-back check");
+    flush_and_check("resources");
+    case_end("");
+  endtask
+
+  // ===========================================================================
   // Sequence
   // ===========================================================================
 
@@ -1851,6 +2119,7 @@ module ilex_l1d_tb;
       "ring":         test_ring();
       "core_reset":   test_core_reset();
       "random":       test_random();
+      "resources":    test_resources();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
 

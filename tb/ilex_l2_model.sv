@@ -38,6 +38,7 @@ module ilex_l2_model #(
   bit          reorder;
   bit          hold_fills;
   bit          wb_stall;
+  bit          req_hold;
   logic [63:0] seed;
 
   // Words that always fail, and words that fail once
@@ -67,6 +68,10 @@ module ilex_l2_model #(
   longint       last_wb_cycle;
   int           error_serial;
 
+  // Cycles with valid high while ready is held low
+  longint       req_valid_held;
+  longint       wb_valid_held;
+
   initial begin
     req_ready_percent = 100;
     wb_ready_percent  = 100;
@@ -77,6 +82,9 @@ module ilex_l2_model #(
     reorder           = 1'b1;
     hold_fills        = 1'b0;
     wb_stall          = 1'b0;
+    req_hold          = 1'b0;
+    req_valid_held    = 0;
+    wb_valid_held     = 0;
     seed              = 64'h0BAD_5EED_0000_0001;
     l2_req_ready      = 1'b0;
     l2_req_idle       = 1'b1;
@@ -169,6 +177,13 @@ module ilex_l2_model #(
     int           latency;
 
     cycle = cycle + 1;
+
+    if (req_hold && l2_req_valid === 1'b1) begin
+      req_valid_held = req_valid_held + 1;
+    end
+    if (wb_stall && l2_wb_valid === 1'b1) begin
+      wb_valid_held = wb_valid_held + 1;
+    end
 
     // Write-back beats go in first, so a read in the same cycle sees them
     if (l2_wb_valid === 1'b1 && l2_wb_ready) begin
@@ -263,7 +278,7 @@ module ilex_l2_model #(
     end
 
     // Ready and idle; nothing is taken while the cache has not yet been reset
-    l2_req_ready <= !quiet && (outstanding < SLOTS - 1) && int'(rng_below(seed, 100)) < req_ready_percent;
+    l2_req_ready <= !quiet && !req_hold && (outstanding < SLOTS - 1) && int'(rng_below(seed, 100)) < req_ready_percent;
     l2_wb_ready  <= !quiet && !wb_stall && int'(rng_below(seed, 100)) < wb_ready_percent;
     l2_req_idle  <= (outstanding == 0);
   end
