@@ -7,3 +7,7 @@ pair_place_03,ilex_bank_pair,3_place,0.000,0.000,-0.002,,,3315,53.2,chains stitc
 pair_cts_02,ilex_bank_pair,4_cts,0.000,0.000,0.009,,,,,chains stitched before main placement; worst setup +0.065 ns
 pair_grt_02,ilex_bank_pair,5_1_grt,0.000,0.000,,9 gcells on M6,,,,wire 214070 um; worst setup +0.080 ns
 pair_ci_01,ilex_bank_pair,3_place,0.000,0.000,-0.001,,,,,clean CI run; worst setup +0.085 ns; 8.4 min loaded
+top_route_01,ilex_l1d,6_final,-0.030,-2.980,0.011,1668,0,,,M4 tracks split over the flipped copies; RTL before the tracker and write-back fixes
+top_route_02,ilex_l1d,5_2_route,0.027,0.000,0.015,91,335,,,62 um spine; 13548 crosstalk buffers; slack at global route
+top_route_03,ilex_l1d,5_2_route,0.036,0.000,0.015,35,307,,,crosstalk buffering off; write-back macro pins off the vertical tracks at 62 um; slack at global route
+top_route_04,ilex_l1d,6_final,0.030,0.000,0.013,1333,0,,,56 um spine; crosstalk buffering off; partition from a routed copy; flat SS +0.017 FF +0.271 ns
