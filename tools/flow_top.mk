@@ -15,7 +15,18 @@ TOP_RESULTS  := $(TOP_BUILD)/results/asap7/ilex_l1d/base
 TOP_LOGS     := $(TOP_BUILD)/logs/asap7/ilex_l1d/base
 TOP_SYNTH    := $(TOP_BUILD)/synth/ilex_l1d.v
 TOP_PLACED   := $(TOP_RESULTS)/3_place.def
-TOP_VIEWS    := $(TOP_BUILD)/abstract
+OWN_VIEWS    := $(TOP_BUILD)/abstract
+
+# The partition's own routed views once its flow has written them, else the
+# views that pair-abstract writes here from its database
+PAIR_FINAL_VIEWS ?= $(BUILD)/ilex_bank_pair_views
+ifneq ($(wildcard $(PAIR_FINAL_VIEWS)/ilex_bank_pair.lef),)
+  TOP_VIEWS  := $(PAIR_FINAL_VIEWS)
+  PAIR_GDS   ?= $(abspath $(PAIR_FINAL_VIEWS)/ilex_bank_pair.gds)
+else
+  TOP_VIEWS  := $(OWN_VIEWS)
+endif
+export PAIR_GDS
 
 # The top's own RTL and the partition's, which stays a black box. Macro
 # models are left out, so that their Liberty cells stand.
@@ -28,9 +39,9 @@ TOP_SYNTH_SOURCES = $(filter-out rtl/macros/%,$(TOP_SOURCES))
 # Views of the placed partition, one laypnr session per corner, from its SDC
 # without set_driving_cell: the model would count the driver into every arc.
 PAIR_VIEW_DB  ?= $(PAIR_RESULTS)/3_place.odb
-PAIR_VIEW_LEF := $(TOP_VIEWS)/ilex_bank_pair.lef
-PAIR_VIEW_SDC := $(TOP_VIEWS)/sdc/ilex_bank_pair_func.sdc
-PAIR_VIEW_LIB := $(TOP_VIEWS)/ilex_bank_pair_slow.lib
+PAIR_VIEW_LEF := $(OWN_VIEWS)/ilex_bank_pair.lef
+PAIR_VIEW_SDC := $(OWN_VIEWS)/sdc/ilex_bank_pair_func.sdc
+PAIR_VIEW_LIB := $(OWN_VIEWS)/ilex_bank_pair_slow.lib
 
 ASAP7_LIBS   := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 view_libs      = $(foreach vt,RVT LVT SLVT,$(foreach group,INVBUF SIMPLE AO OA SEQ, \
@@ -47,31 +58,31 @@ VIEW_LIBS_fast     = $(strip $(call view_libs,FF))
 pair-abstract: $(PAIR_VIEW_LIB)
 
 $(PAIR_VIEW_SDC): $(wildcard constraints/ilex_bank_pair_*.sdc)
-	rm -rf $(TOP_VIEWS)/sdc
-	mkdir -p $(TOP_VIEWS)/sdc
+	rm -rf $(OWN_VIEWS)/sdc
+	mkdir -p $(OWN_VIEWS)/sdc
 	for file in constraints/ilex_bank_pair_*.sdc; do \
-	  sed -e '/set_driving_cell/d' -e 's|constraints/|$(TOP_VIEWS)/sdc/|' $$file \
-	    > $(TOP_VIEWS)/sdc/$$(basename $$file); \
+	  sed -e '/set_driving_cell/d' -e 's|constraints/|$(OWN_VIEWS)/sdc/|' $$file \
+	    > $(OWN_VIEWS)/sdc/$$(basename $$file); \
 	done
-	! grep -l set_driving_cell $(TOP_VIEWS)/sdc/*.sdc
+	! grep -l set_driving_cell $(OWN_VIEWS)/sdc/*.sdc
 
 # pair_view CORNER: one laypnr session with that corner's libraries alone
 define pair_view
 	@echo "pair view $(1)"
-	@VIEW_DB=$(PAIR_VIEW_DB) VIEW_SDC=$(PAIR_VIEW_SDC) VIEW_CORNER=$(1) VIEW_DIR=$(TOP_VIEWS) \
+	@VIEW_DB=$(PAIR_VIEW_DB) VIEW_SDC=$(PAIR_VIEW_SDC) VIEW_CORNER=$(1) VIEW_DIR=$(OWN_VIEWS) \
 	VIEW_CLOCKS=$(if $(findstring 3_place,$(PAIR_VIEW_DB)),ideal,propagated) \
 	VIEW_SPEF=$(if $(findstring 6_final,$(PAIR_VIEW_DB)),$(PAIR_VIEW_DB:.odb=.spef)) \
 	VIEW_LIBS="$(VIEW_LIBS_$(1))" \
 	  $(LAYOUT_EXE) -threads $(TOP_THREADS) -no_init -exit flow/ilex_l1d/pair_views.tcl \
-	  > $(TOP_VIEWS)/pair_views_$(1).log 2>&1 \
-	  || { tail -30 $(TOP_VIEWS)/pair_views_$(1).log; exit 1; }
+	  > $(OWN_VIEWS)/pair_views_$(1).log 2>&1 \
+	  || { tail -30 $(OWN_VIEWS)/pair_views_$(1).log; exit 1; }
 
 endef
 
 $(PAIR_VIEW_LIB): $(PAIR_VIEW_DB) $(PAIR_VIEW_SDC) flow/ilex_l1d/pair_views.tcl
-	mkdir -p $(TOP_VIEWS)
+	mkdir -p $(OWN_VIEWS)
 	$(foreach corner,$(VIEW_CORNERS),$(call pair_view,$(corner)))
-	grep -h "FLW-09\|^worst slack" $(TOP_VIEWS)/pair_views_*.log
+	grep -h "FLW-09\|^worst slack" $(OWN_VIEWS)/pair_views_*.log
 
 # ---------------------------------------------------------------- synthesis
 
@@ -118,7 +129,7 @@ define synth_top
 	rm -rf $(1)
 	mkdir -p $(1)
 	TOP_OUT=$(1) TOP_THREADS=$(TOP_THREADS) MISS_ENTRIES=$(MISS_ENTRIES) TOP_SDC=$(TOP_SDC) \
-	TOP_PAIR_LIB=$(wildcard $(PAIR_VIEW_LIB)) TOP_PAIR_LEF=$(PAIR_VIEW_LEF) TOP_RTL="$(TOP_SYNTH_SOURCES)" \
+	TOP_PAIR_LIB=$(wildcard $(TOP_VIEWS)/ilex_bank_pair_slow.lib) TOP_PAIR_LEF=$(TOP_VIEWS)/ilex_bank_pair.lef TOP_RTL="$(TOP_SYNTH_SOURCES)" \
 	  gatesyn -e "$$TOP_SYNTH_SCRIPT" > $(1)/synth.log 2>&1 || (tail -40 $(1)/synth.log; exit 1)
 	grep -E "FLOW-04[0-2]|PROOF-001" $(1)/synth.log || true
 	sed -n 's/.*FLOW-040\] \([0-9]*\) cells, \([0-9]*\) of them registers.*/MISS_ENTRIES $(MISS_ENTRIES): \1 cells, \2 registers/p' \
@@ -127,7 +138,7 @@ endef
 
 top-synth: $(TOP_SYNTH)
 
-$(TOP_SYNTH): $(TOP_SYNTH_SOURCES) $(wildcard constraints/ilex_l1d_*.sdc) $(PAIR_VIEW_LIB) tools/flow_top.mk
+$(TOP_SYNTH): $(TOP_SYNTH_SOURCES) $(wildcard constraints/ilex_l1d_*.sdc) $(TOP_VIEWS)/ilex_bank_pair_slow.lib tools/flow_top.mk
 	$(call synth_top,$(TOP_BUILD)/synth)
 
 # Cell counts over the miss tracker's range, for sizing the top
@@ -214,8 +225,8 @@ top-clean-layout:
 FLAT_DIR          := $(TOP_BUILD)/flat
 FLAT_TOP_NETLIST  ?= $(TOP_RESULTS)/6_final.v
 FLAT_TOP_SPEF     ?= $(TOP_RESULTS)/6_final.spef
-FLAT_PAIR_NETLIST ?= $(PAIR_RESULTS)/6_final.v
-FLAT_PAIR_SPEF    ?= $(PAIR_RESULTS)/6_final.spef
+FLAT_PAIR_NETLIST ?= $(PAIR_FINAL_VIEWS)/ilex_bank_pair.v
+FLAT_PAIR_SPEF    ?= $(PAIR_FINAL_VIEWS)/ilex_bank_pair.spef
 FLAT_LIBS_slow     = $(VIEW_LIBS_slow) $(ASAP7_LIBS)/fakeregfile_128x64.lib
 FLAT_LIBS_fast     = $(VIEW_LIBS_fast) $(ASAP7_LIBS)/fakeregfile_128x64.lib
 
