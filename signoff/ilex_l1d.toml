@@ -8,12 +8,13 @@ design  = "designs/ilex_l1d.json"
 # Every tool of a whole run gets three times its time-out at this size.
 patience = 3
 
-# The partition's views, as the top's flow writes them from the partition's
-# database, one timing view per corner. Another set of views can be named with
-# -D pair_views=FOLDER, and the partition's GDS with -D pair_gds=FILE.
+# The partition's routed views as its own flow writes them, one timing view
+# per corner. Views that the top's flow writes from the partition's database
+# can stand in with -D pair_views=build/ilex_l1d/abstract and a GDS by
+# -D pair_gds=FILE.
 [vars]
-pair_views = "build/ilex_l1d/abstract"
-pair_gds   = "build/ilex_bank_pair/results/asap7/ilex_bank_pair/base/6_final.gds"
+pair_views = "build/ilex_bank_pair_views"
+pair_gds   = "build/ilex_bank_pair_views/ilex_bank_pair.gds"
 
 [files]
 synth = "build/ilex_l1d/synth/ilex_l1d.v"

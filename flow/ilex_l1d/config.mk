@@ -117,6 +117,6 @@ export PRE_FINAL_REPORT_TCL  = $(TOP_FLOW_DIR)/final_rc.tcl
 export SKIP_REPORT_METRICS   = 1
 
 # The partitions' layout comes from their own GDS. The memories have none.
-PAIR_GDS                    ?= $(PROJECT_ROOT)/build/ilex_bank_pair/results/asap7/ilex_bank_pair/base/6_final.gds
+PAIR_GDS                    ?= $(PROJECT_ROOT)/build/ilex_bank_pair_views/ilex_bank_pair.gds
 export ADDITIONAL_GDS        = $(PAIR_GDS)
 export GDS_ALLOW_EMPTY       = fake.*
