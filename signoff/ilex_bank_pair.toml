@@ -6,9 +6,9 @@ include = "signoff/ilex_bank_pair.limits.toml"
 design  = "designs/ilex_bank_pair.json"
 
 [files]
-synth = "build/ilex_bank_pair/synth/ilex_bank_pair.v"
-def   = "build/ilex_bank_pair/results/asap7/ilex_bank_pair/base/6_final.def"
-gds   = "build/ilex_bank_pair/results/asap7/ilex_bank_pair/base/6_final.gds"
+synth = "build/ilex_bank_pair_full/results/asap7/ilex_bank_pair/full/1_2_yosys.v"
+def   = "build/ilex_bank_pair_full/results/asap7/ilex_bank_pair/full/6_final.def"
+gds   = "build/ilex_bank_pair_full/results/asap7/ilex_bank_pair/full/6_final.gds"
 
 # =============================================================================
 # Modes
