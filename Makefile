@@ -34,9 +34,10 @@ ci-function-top:
 ci-top-early: pair-abstract top-synth
 	$(SIGNOFF) run signoff/$(TOP).toml --early $(TOP_SYNTH) --out $(BUILD)/ci/$(TOP).early
 
+# The flow's stages run one after another: its own make is not run in parallel.
 ci-flow-all:
-	$(MAKE) --no-print-directory ci-flow
-	$(MAKE) --no-print-directory ci-top-early
+	$(MAKE) --no-print-directory -j1 ci-flow
+	$(MAKE) --no-print-directory -j1 ci-top-early
 
 model:
 	$(MAKE) -C model

@@ -28,7 +28,7 @@ set_input_delay {*}$core_clock -max 5000 $core_inputs
 set_input_delay {*}$core_clock -min 0    $core_inputs
 
 # Chains start at the top's scan pins, behind the wire to the partition
-set scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10]}]
 set_input_delay {*}$core_clock -max 5300 $scan_inputs
 set_input_delay {*}$core_clock -min 0    $scan_inputs
 
@@ -38,7 +38,7 @@ set_output_delay {*}$core_clock -min 0    $core_outputs
 
 # Chains leave through a lockup latch that opens half a cycle late. The
 # last chain holds the ring clock's flip-flops, the others the core's.
-set scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10]}]
 set_output_delay {*}$core_clock -max 4500 $scan_outputs
 set_output_delay {*}$core_clock -min 0    $scan_outputs
 
@@ -63,11 +63,11 @@ set ring_exit_outputs [get_ports {ring_out_valid ring_out_frame*}]
 set_output_delay {*}$ring_clock -max 5300 $ring_exit_outputs
 set_output_delay {*}$ring_clock -min 0    $ring_exit_outputs
 
-set ring_scan_input [get_ports {scan_in[7]}]
+set ring_scan_input [get_ports {scan_in[11]}]
 set_input_delay {*}$ring_clock -max 5300 $ring_scan_input
 set_input_delay {*}$ring_clock -min 0    $ring_scan_input
 
-set ring_scan_output [get_ports {scan_out[7]}]
+set ring_scan_output [get_ports {scan_out[11]}]
 set_output_delay {*}$ring_clock -max 4500 $ring_scan_output
 set_output_delay {*}$ring_clock -min 0    $ring_scan_output
 

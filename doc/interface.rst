@@ -150,9 +150,9 @@ Port               Dir    Width  Description
 ``ring_clk``       in     1      Ring clock
 ``ring_rst_n``     in     1      Ring reset
 ``scan_en``        in     1      Scan shift enable, 0 in ``func``
-``scan_in``        in     44     Chain inputs. Bits 8k+7:8k go to partition ``u_pair<k>``,
-                                 bits 43:32 to the top's own chains
-``scan_out``       out    44     Chain outputs, same order
+``scan_in``        in     60     Chain inputs. Bits 12k+11:12k go to partition
+                                 ``u_pair<k>``, bits 59:48 to the top's own chains
+``scan_out``       out    60     Chain outputs, same order
 =================  =====  =====  ==========================================================
 
 3. Partition ports
@@ -273,8 +273,8 @@ victim at a time.
 3.6 Ring, scan, clocks
 ----------------------
 
-Ring ports as in 2.3, with the same names. ``scan_en``, ``scan_in[7:0]``,
-``scan_out[7:0]``, ``clk``, ``rst_n``, ``ring_clk`` and ``ring_rst_n``
+Ring ports as in 2.3, with the same names. ``scan_en``, ``scan_in[11:0]``,
+``scan_out[11:0]``, ``clk``, ``rst_n``, ``ring_clk`` and ``ring_rst_n``
 complete the list.
 
 4. Ring registers

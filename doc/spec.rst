@@ -823,18 +823,22 @@ drives the scan outputs low. Synthesis replaces the flops with scan flops and
 the chains are stitched by placement. The chains are given in the table
 below.
 
-==========  ======  =========================================  ===============
-Level       Chains  Ports                                      Flops per chain
-==========  ======  =========================================  ===============
-Partition   8       ``scan_in[7:0]``, ``scan_out[7:0]``        About 440
-Top         12      ``scan_in[43:32]``, ``scan_out[43:32]``    At most 600
-==========  ======  =========================================  ===============
+==========  ======  ===========================================  ===============
+Level       Chains  Ports                                        Flops per chain
+==========  ======  ===========================================  ===============
+Partition   12      ``scan_in[11:0]``, ``scan_out[11:0]``        About 500
+Top         12      ``scan_in[59:48]``, ``scan_out[59:48]``      About 520
+==========  ======  ===========================================  ===============
 
-Top bits 8k+7 to 8k go to ``u_pair<k>``. About 3,500 flops per partition
-give about 440 per chain. A chain holds flops of one clock
-domain and at most 600 flops, which load in 6 us at the 100 MHz shift clock.
-No chain crosses a partition boundary, since each partition chain has its
-own pins, so no lockup latch is needed between the levels.
+Top bits 12k+11 to 12k go to ``u_pair<k>``. A partition holds about 5,500
+flops of ``clk``, which need ten chains of at most 600, and a few dozen of
+``ring_clk`` on chain 11. Eleven ``clk`` chains give about 500 flops each.
+The top holds about 6,300 flops, on eleven ``clk`` chains and chain 59 of
+``ring_clk``. A chain holds flops of one clock domain and at most 600 flops,
+which load in 6 us at the 100 MHz shift clock. Each partition chain ends in a
+lockup latch where it leaves the partition, and the top adds one rising-edge
+flop on the chain's own clock next to the scan output, so a partition chain
+is one bit longer at the top pins.
 
 Clock gates exist only as ``ilex_clock_gate``, which holds the ASAP7 ICG
 (``ICGx1_ASAP7_75t_R``) with its test enable on ``scan_en``. Every gated

@@ -49,7 +49,7 @@ package ilex_pkg;
   localparam logic [1:0] RING_CMD_DONE  = 2'b11;
 
   // Scan
-  localparam int PAIR_SCAN_CHAINS = 8;
+  localparam int PAIR_SCAN_CHAINS = 12;
   localparam int TOP_SCAN_CHAINS  = 12;
   localparam int SCAN_CHAINS      = PAIRS * PAIR_SCAN_CHAINS + TOP_SCAN_CHAINS;
 

@@ -13,7 +13,7 @@
 
 set block [ord::get_db_block]
 set db    [ord::get_db]
-set chain_count 8
+set chain_count 12
 set chain_limit 600
 set latch_master [$db findMaster DLLx1_ASAP7_75t_R]
 

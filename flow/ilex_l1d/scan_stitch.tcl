@@ -2,15 +2,15 @@
 # scan_stitch.tcl : the top's own scan chains, stitched by location
 # -----------------------------------------------------------------------------
 
-# The partitions' chains pass the top on scan_in and scan_out bits 31:0 as
+# The partitions' chains pass the top on scan_in and scan_out bits 47:0 as
 # wired in the RTL. The top's own scan flip-flops take the chains on bits
-# 43:32, each of one clock and at most 600 long. The spine is cut into
+# 59:48, each of one clock and at most 600 long. The spine is cut into
 # vertical bands, one a chain, and each band is walked north along its west
 # half and back south along its east half, so that both ends lie near the
 # pins on the south edge.
 
 set block [ord::get_db_block]
-set first_chain 32
+set first_chain 48
 set chain_count 12
 set chain_limit 600
 
