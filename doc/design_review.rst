@@ -18,7 +18,7 @@ The faults of the first review are given in the table below.
 ===  ============================================  ========  ============================================  ============================
 ID   Failing case                                  Severity  Fix                                           Cover
 ===  ============================================  ========  ============================================  ============================
-R1   A miss is acted on three cycles after its     High      The bank squashes the request issued behind   ``+test=miss_order`` (a
+R1   A miss is acted on three cycles after its     High      The bank squashes the request issued behind   ``+test=miss`` (a
      lookup. Set 5 of bank 0 holds a clean sector            a missing lookup and issues nothing until     store and a second tag right
      with tag 0. A load of tag 1 misses, and a               the tracker answers. A queue entry stays      behind a sector miss, a
      full-word store to tag 0 issued right behind            until its lookup is final, and the victim's   refused load followed by a
@@ -28,12 +28,12 @@ R1   A miss is acted on three cycles after its     High      The bank squashes t
      before the lock exists opens a second entry,
      and a store behind a refused load can
      overtake it.
-R2   A full-word store that misses its sector      High      An entry whose pending mask is empty is       ``+test=store_miss``
+R2   A full-word store that misses its sector      High      An entry whose pending mask is empty is       ``+test=miss``
      fetches nothing, so no fill ever frees its              freed and its set unlocked at once, at        (full-word store misses to
      entry or unlocks the set. A later load to               allocation included. Such a store is          20 sectors, then loads to
      that set waits forever, and sixteen such                accepted with no entry and without            the same sets)
      stores fill the tracker.                                ``grant_lock``.
-R3   Sub-word stores to 0x1000 (byte enables       High      Every write to a data half passes the         ``+test=subword`` (4-byte
+R3   Sub-word stores to 0x1000 (byte enables       High      Every write to a data half passes the         ``+test=miss`` (4-byte
      0x0F) and 0x1004 (0xF0) on consecutive                  pending-write register, which forwards to     scatters to one word on
      cycles both read the old word, and the                  every later read of the word, merge reads     consecutive cycles, then
      second write puts back the first store's old            included. A read of a word with a merge in    loads)
@@ -56,7 +56,7 @@ R6   The L2 tag held only entry and word. After a  High      An epoch bit in the
      the new sector under a new load's ID. A fill            logged. ``l2_req_valid`` and ``l2_wb_valid``  access in the first cycle
      for a word that is not pending is written as            may fall at a core reset.                     after it)
      well.
-R7   The valid and dirty flops sit behind per-set  High      The reset forces every clock-gate enable. A   ``+test=power_up`` (no
+R7   The valid and dirty flops sit behind per-set  High      The reset forces every clock-gate enable. A   ``+test=workload`` (no
      clock gates, so the synchronous reset does              64-cycle sweep writes every tag word invalid  write-back and no parity
      not clear them. Nearly every set would start            with good parity while ready stays low. The   error after power-up), the
      with random dirty words that are written                lock is held in flops.                        four-state reset simulation,
@@ -91,14 +91,14 @@ S1   A full-word store that misses its sector      High      The set stays locke
      while a dirty victim word was still in the
      bank on its way to the write-back buffer,
      and get stale data.
-S2   A store held at the head of the store buffer  High      The acceptance order is recorded across all   ``+test=order``
+S2   A store held at the head of the store buffer  High      The acceptance order is recorded across all   ``+test=conflict``
      by a bank without credits also holds the                six port-buffer entries. A head request
      store behind it. A younger load to the word             waits while any older buffered request goes
      of that second store, in another bank, went             to the same bank.
      first and read the old data, because only
      head requests were compared.
 S3   A fill could not be held back when its bank   High      Each half of each bank has one fill slot      ``+test=evict`` and
-     was unable to write it. Each half had one               with a credit, and the top holds a fill       ``+test=subword``
+     was unable to write it. Each half had one               with a credit, and the top holds a fill       ``+test=miss`` (sub-word)
      pending-write register and there was no fill            until its credit exists. Slot choice
      credit, so a fill arriving while the                    withholds reads of a half while its
      register was busy had nowhere to go. Three              pending-write register must drain for
@@ -120,7 +120,31 @@ S6   With no power given to the partitions at the  Medium    The top's analysis 
      pass a grid that is too weak.                           drawn at its supply pins.
 ===  ============================================  ========  ============================================  ============================
 
-3. Checked Without Fault
+3. Findings of the Protocol Models
+==================================
+
+The two models of "Ilex-L1D Protocol Models" found two further faults in
+the written rules. Both are given in the table below.
+
+===  ============================================  ========  ============================================  ============================
+ID   Failing case                                  Severity  Fix                                           Cover
+===  ============================================  ========  ============================================  ============================
+M1   One word can sit in two write-back slots (a   High      Slots of one buffer drain in the order in     ``+test=evict`` (one word in
+     sector evicted, fetched again, stored to and            which they became complete. A bank fills one  two write-back slots), and
+     evicted again). With the order among                    victim at a time, so this is the age order    the L2 protocol model
+     complete slots left free, the younger copy              of the copies.
+     could reach L2 first and the older one
+     overwrite it.
+M2   With a one-bit set lock, a ``fill_last``      High      The tracker frees an entry in the cycle its   The bank pipeline model.
+     still on its way to the bank could unlock               last fill leaves for the bank and refuses a   No bench test forces the
+     the set after a new entry for the same                  miss to that entry in that cycle, so every    race, so the rule rests on
+     sector had been granted, and a later fill               later grant reaches the bank after the        the order of two registered
+     could land in another sector.                           ``fill_last``. The bank clears the lock when  channels and is listed as a
+                                                             the fill arrives and sets it when a grant     weakness
+                                                             arrives, in arrival order.
+===  ============================================  ========  ============================================  ============================
+
+4. Checked Without Fault
 ========================
 
 The first review also recomputed the following figures and found them sound:
