@@ -11,15 +11,18 @@ patience = 3
 # The partition's routed views as its own flow writes them, one timing view
 # per corner. Views that the top's flow writes from the partition's database
 # can stand in with -D pair_views=build/ilex_l1d/abstract and a GDS by
-# -D pair_gds=FILE.
+# -D pair_gds=FILE. A saved run of the top is named with -D top_run=FOLDER,
+# which holds the synthesized netlist and the final DEF and GDS.
 [vars]
 pair_views = "build/ilex_bank_pair_views"
 pair_gds   = "build/ilex_bank_pair_views/ilex_bank_pair.gds"
+top_synth  = "build/ilex_l1d/synth"
+top_run    = "build/ilex_l1d/results/asap7/ilex_l1d/base"
 
 [files]
-synth = "build/ilex_l1d/synth/ilex_l1d.v"
-def   = "build/ilex_l1d/results/asap7/ilex_l1d/base/6_final.def"
-gds   = "build/ilex_l1d/results/asap7/ilex_l1d/base/6_final.gds"
+synth = "$top_synth/ilex_l1d.v"
+def   = "$top_run/6_final.def"
+gds   = "$top_run/6_final.gds"
 
 # =============================================================================
 # Modes
