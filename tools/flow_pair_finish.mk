@@ -26,14 +26,16 @@ FULL_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 pair-full: pair-full-gds pair-full-report pair-full-views
 
 # ---------------------------------------------------------------- start
-# The placed partition and the netlist it was built from
+# The placed partition and the netlist it was built from. FULL_FROM names
+# another placement's results, such as one placed in a build of its own.
+FULL_FROM ?= $(PAIR_RESULTS)
+
 pair-full-start: $(FULL_RESULTS)/3_place.odb
 
-$(FULL_RESULTS)/3_place.odb: $(PAIR_PLACED)
+$(FULL_RESULTS)/3_place.odb: $(FULL_FROM)/3_place.def
 	mkdir -p $(FULL_RESULTS) $(FULL_LOGS) $(FULL_REPORTS)
-	cp $(PAIR_RESULTS)/1_2_yosys.v $(PAIR_RESULTS)/1_2_yosys.sdc $(FULL_RESULTS)/
-	cp $(PAIR_RESULTS)/3_place.sdc $(FULL_RESULTS)/
-	cp $(PAIR_RESULTS)/3_place.odb $@
+	cp $(FULL_FROM)/1_2_yosys.v $(FULL_FROM)/1_2_yosys.sdc $(FULL_FROM)/3_place.sdc $(FULL_RESULTS)/
+	cp $(FULL_FROM)/3_place.odb $@
 
 # ---------------------------------------------------------------- stages
 # The do- targets run one stage on the database in place, without asking
