@@ -54,6 +54,10 @@ set_output_delay {*}$ring_clock -min 0    $ring_scan_outputs
 # Resets
 # =============================================================================
 
+# Both resets stay inactive while chains shift: the reset synchronizers are
+# chain stages then, and a reset pulse would clear the chains.
+set_case_analysis 1 [get_ports {rst_n ring_rst_n}]
+
 set_input_delay {*}$core_clock -max 5000 [get_ports rst_n]
 set_input_delay {*}$core_clock -min 0    [get_ports rst_n]
 set_input_delay {*}$ring_clock -max 5000 [get_ports ring_rst_n]

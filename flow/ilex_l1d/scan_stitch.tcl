@@ -103,6 +103,7 @@ foreach port [lsort [dict keys $plan]] {
 
 # ---- Stitch ------------------------------------------------------------------
 
+set port_buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
 set index $first_chain
 foreach chain $chains {
   lassign $chain port flops
@@ -140,7 +141,16 @@ foreach chain $chains {
       odb::dbNet_destroy $tied
     }
   }
-  $scan_out connect $previous
+
+  # The last flip-flop also drives logic, so the port gets a buffer of its
+  # own next to its pin.
+  set buffer [odb::dbInst_create $block $port_buffer_master "scan_out_buffer_$index"]
+  [$buffer findITerm A] connect $previous
+  set port_net [odb::dbNet_create $block "scan_out_port_$index"]
+  [$buffer findITerm Y] connect $port_net
+  $scan_out connect $port_net
+  $buffer setLocation [[$scan_out getBBox] xMin] [expr {[[$block getCoreArea] yMin] + 1000}]
+  $buffer setPlacementStatus PLACED
 
   utl::info FLW 972 "chain $index on $port: [llength $flops] flip-flops"
   incr index
