@@ -28,7 +28,8 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # Routing
 # =============================================================================
 
-export PRE_GLOBAL_ROUTE_TCL = $(FINISH_DIR)/route_layers.tcl
+export PRE_GLOBAL_ROUTE_TCL  = $(FINISH_DIR)/route_layers.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FINISH_DIR)/post_global_route.tcl
 
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 3
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
