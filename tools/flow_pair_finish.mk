@@ -47,7 +47,7 @@ $(FULL_RESULTS)/4_cts.odb: $(FULL_RESULTS)/3_place.odb $(FULL_CONFIG) $(FULL_DIR
 
 pair-full-grt: $(FULL_RESULTS)/5_1_grt.odb
 
-$(FULL_RESULTS)/5_1_grt.odb: $(FULL_RESULTS)/4_cts.odb $(FULL_DIR)/route_layers.tcl
+$(FULL_RESULTS)/5_1_grt.odb: $(FULL_RESULTS)/4_cts.odb $(FULL_DIR)/route_layers.tcl $(FULL_DIR)/post_global_route.tcl
 	$(FULL_ORFS) do-5_1_grt
 	@grep -E "GRT-0018|GRT-0116|^Total  " $(FULL_LOGS)/5_1_grt.log || true
 
