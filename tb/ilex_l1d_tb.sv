@@ -1417,8 +1417,8 @@ module ilex_l1d_tb;
       fail($sformatf("STATUS %08h after a fill error of a store miss", value));
     end
     ring_read(0, REG_ERR_INFO, value);
-    if (value[20:8] !== {1'b0, 3'd3, 6'd25, 3'd2}) begin
-      fail($sformatf("ERR_INFO %08h after a fill error of a store miss: word 3, set 25, bank 2 expected", value));
+    if (value[20:0] !== {1'b0, 3'd3, 6'd25, 3'd2, 8'd0}) begin
+      fail($sformatf("ERR_INFO %08h after a fill error of a store miss: ID 0, word 3, set 25, bank 2 expected", value));
     end
     clear_top_errors();
     case_end("");
@@ -2042,6 +2042,82 @@ module ilex_l1d_tb;
     end
     wait_quiet();
     l2_defaults();
+    case_end("");
+
+    // More replacements than tracker entries: the refused ones reserve a
+    // write-back slot and give it back, and every bank must still replace
+    // a dirty victim afterwards
+    case_begin("tracker full: refused replacements in every bank");
+    for (int set = 44; set < 49; set++) begin
+      for (int bank = 0; bank < 8; bank++) begin
+        load(bank % 2, wa(tag + 25'd30, set, 1, bank));
+      end
+    end
+    wait_quiet();
+    u_l2.latency_min = 200;
+    u_l2.latency_max = 200;
+    for (int set = 44; set < 49; set++) begin
+      for (int bank = 0; bank < 8; bank++) begin
+        load(1 - bank % 2, wa(tag + 25'd31, set, 2, bank));
+      end
+    end
+    wait_quiet();
+    l2_defaults();
+    words.delete();
+    for (int bank = 0; bank < 8; bank++) begin
+      store(wa(tag + 25'd31, 44, 4, bank), random64());
+      words.push_back(wa(tag + 25'd31, 44, 4, bank));
+    end
+    wait_quiet();
+    for (int bank = 0; bank < 8; bank++) begin
+      load(bank % 2, wa(tag + 25'd32, 44, 0, bank));
+    end
+    wait_quiet();
+    wait_wb_idle();
+    check_l2_words(words, "replacement after refusals");
+    case_end("");
+
+    // A complete write-back slot holds only its own words, so a clean word
+    // of an evicted sector is read from L2 while the channel is held. Fifteen
+    // victims per half stay in the buffer, and the reads, which replace a
+    // clean sector each, pass through the one free slot.
+    case_begin("clean words of victims held in the write-back buffer");
+    for (int set = 56; set < 60; set++) begin
+      for (int bank = 0; bank < 8; bank++) begin
+        if (set < 59 || bank % 4 != 3) begin
+          load(bank % 2, wa(tag + 25'd34, set, (bank + 1) % 8, bank));
+          store(wa(tag + 25'd34, set, bank, bank), random64(), 8'hFF, 2);
+        end
+      end
+    end
+    wait_quiet();
+    u_l2.wb_stall = 1'b1;
+    for (int set = 56; set < 60; set++) begin
+      for (int bank = 0; bank < 8; bank++) begin
+        if (set < 59 || bank % 4 != 3) begin
+          load(bank % 2, wa(tag + 25'd35, set, 0, bank));
+        end
+      end
+    end
+    cycles(300);
+    held_before = u_ref.responses;
+    for (int set = 56; set < 60; set++) begin
+      for (int bank = 0; bank < 8; bank++) begin
+        if (set < 59 || bank % 4 != 3) begin
+          load(1 - bank % 2, wa(tag + 25'd34, set, (bank + 1) % 8, bank));
+        end
+      end
+    end
+    for (int waited = 0; waited < 2000 && u_ref.responses - held_before < 30; waited++) begin
+      @(negedge clk);
+    end
+    if (u_ref.responses - held_before != 30) begin
+      fail($sformatf("%0d of 30 loads of clean words of held victims completed with the write-back channel held",
+                     u_ref.responses - held_before));
+    end
+    u_l2.wb_stall = 1'b0;
+    wait_quiet();
+    wait_wb_idle();
     case_end("");
 
     // Every set of every bank held a valid sector before this reset. With
