@@ -228,6 +228,9 @@ def trace(modules, top, start, pair_chains):
         elif kind == "lockup":
             net = graph.pin_bits(stop[1], "Q")[0]
         elif kind == "partition":
+            if stop[4] >= len(pair_chains[stop[2]]):
+                raise ChainError(f"{top} chain {start} enters {stop[1]} on scan_in[{stop[4]}], but the "
+                                 f"{stop[2]} netlist has {len(pair_chains[stop[2]])} chains")
             inner = pair_chains[stop[2]][stop[4]]
             for name in ("scan", "lockup"):
                 parts[name] += inner["parts"][name]
@@ -409,7 +412,8 @@ def main():
     parser.add_argument("--macros", nargs="*", default=[])
     parser.add_argument("--out", required=True)
     parser.add_argument("--command", required=True, help="simulator command, with {files} and {top}")
-    parser.add_argument("--cut", type=int, help="self test: also shift through a copy with this chain opened")
+    parser.add_argument("--cut", help="self test: also shift through a copy with this chain opened, "
+                        "or with the last chain that holds flip-flops of the top module itself (auto)")
     arguments = parser.parse_args()
 
     out = pathlib.Path(arguments.out)
@@ -438,19 +442,25 @@ def main():
     if arguments.cut is not None:
         cut_dir = out / "cut"
         cut_dir.mkdir(exist_ok=True)
-        try:
-            copies, victim = cut_copy(arguments.netlist, modules, arguments.top, arguments.cut, cut_dir)
-        except ChainError as error:
-            sys.exit(f"SCAN FAIL: {error}")
-        print(f"self test: scan input of {victim} on chain {arguments.cut} opened")
+        choices = sorted(chains, reverse=True) if arguments.cut == "auto" else [int(arguments.cut)]
+        copies = None
+        for cut in choices:
+            try:
+                copies, victim = cut_copy(arguments.netlist, modules, arguments.top, cut, cut_dir)
+                break
+            except ChainError as error:
+                reason = error
+        if copies is None:
+            sys.exit(f"SCAN FAIL: {reason}")
+        print(f"self test: scan input of {victim} on chain {cut} opened")
         cut_results = simulate(arguments.command, models + arguments.macros + copies + [tb], out, "shift_cut")
         if cut_results is None:
             sys.exit("SCAN FAIL: the self test did not finish")
         report(chains, cut_results, f"{arguments.top} cut")
-        others = [index for index, wrong in cut_results.items() if index != arguments.cut and wrong]
-        if cut_results.get(arguments.cut, 0) == 0 or others:
-            sys.exit(f"SCAN FAIL: the self test expected chain {arguments.cut} alone to fail")
-        print(f"self test: chain {arguments.cut} fails and no other, as expected")
+        others = [index for index, wrong in cut_results.items() if index != cut and wrong]
+        if cut_results.get(cut, 0) == 0 or others:
+            sys.exit(f"SCAN FAIL: the self test expected chain {cut} alone to fail")
+        print(f"self test: chain {cut} fails and no other, as expected")
 
     if failed:
         sys.exit(f"SCAN FAIL: {failed} of {len(chains)} chains of {arguments.top} broken")

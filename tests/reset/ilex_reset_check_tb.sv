@@ -6,9 +6,11 @@
 
 module ilex_reset_check_tb;
 
+  import ilex_pkg::*;
+
   localparam int MISS_ENTRIES  = 24;
   localparam int TAG_W         = $clog2(MISS_ENTRIES) + 4;
-  localparam int SCAN_W        = 44;
+  localparam int SCAN_W        = SCAN_CHAINS;
   localparam int RESET_CYCLES  = 4;
   localparam int IDLE_CYCLES   = 400;
   localparam int TRAFFIC_LIMIT = 3000;

@@ -6,6 +6,8 @@
 
 module ilex_reset_pair_tb;
 
+  import ilex_pkg::*;
+
   localparam int RESET_CYCLES = 4;
   localparam int IDLE_CYCLES  = 400;
   localparam int FILL_DELAY   = 6;
@@ -74,7 +76,7 @@ module ilex_reset_pair_tb;
   logic         ring_out_valid;
   logic         ring_out_ready;
   logic [40:0]  ring_out_frame;
-  logic [7:0]   scan_out;
+  logic [PAIR_SCAN_CHAINS-1:0] scan_out;
 
   ilex_bank_pair dut (
     .clk               (clk),
@@ -82,7 +84,7 @@ module ilex_reset_pair_tb;
     .ring_clk          (ring_clk),
     .ring_rst_n        (ring_rst_n),
     .scan_en           (1'b0),
-    .scan_in           (8'd0),
+    .scan_in           ({PAIR_SCAN_CHAINS{1'b0}}),
     .scan_out          (scan_out),
     .req_ld_valid      (req_ld_valid),
     .req_ld_addr       (req_ld_addr),
