@@ -59,7 +59,7 @@ sim-reset-pair:
 	mkdir -p $(RESET_BUILD)
 	python3 scripts/kit_models.py $(RESET_BUILD)/cells $(KIT_CELLS) > $(RESET_BUILD)/cells.f
 	cat $(RESET_BUILD)/cells.f > $(RESET_BUILD)/pair.f
-	printf '%s\n' rtl/macros/fakeram_256x64.sv rtl/macros/fakeram7_64x28.sv $(PAIR_SYNTH) \
+	printf '%s\n' rtl/ilex_pkg.sv rtl/macros/fakeram_256x64.sv rtl/macros/fakeram7_64x28.sv $(PAIR_SYNTH) \
 	  tests/reset/ilex_reset_pair_tb.sv >> $(RESET_BUILD)/pair.f
 	$(call reset_run,pair,ilex_reset_pair_tb)
 
@@ -85,8 +85,8 @@ done)
 endef
 
 SCAN_SIM  = poppy sim -f {files} --top {top} -nospecify --timescale 1ns/1ps --threads $(SIM_THREADS)
-SCAN_CUT_PAIR ?= 3
-SCAN_CUT_TOP  ?= 40
+SCAN_CUT_PAIR ?= auto
+SCAN_CUT_TOP  ?= auto
 
 scan-shift: scan-shift-pair scan-shift-top
 
