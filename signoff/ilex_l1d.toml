@@ -82,11 +82,8 @@ modes  = ["func"]
 from   = ["rst_n", "ring_rst_n"]
 reason = "outside pins, each released through a two-flop reset synchronizer per clock"
 
-[[crossing]]
-scheme = "other"
-modes  = ["shift"]
-from   = ["rst_n", "ring_rst_n"]
-reason = "in shift the reset synchronizers are chain stages, and the pins stay inactive"
+# In shift mode both reset pins are held inactive by case analysis, since the
+# reset synchronizers are chain stages there, so they cross nothing.
 
 # =============================================================================
 # Crossings between the ring and core clocks
