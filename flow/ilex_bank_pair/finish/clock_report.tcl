@@ -13,48 +13,60 @@ read_spef $::env(CLOCK_SPEF)
 set corner $::env(CLOCK_CORNER)
 
 # =============================================================================
-# Port registers
+# Register clock arrivals
 # =============================================================================
 
-# Registers that take a partition input or drive a partition output, by
-# their clock pins. Clock gates and memories are left out.
-set port_cells [concat \
-  [get_fanout -from [all_inputs -no_clocks] -endpoints_only -only_cells -flat] \
-  [get_fanin -to [all_outputs] -startpoints_only -only_cells -flat]]
-
-set arrivals {}
-foreach cell [lsort -unique $port_cells] {
-  if {[get_property $cell is_macro] || [string match ICG* [get_property [get_property $cell liberty_cell] name]]} {
-    continue
-  }
-  foreach pin [get_pins -of_objects $cell -filter "is_register_clock == 1"] {
+# Arrival of each register clock pin, midway between early and late, by
+# clock. Clock gates and memories are no sinks of the tree and stay out.
+proc pair_arrivals {pins} {
+  set found {}
+  foreach pin $pins {
+    set cell [get_cells -of_objects $pin]
+    if {[get_property $cell is_macro] || [string match ICG* [get_property [get_property $cell liberty_cell] name]]} {
+      continue
+    }
     set early [get_property $pin arrival_min_rise]
     set late [get_property $pin arrival_max_rise]
     if {$early eq "" || $late eq ""} {
       continue
     }
     set clock [get_name [lindex [get_property $pin clocks] 0]]
-    dict lappend arrivals $clock [list [get_full_name $pin] [expr {($early + $late) / 2.0}]]
+    dict set found $clock [get_full_name $pin] [expr {($early + $late) / 2.0}]
   }
+  return $found
 }
 
-# Mean arrival and the registers furthest from it, per clock
-dict for {clock pins} $arrivals {
-  set times [lmap entry $pins {lindex $entry 1}]
-  set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+set all_arrivals [pair_arrivals [all_registers -clock_pins]]
+
+# Registers that take a partition input or drive a partition output
+set port_cells [lsort -unique [concat \
+  [get_fanout -from [all_inputs -no_clocks] -endpoints_only -only_cells -flat] \
+  [get_fanin -to [all_outputs] -startpoints_only -only_cells -flat]]]
+set port_pins {}
+foreach cell $port_cells {
+  lappend port_pins {*}[get_pins -of_objects $cell -filter "is_register_clock == 1"]
+}
+set port_arrivals [pair_arrivals $port_pins]
+
+# Port registers against the mean arrival of all the clock's registers,
+# which is what the port budgets count from
+dict for {clock pins} $port_arrivals {
+  set all_times [dict values [dict get $all_arrivals $clock]]
+  set mean [expr {[tcl::mathop::+ {*}$all_times] / [llength $all_times]}]
   set worst_pin ""
   set worst 0.0
-  foreach entry $pins {
-    lassign $entry name time
+  dict for {name time} $pins {
     if {abs($time - $mean) >= $worst} {
       set worst [expr {abs($time - $mean)}]
       set worst_pin $name
     }
   }
-  puts [format "CLOCK %-7s %-8s registers %5d  insertion %.1f to %.1f ps, mean %.1f  furthest %.1f ps (limit 30) %s" \
-    $corner $clock [llength $pins] [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] \
-    $mean $worst [expr {$worst <= 30.0 ? "PASS" : "FAIL"}]]
-  puts "CLOCK $corner $clock furthest register $worst_pin"
+  set times [dict values $pins]
+  puts [format "CLOCK %-7s %-8s all %5d  %.1f to %.1f ps, mean %.1f  ports %4d  %.1f to %.1f ps  furthest %.1f ps (limit 30) %s" \
+    $corner $clock [llength $all_times] [tcl::mathfunc::min {*}$all_times] [tcl::mathfunc::max {*}$all_times] $mean \
+    [llength $times] [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] $worst \
+    [expr {$worst <= 30.0 ? "PASS" : "FAIL"}]]
+  puts "CLOCK $corner $clock furthest port register $worst_pin"
 }
 
 # =============================================================================

@@ -35,3 +35,11 @@ export MAX_REPAIR_ANTENNAS_ITER_GRT = 3
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
 
 export SKIP_REPORT_METRICS = 1
+
+# =============================================================================
+# Finish
+# =============================================================================
+
+# Late leaf buffers of the core clock take their LVT twin on the routed
+# database, so the port registers stay within 30 ps of the mean arrival.
+export PRE_FINAL_REPORT_TCL = $(FINISH_DIR)/eco_clock_leaves.tcl
