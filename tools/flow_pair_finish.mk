@@ -61,7 +61,7 @@ $(FULL_RESULTS)/5_route.odb: $(FULL_RESULTS)/5_1_grt.odb
 # the router's patches.
 pair-full-finish: $(FULL_RESULTS)/6_final.def
 
-$(FULL_RESULTS)/6_final.def: $(FULL_RESULTS)/5_route.odb
+$(FULL_RESULTS)/6_final.def: $(FULL_RESULTS)/5_route.odb $(FULL_DIR)/eco_clock_leaves.tcl
 	$(FULL_ORFS) do-finish
 
 # The kit's memories have no layout: they stay empty cells in the GDS.
