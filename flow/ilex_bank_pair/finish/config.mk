@@ -40,6 +40,6 @@ export SKIP_REPORT_METRICS = 1
 # Finish
 # =============================================================================
 
-# Late leaf buffers of the core clock take their LVT twin on the routed
+# Late leaf buffers of the core clock take their SLVT twin on the routed
 # database, so the port registers stay within 30 ps of the mean arrival.
 export PRE_FINAL_REPORT_TCL = $(FINISH_DIR)/eco_clock_leaves.tcl

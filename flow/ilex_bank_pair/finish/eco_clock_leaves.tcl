@@ -2,10 +2,11 @@
 # eco_clock_leaves.tcl : faster leaf buffers under late port registers
 # -----------------------------------------------------------------------------
 
-# After routing, a few leaf buffers of the core clock drive registers that
-# arrive over 25 ps after the mean at the slow corner, against a window of
-# 30 ps at the ports. Each such buffer takes the LVT cell of the same size.
-# The flavours share one footprint, so no wire moves.
+# After routing, a few leaf buffers of the core clock drive long nets whose
+# registers arrive over 25 ps after the mean at the slow corner, against a
+# window of 30 ps at the ports, and see edges of up to 76 ps at the typical
+# corner, against 60. Each such buffer takes the SLVT cell of the same size,
+# which gives both back. The flavours share one footprint, so no wire moves.
 set block [ord::get_db_block]
 set_propagated_clock [all_clocks]
 
@@ -56,7 +57,7 @@ dict for {clock entries} $arrivals {
 
 set db [ord::get_db]
 dict for {name master} $leaves {
-  set faster [$db findMaster [regsub {_R$} $master _L]]
+  set faster [$db findMaster [regsub {_R$} $master _SL]]
   if {$faster eq "NULL"} {
     continue
   }
