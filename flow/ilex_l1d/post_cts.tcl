@@ -30,8 +30,10 @@ proc from_root {net root} {
   return 0
 }
 
-# Each macro clock pin joins the leaf net of the nearest register that the
-# same root clocks, so it sees that register's arrival.
+# Each macro clock pin hangs on the leaf net of the nearest register that
+# the same root clocks, behind a buffer of its own beside the macro. The two
+# pins load 50 fF, which on the leaf itself slowed its registers' clock edge
+# to 124 ps at the typical corner.
 foreach entry $::ilex_macro_clocks {
   lassign $entry inst_name pin root_name
   set inst [$block findInst $inst_name]
@@ -60,7 +62,16 @@ foreach entry $::ilex_macro_clocks {
   if {$best eq ""} {
     utl::error FLW 982 "no register on $root_name near $inst_name/$pin"
   }
-  [$inst findITerm $pin] connect [$best getNet]
+  set leaf [$best getNet]
+  set name [string map {[ _ ] _ . _ / _} "${inst_name}_$pin"]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_R] "clkbuf_macro_$name"]
+  set macro_net [odb::dbNet_create $block "clknet_macro_$name"]
+  $macro_net setSigType CLOCK
+  [$buffer findITerm A] connect $leaf
+  [$buffer findITerm Y] connect $macro_net
+  [$inst findITerm $pin] connect $macro_net
+  $buffer setLocation [expr {round($px)}] [expr {round($py)}]
+  $buffer setPlacementStatus PLACED
   utl::info FLW 983 [format "%s/%s on %s, beside %s (%.1f um)" $inst_name $pin \
     [[$best getNet] getName] [[$best getInst] getName] [$block dbuToMicrons $best_distance]]
 }
