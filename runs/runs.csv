@@ -14,4 +14,4 @@ top_route_04,ilex_l1d,6_final,0.030,0.000,0.013,1333,0,,,56 um spine; crosstalk 
 pair_route_01,ilex_bank_pair,6_final,0.000,0.000,0.010,0,0,3724,59.8,memory clocks on register leaves; M6 at 0.10; worst setup +0.065 ns; views in build/ilex_bank_pair_views
 top_route_05,ilex_l1d,6_final,0.015,0.000,0.013,836,0,,,partition's own routed views; flat SS +0.015 FF +0.258 ns; 69 buses over budget
 top_route_06,ilex_l1d,6_final,0.040,0.000,0.014,1270,0,,,60-bit scan bus; scan output buffers; flat SS +0.040/+0.016 FF +0.279/+0.009 ns
-top_route_07,ilex_l1d,6_final,0.038,0.000,0.014,1270,0,5611,,buffered macro clock pins; flat SS +0.039/+0.022 FF +0.291/+0.006 ns
+top_route_07,ilex_l1d,6_final,0.038,0.000,0.014,1140,0,5611,,buffered macro clock pins; flat SS +0.039/+0.022 FF +0.291/+0.006 ns
