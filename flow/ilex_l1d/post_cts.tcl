@@ -63,7 +63,7 @@ foreach entry $::ilex_macro_clocks {
     utl::error FLW 982 "no register on $root_name near $inst_name/$pin"
   }
   set leaf [$best getNet]
-  set name [string map {[ _ ] _ . _ / _} "${inst_name}_$pin"]
+  set name [string map {\\ "" [ _ ] _ . _ / _} "${inst_name}_$pin"]
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_R] "clkbuf_macro_$name"]
   set macro_net [odb::dbNet_create $block "clknet_macro_$name"]
   $macro_net setSigType CLOCK
