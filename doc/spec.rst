@@ -921,6 +921,34 @@ face each other across a logic channel with their pin edges inward, and the
 bank's tag macro sits at the channel's mouth. The pair logic fills the strip
 toward the die's centre line and the area next to the spine.
 
+14.2.1 Outline at RTL freeze
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The RTL was frozen with the twelve-chain scan plan (see the README for the
+commit). Its partition netlist has 16,507 cells, and 5,514 of them are
+flops, far more than the 3,500 assumed above, but the cells are smaller on
+average. The placed cells take 3,312 um2 of a free core of 6,230 um2
+(10,121 um2 less 3,891 um2 of macros and halos), which is 53.2%. This fixes
+the outline given in the table below.
+
+==============  ======================  ===========
+Item            Size (um)               Area (um2)
+==============  ======================  ===========
+Partition       120.042 x 88.020        10,566
+Partition core  117.882 x 85.860        10,121
+Spine           56.0 wide
+Channel         8.0
+Die             298.244 x 186.570       55,643
+==============  ======================  ===========
+
+The die width is two partitions, the spine and a core margin of 1.08 um on
+each side. The height follows the 1.6:1 outline (298.244 / 1.6 = 186.40 um,
+rounded up to whole rows of 0.27 um), which leaves room for the two
+partition rows and the channel (2 x 88.02 + 8 + 2.16 = 186.20 um). The
+outline is 1.599:1. The spine is wider than the 45 um first planned, because
+a global route of the placed top overflowed on 7,509 edges at 45 um and on 4
+at 56 um.
+
 14.3 Partition pins
 -------------------
 
