@@ -217,6 +217,15 @@ top-finish: $(TOP_RESULTS)/1_2_yosys.v
 top-clean-layout:
 	rm -rf $(TOP_BUILD)/results $(TOP_BUILD)/logs $(TOP_BUILD)/reports $(TOP_BUILD)/objects
 
+# ---------------------------------------------------------------- picture
+.PHONY: top-image
+top-image: $(TOP_RESULTS)/6_final.def
+	mkdir -p doc/figures
+	QT_QPA_PLATFORM=offscreen IMAGE_PAIR_LEF=$(TOP_VIEWS)/ilex_bank_pair.lef IMAGE_DEF=$(TOP_RESULTS)/6_final.def \
+	IMAGE_PNG=doc/figures/ilex_l1d_layout.png \
+	  openroad -no_init -no_splash -exit flow/ilex_l1d/layout_image.tcl > $(TOP_BUILD)/image.log 2>&1 \
+	  || { tail -20 $(TOP_BUILD)/image.log; exit 1; }
+
 # ---------------------------------------------------------------- flat timing
 
 # Both levels' final netlists and extracted parasitics, one laypnr session a
