@@ -73,3 +73,18 @@ empty cells in the GDS, since the kit has no layout for them.
 The placement still holds chains of 771 flip-flops, over the limit of 600,
 so the database and its views must be built again once the partition has
 more chains. The hold buffers raised utilization by 6.6 points.
+
+5. Sign-off
+===========
+
+A whole sign-off run on this database, against the RTL and constraints of
+its own commit, passed timing at every mode and corner (setup +0.105 ns at
+SS, hold +0.013 ns at FF), routing, DRC and LVS, and failed four checks:
+
+- ir: 1.17% on VDD and 1.20% on VSS against the partition's 1%, worst at
+  the tag memory of bank 1.
+- gatesim: all 24 runs stop on the top's assertions
+  ``credits_within_queue`` and ``evict_into_reserved_slot`` at 1 and 2 ns,
+  on the synthesized netlist as on the final one.
+- mutants: 25 of 30 caught (83.3%, at least 85%).
+- record: no row for the partition in the sign-off record yet.
