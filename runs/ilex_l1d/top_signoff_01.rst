@@ -83,3 +83,10 @@ No whole run was made: the function checks (bench, coverage, mutants,
 gatesim), equivalence, power, static drop, levels, goals and record were not
 run on this layout. The partition's whole run had not passed, so the levels
 check cannot pass yet.
+
+The clock check then passed on the buffered macro clock pins:
+
+::
+
+  PASS  clocks       16 of 16 items passed, 1506 s
+  figures: period_ns=1.176 setup_slack_ns=0.038954 hold_slack_ns=0.013439
