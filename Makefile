@@ -9,7 +9,7 @@ SIGNOFF ?= signoff
 FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 FUNCTION_CORES  ?= 4
 
-.PHONY: all ci ci-function-pair ci-function-top ci-flow-all ci-top-early lock model
+.PHONY: all ci ci-function-pair ci-function-top ci-flow-all ci-top-early lock model signoff
 all: ci
 
 include tools/sim.mk
@@ -46,3 +46,15 @@ model:
 # The function checks of both levels run beside the partition flow.
 ci:
 	$(MAKE) --no-print-directory -j 3 --output-sync=target ci-function-pair ci-function-top ci-flow-all
+
+# ---------------------------------------------------------------- sign-off
+# Both levels from a clean checkout to GDS, each level's whole sign-off run,
+# flat timing and the project's own scripts. Outside CI: it takes hours.
+signoff:
+	$(MAKE) --no-print-directory -j1 pair-synth pair-place pair-check
+	$(MAKE) --no-print-directory -j1 pair-full pair-full-clock pair-full-image
+	$(MAKE) --no-print-directory -j1 pair-full-signoff
+	$(MAKE) --no-print-directory -j1 top-synth top-place top-place-check top-cts top-route top-finish
+	$(MAKE) --no-print-directory -j1 top-flat top-image
+	$(SIGNOFF) run signoff/$(TOP).toml -j 8 --out $(BUILD)/signoff/$(TOP)
+	$(MAKE) --no-print-directory -j1 scan-shift sim-reset
