@@ -271,14 +271,15 @@ def cut_copy(paths, modules, top, chain, out):
         raise ChainError(f"chain {chain} of {top} holds no scan flip-flop of its own to cut")
     victim = victims[len(victims) // 2]
     written = []
-    for path in paths:
+    for index, path in enumerate(paths):
         text = pathlib.Path(path).read_text()
         escaped = re.escape(victim if re.match(r"^[A-Za-z_][A-Za-z0-9_$]*$", victim) else "\\" + victim + " ")
         pattern = re.compile(r"(\b\S*SDFH\S*\s+" + escaped + r"\s*\((?:(?!;).)*?\.SI\()([^)]*)\)", re.S)
         text, count = pattern.subn(r"\1scan_cut_open)", text)
         if count:
             text = re.sub(r"(\bmodule\s+\S+?\s*\(.*?\);)", r"\1\n wire scan_cut_open;", text, count=1, flags=re.S)
-        target = out / pathlib.Path(path).name
+        # Both levels' netlists may carry the same file name
+        target = out / f"{index}_{pathlib.Path(path).name}"
         target.write_text(text)
         written.append(str(target))
     return written, victim
