@@ -108,3 +108,9 @@ reason = "the acknowledge toggle returns to the core through u_ack_sync"
 scheme = "synchroniser"
 from   = ["u_top_registers.control_q*"]
 reason = "the stale-fill log enable is a quasi-static ring register, sampled by u_control_sync on the core clock"
+
+# Each partition draws its whole power through the top's mesh: 39.3 mW in its
+# own sign-off run (pair_route_02), memories and cells together. Its Liberty
+# views carry no power, so without this entry the top's drop leaves it out.
+[power]
+macro_mw.ilex_bank_pair = 39.3
