@@ -114,9 +114,9 @@ S5   The epoch is one bit, so a second core reset  High      After a core reset 
      a read sent before the first reset could                ``l2_req_idle`` that it holds no earlier
      then look current.                                      read. Fills accepted in that time are
                                                              dropped.
-S6   With no power given to the partitions at the  Medium    The top's analysis carries each partition's   The top's IR-drop analysis,
-     top, the top's IR-drop analysis would leave             full power, the 18 mW of its macros and its   not run yet
-     out the current of all four partitions and              cells' power from its own sign-off run,
+S6   With no power given to the partitions at the  Medium    The top's analysis carries each partition's   The top's sign-off ir check
+     top, the top's IR-drop analysis would leave             full power, the 18 mW of its macros and its   with that power: 2.59% and
+     out the current of all four partitions and              cells' power from its own sign-off run,       2.73% against 2%, open
      pass a grid that is too weak.                           drawn at its supply pins.
 ===  ============================================  ========  ============================================  ============================
 
