@@ -16,3 +16,4 @@ top_route_05,ilex_l1d,6_final,0.015,0.000,0.013,836,0,,,partition's own routed v
 top_route_06,ilex_l1d,6_final,0.040,0.000,0.014,1270,0,,,60-bit scan bus; scan output buffers; flat SS +0.040/+0.016 FF +0.279/+0.009 ns
 top_route_07,ilex_l1d,6_final,0.038,0.000,0.014,1140,0,5611,,buffered macro clock pins; flat SS +0.039/+0.022 FF +0.291/+0.006 ns
 pair_route_02,ilex_bank_pair,6_final,0.000,0.000,0.011,0,0,3751,60.2,twelve chains; full global route after repair; SLVT clock leaf ECO; sign-off FAIL on gatesim and ir
+top_signoff_02,ilex_l1d,signoff,0.039,0.000,0.013,,10,5586,,whole run FAIL (record); drc and levels open; ir 2.59/2.73% with partition power
