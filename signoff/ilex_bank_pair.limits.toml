@@ -35,3 +35,8 @@ top_supply_layer = "M6"
 [power]
 macro_mw.fakeram_256x64 = 4.0
 macro_mw.fakeram7_64x28 = 1.0
+
+# Outline at RTL freeze: 53% utilization of the freeze netlist; 120.042 x 88.020 um
+[[goal]]
+figure = "die_area_um2"
+max = 10567

@@ -96,3 +96,9 @@ max = 4
 [[goal]]
 figure = "bench_load_hit_latency_cycles"
 max = 5
+
+# Outline at RTL freeze: four partitions of 53% utilization, a 56 um spine,
+# 8 um channel and core margins; 298.244 x 186.570 um, 1.6:1
+[[goal]]
+figure = "die_area_um2"
+max = 55644
