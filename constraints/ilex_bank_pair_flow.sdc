@@ -19,21 +19,8 @@ source constraints/ilex_bank_pair_common.sdc
 
 set core_clock [at_mean_arrival clk]
 
-# Requests arrive late: the top's bank decode, credit check and crossbar
-# run in the same cycle ahead of the partition pins.
-set requests [get_ports req_*]
-set_input_delay {*}$core_clock -max 750 $requests
-set_input_delay {*}$core_clock -min 0   $requests
-
-# Takes, tracker answers, fills and the reset come from top registers
-set answers [get_ports {rst_n rsp_take* miss_take* grant_accept* grant_lock* evict_take* fill_valid* fill_set* fill_word* fill_data* fill_error* fill_last*}]
-set_input_delay {*}$core_clock -max 350 $answers
-set_input_delay {*}$core_clock -min 0   $answers
-
-# Offers and credits leave partition registers and feed top logic
-set offers [get_ports {credit* fill_credit* rsp_valid* rsp_data* rsp_id* miss_valid* miss_kind* miss_replace* miss_tag* miss_set* miss_word* miss_id* miss_victim_valid* miss_victim_tag* evict_valid* evict_word* evict_data* evict_last* evict_none*}]
-set_output_delay {*}$core_clock -max 800 $offers
-set_output_delay {*}$core_clock -min 0   $offers
+# Per-bus budgets from the budget table
+source constraints/ilex_bank_pair_budgets.sdc
 
 # =============================================================================
 # Ring
@@ -51,13 +38,14 @@ set_output_delay {*}$ring_clock -max 3000 $ring_outputs
 set_output_delay {*}$ring_clock -min 0    $ring_outputs
 
 # The last pair's ring exit runs to the die's west pins, so it takes the
-# top's 5 ns ring budget and the wire across the die
+# top's 5 ns ring budget and the wire across the die, 370 ps in flat timing
+# of top_route_07, with 230 ps of margin
 set ring_exit_inputs [get_ports ring_out_ready]
-set_input_delay {*}$ring_clock -max 5300 $ring_exit_inputs
+set_input_delay {*}$ring_clock -max 5600 $ring_exit_inputs
 set_input_delay {*}$ring_clock -min 0    $ring_exit_inputs
 
 set ring_exit_outputs [get_ports {ring_out_valid ring_out_frame*}]
-set_output_delay {*}$ring_clock -max 5300 $ring_exit_outputs
+set_output_delay {*}$ring_clock -max 5600 $ring_exit_outputs
 set_output_delay {*}$ring_clock -min 0    $ring_exit_outputs
 
 # =============================================================================
