@@ -19,8 +19,12 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
-# Macro grids: the core's M5 straps run over the memories and land on
-# their M4 rails
+# Macro grids: the memories' rails run on M4 across their width. The
+# core's M5 straps at 5.4 um crossed a tag memory only twice, which left the
+# partition's worst drop at its pins, so the memories get M5 straps of
+# their own at 1.08 um, joined to the M6 straps above.
 define_pdn_grid -name memories -voltage_domains CORE -macro \
   -cells {fakeram_256x64 fakeram7_64x28} -orient {R0 MY} -halo {2.0 2.0 2.0 2.0}
+add_pdn_stripe  -grid memories -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.5
 add_pdn_connect -grid memories -layers {M4 M5}
+add_pdn_connect -grid memories -layers {M5 M6}

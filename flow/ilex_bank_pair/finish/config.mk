@@ -19,8 +19,11 @@ export PAIR_FINISH_SDC = constraints/ilex_bank_pair_flow.sdc
 export PRE_CTS_TCL  = $(FINISH_DIR)/pre_cts.tcl
 export POST_CTS_TCL = $(FINISH_DIR)/post_cts.tcl
 
-# Port registers must sit within 30 ps of the mean arrival.
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 20
+# Port registers must sit within 30 ps of the mean arrival. Leaf clusters of
+# at most 30 um keep the leaf nets short: with the default clusters a port
+# register sat 33.4 ps late behind a long leaf net even after the leaf ECO
+# (pair_route_03), and 22.3 ps with these (pair_route_04).
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 15 -sink_clustering_max_diameter 30
 
 export SKIP_CTS_REPAIR_TIMING = 1
 

@@ -34,6 +34,10 @@ proc pair_leaf_nets {net} {
   return $found
 }
 
+# A leaf net takes at most one memory: two data memories on one leaf drew
+# its edge to 61.4 ps at the typical corner, over the 60 ps limit.
+set memory_leaves {}
+
 foreach entry $::pair_memory_clocks {
   lassign $entry inst_name net_name
   set inst [$block findInst $inst_name]
@@ -42,10 +46,13 @@ foreach entry $::pair_memory_clocks {
   set px [$pin_box xCenter]
   set py [$pin_box yCenter]
 
-    # Nearest register clock pin on the same branch
+  # Nearest register clock pin on the same branch, on a leaf with no memory
   set best "NULL"
   set best_distance 0
   foreach net [pair_leaf_nets [$block findNet $net_name]] {
+    if {[$net getName] in $memory_leaves} {
+      continue
+    }
     foreach iterm [$net getITerms] {
       set sink [$iterm getInst]
       set master [$sink getMaster]
@@ -69,6 +76,7 @@ foreach entry $::pair_memory_clocks {
     utl::error FLW 902 "no register below $net_name for $inst_name"
   }
   $clock_pin connect [$best getNet]
+  lappend memory_leaves [[$best getNet] getName]
   utl::info FLW 903 [format "%s/clk on %s beside %s, %.1f um" $inst_name [[$best getNet] getName] \
     [[$best getInst] getName] [$block dbuToMicrons $best_distance]]
 }
@@ -82,6 +90,13 @@ foreach entry $::pair_memory_clocks {
 set ::clock_tree_built 1
 read_sdc $::env(PAIR_FINISH_SDC)
 set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# =============================================================================
+# Scan chains by clock leaf
+# =============================================================================
+
+source [file join [file dirname [info script]] scan_leaves.tcl]
 estimate_parasitics -placement
 
 # =============================================================================
