@@ -126,12 +126,20 @@ proc inner_pins {instance port direction} {
 # For an input of the partition the top's share is the data arrival at the
 # pin after the copy's mean clock arrival. For an output it is the time from
 # the pin to the next edge at the copy's registers, less the required time.
-# Each bus reports its worst bit.
+# The early column is what the top guarantees for hold: the earliest arrival
+# after the mean at an input, and at an output the mean less the earliest
+# required time, which is the largest -min output delay the top allows.
+# Each bus reports its latest bit, and its earliest bit in the early column.
+
+# The top's SDC sets these uncertainties. They are taken out of an output's
+# times, because the partition's own SDC applies them again on its side.
+set setup_uncertainty 35.0
+set hold_uncertainty  8.0
 set out [open $report_file w]
 puts $out [format "# flat timing, corner %s, parasitics %s: setup %.1f ps, hold %.1f ps" $corner \
   [expr {$::env(FLAT_TOP_SPEF) ne "" ? "extracted" : "none"}] [sta::worst_slack -max] [sta::worst_slack -min]]
-puts $out [format "%-8s %-20s %-3s %9s %9s %9s %9s %9s" \
-  instance port dir top_ps budget_ps margin flat_setup flat_hold]
+puts $out [format "%-8s %-20s %-3s %9s %9s %9s %9s %9s %9s" \
+  instance port dir top_ps budget_ps margin flat_setup flat_hold early_ps]
 set worst_margin ""
 foreach instance $instances {
   set rows {}
@@ -157,25 +165,38 @@ foreach instance $instances {
       set key input_ns
       set arrival [tcl::mathfunc::max {*}[lmap leaf $leaves {get_property $leaf arrival_max}]]
       set top_delay [expr {$arrival - $clock_mean}]
+      set earliest [tcl::mathfunc::min {*}[lmap leaf $leaves {get_property $leaf arrival_min}]]
+      set early [expr {$earliest - $clock_mean}]
     } else {
       set key output_ns
       set required [tcl::mathfunc::min {*}[lmap leaf $leaves {get_property $leaf required_max}]]
-      set top_delay [expr {$period + $clock_mean - $required}]
+      set top_delay [expr {$period + $clock_mean - $required - $setup_uncertainty}]
+      set required_early [tcl::mathfunc::max {*}[lmap leaf $leaves {get_property $leaf required_min}]]
+      set early [expr {$clock_mean - $required_early + $hold_uncertainty}]
     }
     set limit [budget $port $key]
     if {$limit eq "" || ![string is double -strict $top_delay]} {
       continue
     }
+    if {![string is double -strict $early]} {
+      set early 1e9
+    }
     set bus [regsub {\[\d+\]$} $port ""]
     set margin [expr {$limit - $top_delay}]
-    if {![dict exists $rows $bus] || $margin < [lindex [dict get $rows $bus] 2]} {
-      dict set rows $bus [list [string range $direction 0 2] $top_delay $margin $limit $setup $hold]
+    if {[dict exists $rows $bus]} {
+      set early [tcl::mathfunc::min $early [lindex [dict get $rows $bus] 6]]
+      if {$margin >= [lindex [dict get $rows $bus] 2]} {
+        dict set rows $bus [lreplace [dict get $rows $bus] 6 6 $early]
+        continue
+      }
     }
+    dict set rows $bus [list [string range $direction 0 2] $top_delay $margin $limit $setup $hold $early]
   }
   foreach bus [lsort [dict keys $rows]] {
-    lassign [dict get $rows $bus] direction top_delay margin limit setup hold
-    puts $out [format "%-8s %-20s %-3s %9.1f %9.1f %9.1f %9.1f %9.1f" \
-      $instance $bus $direction $top_delay $limit $margin $setup $hold]
+    lassign [dict get $rows $bus] direction top_delay margin limit setup hold early
+    set early [expr {$early < 1e8 ? [format %.1f $early] : "-"}]
+    puts $out [format "%-8s %-20s %-3s %9.1f %9.1f %9.1f %9.1f %9.1f %9s" \
+      $instance $bus $direction $top_delay $limit $margin $setup $hold $early]
     if {$worst_margin eq "" || $margin < $worst_margin} {
       set worst_margin $margin
     }

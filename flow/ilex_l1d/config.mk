@@ -105,15 +105,18 @@ export HOLD_SLACK_MARGIN      = 15
 
 # ---- Routing -----------------------------------------------------------------
 
+export FASTROUTE_TCL         = $(TOP_FLOW_DIR)/route_layers.tcl
+export GLOBAL_ROUTE_ARGS     = -congestion_iterations 100 -congestion_report_iter_step 5 -verbose
+export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/post_global_route.tcl
 export MIN_ROUTING_LAYER     = M2
 export MAX_ROUTING_LAYER     = M7
 export POST_DETAIL_ROUTE_TCL = $(TOP_FLOW_DIR)/check_m7.tcl
 
 # ---- Finish ------------------------------------------------------------------
 
-# M8 and M9 have no resistance in the platform, which stops the drop
-# analysis of the final report.
-export PRE_FINAL_REPORT_TCL  = $(TOP_FLOW_DIR)/final_rc.tcl
+# The routed database takes its timing ECO before the final report, which
+# also gives M8 and M9 the resistance that the platform leaves out.
+export PRE_FINAL_REPORT_TCL  = $(TOP_FLOW_DIR)/eco_timing.tcl
 export SKIP_REPORT_METRICS   = 1
 
 # The partitions' layout comes from their own GDS. The memories have none.

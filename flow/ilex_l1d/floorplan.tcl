@@ -247,6 +247,19 @@ if {$channel_placed > 10.0} {
 }
 utl::info FLW 913 [format "spine %.3f um wide, channel %.3f um" [expr {$spine_ux - $spine_lx}] $channel_placed]
 
+# The channels carry the ring (west) and supply (east) only. Cells placed
+# there drew the crossbar's wires through the east channel's mouth and left
+# 3,179 gcell edges over in global route, so both channels get a soft
+# blockage, which keeps logic out and lets the taps stand.
+set channel_ly [[dict get $boxes 1] yMax]
+set channel_uy [[dict get $boxes 0] yMin]
+foreach {channel_lx channel_ux} [list \
+  [[$block getCoreArea] xMin] [[dict get $boxes 0] xMax] \
+  [[dict get $boxes 2] xMin] [[$block getCoreArea] xMax]] {
+  set channel_blockage [odb::dbBlockage_create $block $channel_lx $channel_ly $channel_ux $channel_uy]
+  $channel_blockage setSoft
+}
+
 # ---- Write-back macros -------------------------------------------------------
 
 # Buffer 0 serves pairs 0 and 1 on the west side and buffer 1 pairs 2 and 3 on

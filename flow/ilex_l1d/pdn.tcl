@@ -45,14 +45,17 @@ add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid top -layer M7 -width $m7_width -spacing $m7_spacing \
   -pitch $m7_strap_pitch -offset $m7_offset -snap_to_grid
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.2 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.1 -pitch 5.4  -offset 2.0 -extend_to_boundary
 add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.2 -pitch 10.8 -offset 2.0
 
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}
 add_pdn_connect -grid top -layers {M6 M7} -cut_pitch 0.078
-add_pdn_connect -grid top -layers {M7 M8}
+# A V7 array across the whole 1.6 um of M8 leaves 4 nm of M7 end enclosure
+# where a strap ends on its last M8 strap (V7.M7.EN.1). Nineteen rows keep
+# the cuts 80 nm inside the M8 edges.
+add_pdn_connect -grid top -layers {M7 M8} -max_rows 19
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
 # ---- Partitions --------------------------------------------------------------
@@ -79,9 +82,34 @@ if {$pair_supply_layer eq {} || [$pair_supply_layer getName] ni {M5 M6}} {
 }
 utl::info FLW 931 "partition supply pins on [$pair_supply_layer getName]"
 
-define_pdn_grid -name pair -macro -cells ilex_bank_pair -voltage_domains CORE \
-  -orient {R0 R180 MX MY} -halo {1.0 1.0 1.0 1.0}
-add_pdn_connect -grid pair -layers [list [$pair_supply_layer getName] M7] -cut_pitch 0.078
+# Over each partition the M7 straps come five times as dense, on free track
+# pairs 9 tracks apart, since the single-track M7 straps between M6 and M8
+# held most of the top's drop. The spine keeps the core grid's pitch, so its
+# M7 stays free for the crossbars. An instance grid replaces the core grid's
+# straps over its instance.
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "ilex_bank_pair"} {
+    continue
+  }
+  set grid [$inst getName]
+  define_pdn_grid -name $grid -macro -instances [$inst getName] -voltage_domains CORE \
+    -halo {1.0 1.0 1.0 1.0}
+
+  # First core strap track over the partition, then four more every 9 tracks
+  set pair_lx [[$inst getBBox] xMin]
+  set base $first
+  while {[lindex $m7_tracks $base] < $pair_lx} {
+    incr base 42
+  }
+  foreach step {0 9 18 27 36} {
+    set x [lindex $m7_tracks [expr {$base + $step}]]
+    add_pdn_stripe -grid $grid -layer M7 -width $m7_width -spacing $m7_spacing \
+      -pitch $m7_strap_pitch -offset [expr {double($x - $pair_lx) / $dbu}]
+  }
+
+  add_pdn_connect -grid $grid -layers [list [$pair_supply_layer getName] M7] -cut_pitch 0.078
+  add_pdn_connect -grid $grid -layers {M7 M8} -max_rows 19
+}
 
 # ---- Write-back macros -------------------------------------------------------
 
@@ -90,6 +118,6 @@ add_pdn_connect -grid pair -layers [list [$pair_supply_layer getName] M7] -cut_p
 # the macro gets M5 straps of its own.
 define_pdn_grid -name wb_ram -macro -cells fakeregfile_128x64 -voltage_domains CORE \
   -orient {R0 MY} -halo {2.0 2.0 2.0 2.0}
-add_pdn_stripe -grid wb_ram -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.5
+add_pdn_stripe  -grid wb_ram -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.5
 add_pdn_connect -grid wb_ram -layers {M4 M5}
 add_pdn_connect -grid wb_ram -layers {M5 M6}
