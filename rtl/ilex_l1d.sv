@@ -681,4 +681,70 @@ module ilex_l1d
   // The flow stitches the top's own chains
   assign scan_out[SCAN_CHAINS-1:PAIRS*PAIR_SCAN_CHAINS] = '0;
 
+  // ===========================================================================
+  // Checks
+  // ===========================================================================
+
+  // The checks wait until core_rst_n has been low at two edges in a row. From
+  // a random start the synchronizer can show a single low edge between high
+  // ones, and the partitions, which register the reset once more, are not
+  // reset by it. Only the checks read the registers below, so synthesis
+  // drops them, and the flags' start values are for simulation alone.
+  bit reset_low  = 1'b0;
+  bit reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    reset_low <= !core_rst_n;
+    if (!core_rst_n && reset_low) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  // Words owed to each set at the partition pins. A locked grant owes a fill
+  // of the word offered the cycle before, and a fill pays one.
+  logic [BANKS-1:0][SET_W-1:0]            offer_set_q;
+  logic [BANKS-1:0][WORD_W-1:0]           offer_word_q;
+  logic [BANKS-1:0][SETS-1:0][WORDS-1:0]  owed_q;
+  logic [WORDS-1:0]                       fill_word_onehot;
+
+  always_comb begin
+    fill_word_onehot = '0;
+    fill_word_onehot[fill_word] = 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    offer_set_q  <= miss_set;
+    offer_word_q <= miss_word;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      owed_q <= '0;
+    end else begin
+      for (int b = 0; b < BANKS; b++) begin
+        if (fill_valid[b]) begin
+          owed_q[b][fill_set] <= owed_q[b][fill_set] & ~fill_word_onehot;
+        end
+        if (miss_take[b] && grant_accept[b] && grant_lock[b]) begin
+          owed_q[b][offer_set_q[b]][offer_word_q[b]] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  // A grant for a new entry that reaches the bank before the fill_last of
+  // the set's last entry shows here as a word still owed when that
+  // fill_last arrives, or as a fill of a word that is no longer owed.
+  for (genvar b = 0; b < BANKS; b++) begin : g_check
+    logic word_owed;
+    logic other_owed;
+
+    assign word_owed  = |(owed_q[b][fill_set] & fill_word_onehot);
+    assign other_owed = |(owed_q[b][fill_set] & ~fill_word_onehot);
+
+    fill_last_before_later_grant : assert property (
+      @(posedge clk) disable iff (!reset_seen || (core_rst_n !== 1'b1))
+      !fill_valid[b] || (word_owed && (fill_last == !other_owed)));
+  end
+
 endmodule

@@ -722,6 +722,21 @@ module ilex_miss_tracker
   // Checks
   // ===========================================================================
 
+  // The checks wait until rst_n has been low at two edges in a row. From a
+  // random start the synchronizer can show a single low edge between high
+  // ones, and the partitions, which register the reset once more, are not
+  // reset by it. Only the checks read these flags, so synthesis drops them,
+  // and their start values are for simulation alone.
+  bit reset_low  = 1'b0;
+  bit reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    reset_low <= !rst_n;
+    if (!rst_n && reset_low) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   for (genvar b = 0; b < BANKS; b++) begin : g_check
     logic [MISS_ENTRIES-1:0] bank_hits;
     logic                    tag_agrees;
@@ -737,15 +752,15 @@ module ilex_miss_tracker
     end
 
     one_entry_per_set : assert property (
-      @(posedge clk) disable iff (rst_n !== 1'b1)
+      @(posedge clk) disable iff (!reset_seen || (rst_n !== 1'b1))
       (bank_hits & (bank_hits - 1'b1)) == '0);
 
     entry_holds_offered_sector : assert property (
-      @(posedge clk) disable iff (rst_n !== 1'b1)
+      @(posedge clk) disable iff (!reset_seen || (rst_n !== 1'b1))
       !taken[b] || tag_agrees);
 
     full_store_never_merges : assert property (
-      @(posedge clk) disable iff (rst_n !== 1'b1)
+      @(posedge clk) disable iff (!reset_seen || (rst_n !== 1'b1))
       !(matched[b] && taken[b] && (miss_kind[b] == MISS_STORE_FULL)));
   end
 

@@ -407,8 +407,23 @@ module ilex_wb_buffer
   // Checks
   // ===========================================================================
 
+  // The checks wait until rst_n has been low at two edges in a row. From a
+  // random start the synchronizer can show a single low edge between high
+  // ones, and the partitions, which register the reset once more, are not
+  // reset by it. Only the checks read these flags, so synthesis drops them,
+  // and their start values are for simulation alone.
+  bit reset_low  = 1'b0;
+  bit reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    reset_low <= !rst_n;
+    if (!rst_n && reset_low) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   evict_into_reserved_slot : assert property (
-    @(posedge clk) disable iff (rst_n !== 1'b1)
+    @(posedge clk) disable iff (!reset_seen || (rst_n !== 1'b1))
     !evict_any || victim_busy_q[evict_bank]);
 
 endmodule

@@ -1,0 +1,3 @@
+rtl/ilex_pkg.sv
+rtl/ilex_request_crossbar.sv
+tests/cases/assertions/credits_within_queue_tb.sv
