@@ -915,6 +915,34 @@ module ilex_l1d_tb;
     wait_quiet();
     case_end("");
 
+    // Once the half's pending write has drained, a full-word store to another
+    // word of the half must not hold back a load one cycle behind it
+    case_begin("load behind a store in its half");
+    figure = 0;
+    for (int bank = 0; bank < 8; bank++) begin
+      for (int word = 0; word < 8; word++) begin
+        load(word % 2, wa(tag, 3, word, bank));
+      end
+    end
+    wait_quiet();
+    for (int bank = 0; bank < 8; bank++) begin
+      for (int half = 0; half < 2; half++) begin
+        store(wa(tag, 3, 4 * half, bank), random64(), 8'hFF);
+        wait_quiet(200);
+        store(wa(tag, 3, 4 * half + 1, bank), random64(), 8'hFF);
+        load(half, wa(tag, 3, 4 * half + 2, bank), 1);
+        wait_quiet(200);
+        if (u_ref.last_latency > 5) begin
+          fail($sformatf("bank %0d half %0d: load behind the store took %0d cycles, more than 5", bank, half,
+                         u_ref.last_latency));
+        end
+        if (u_ref.last_latency > figure) begin
+          figure = u_ref.last_latency;
+        end
+      end
+    end
+    case_end($sformatf("(%0d cycles)", figure));
+
     // Case (b): a store waits in the port buffer for a full bank queue, the next store
     // goes to another bank, and a load of that word must wait for it
     case_begin("(b) store behind a full bank, load after");
@@ -1479,7 +1507,8 @@ module ilex_l1d_tb;
     l2_defaults();
     case_end("");
 
-    // Tag parity cannot be upset from the ports: only its control can be exercised
+    // No port can upset a tag word, so this case drives the parity control
+    // only. The parity run upsets tag words in the macro model.
     case_begin("tag parity control");
     for (int station = 1; station < STATIONS; station++) begin
       ring_write(station, REG_CONTROL, 32'(station % 4));
@@ -1493,11 +1522,216 @@ module ilex_l1d_tb;
     random_traffic(120, 3, 2, 8, 40, 10);
     wait_quiet();
     ring_sweep();
-    $display("NOTE a tag parity error cannot be injected at the ports; STATUS, ERR_INFO and ERR_COUNT of the pair stations are checked at zero only");
+    $display("NOTE no tag parity error in this case; STATUS, ERR_INFO and ERR_COUNT of the pair stations are checked at zero");
     case_end("");
 
     case_begin("errors write-back check");
     flush_and_check("errors");
+    case_end("");
+  endtask
+
+  // ===========================================================================
+  // Test: tag parity
+  // ===========================================================================
+
+  // No port can write a bad tag word, so the bench flips a stored bit in the
+  // tag macro model and names the sector by its contents, not by a path.
+  task automatic tag_upset(input logic [36:0] w, input int bit_index);
+    int hits;
+    hits                        = ilex_macro_upset_pkg::upset_hits;
+    ilex_macro_upset_pkg::upset_set      = w[11:6];
+    ilex_macro_upset_pkg::upset_tag      = w[36:12];
+    ilex_macro_upset_pkg::upset_bit      = bit_index;
+    ilex_macro_upset_pkg::upset_request  = ilex_macro_upset_pkg::upset_request + 1;
+    cycles(2);
+    if (ilex_macro_upset_pkg::upset_hits != hits + 1) begin
+      fail($sformatf("%0d tag macros took the upset of tag %07h set %0d bank %0d, exactly one expected",
+                     ilex_macro_upset_pkg::upset_hits - hits, w[36:12], w[11:6], w[2:0]));
+    end
+    u_ref.note_upset(w, bit_index == 0);
+  endtask
+
+  // Time for logged errors to cross to the ring registers
+  task automatic ring_settle();
+    repeat (40) @(posedge ring_clk);
+    @(negedge clk);
+  endtask
+
+  task automatic expect_pair_errors(input int station, input logic [1:0] status, input int set,
+                                    input int bank_bit, input int count, input string label);
+    logic [31:0] value;
+    ring_read(station, REG_STATUS, value);
+    if (value[1:0] !== status) begin
+      fail($sformatf("%s: station %0d STATUS %08h, expected %0b", label, station, value, status));
+    end
+    ring_read(station, REG_ERR_COUNT, value);
+    if (value !== 32'(count)) begin
+      fail($sformatf("%s: station %0d ERR_COUNT %0d, expected %0d", label, station, value, count));
+    end
+    if (status != 2'b00) begin
+      ring_read(station, REG_ERR_INFO, value);
+      if (value[6:1] !== 6'(set) || (bank_bit >= 0 && value[0] !== 1'(bank_bit))) begin
+        fail($sformatf("%s: station %0d ERR_INFO %08h, expected set %0d bank %0d", label, station, value,
+                       set, bank_bit));
+      end
+    end
+  endtask
+
+  task automatic set_parity_checks(input int station, input logic [1:0] enable);
+    ring_write(station, REG_CONTROL, {30'd0, enable});
+    cycles(20);
+  endtask
+
+  // Reads and write-back beats since the marks, as the parity cases expect
+  task automatic expect_traffic(input longint reads_before, input int reads, input longint beats_before,
+                                input string label);
+    if (u_ref.reads_accepted - reads_before != longint'(reads)) begin
+      fail($sformatf("%s: %0d L2 reads, expected %0d", label, u_ref.reads_accepted - reads_before, reads));
+    end
+    if (u_ref.wb_beats != beats_before) begin
+      fail($sformatf("%s: %0d write-back beats, expected none", label, u_ref.wb_beats - beats_before));
+    end
+  endtask
+
+  task automatic test_parity();
+    logic [24:0] tag;
+    logic [36:0] w;
+    logic [36:0] w_other;
+    logic [63:0] data;
+    longint      reads_before;
+    longint      beats_before;
+    logic [31:0] value;
+
+    tag = 25'h0A5_1C00;
+
+    // Bank 0 is bank 0 of station 1
+    case_begin("parity error on a clean sector");
+    w = wa(tag, 12, 3, 0);
+    load(0, w);
+    wait_quiet();
+    reads_before = u_ref.reads_accepted;
+    beats_before = u_ref.wb_beats;
+    tag_upset(w, 0);
+    load(0, w);
+    wait_quiet();
+    expect_traffic(reads_before, 1, beats_before, "load of the upset sector");
+    ring_settle();
+    expect_pair_errors(1, 2'b01, 12, 0, 1, "clean sector");
+    reads_before = u_ref.reads_accepted;
+    load(1, w);
+    load(0, wa(tag, 12, 4, 0), 2);
+    wait_quiet();
+    expect_traffic(reads_before, 1, beats_before, "loads after the refill");
+    ring_settle();
+    expect_pair_errors(1, 2'b01, 12, 0, 1, "refilled tag word");
+    ring_write(1, REG_STATUS, 32'h0000_0001);
+    expect_pair_errors(1, 2'b00, 0, -1, 0, "station 1 cleared");
+    case_end("");
+
+    // Bank 3 is bank 1 of station 2. The stored word is dirty and must not
+    // reach L2, and the load must see L2's word.
+    case_begin("parity error drops a dirty sector");
+    w    = wa(tag + 25'd1, 20, 5, 3);
+    data = random64();
+    store(w, data, 8'hFF);
+    load(1, wa(tag + 25'd1, 20, 6, 3), 4);
+    wait_quiet();
+    reads_before = u_ref.reads_accepted;
+    beats_before = u_ref.wb_beats;
+    tag_upset(w, 10);
+    load(0, w);
+    wait_quiet();
+    expect_traffic(reads_before, 1, beats_before, "load of the upset dirty sector");
+    if (u_ref.current(w) !== u_l2.read_word(w) || u_ref.current(w) === data) begin
+      fail("the reference still holds the lost store");
+    end
+    ring_settle();
+    expect_pair_errors(2, 2'b10, 20, 1, 1, "dirty sector");
+
+    // A second error in the other bank adds to the count and keeps the first
+    w_other = wa(tag + 25'd2, 33, 1, 2);
+    load(1, w_other);
+    wait_quiet();
+    tag_upset(w_other, 27);
+    store(wa(tag + 25'd2, 33, 2, 2), random64(), 8'hFF);
+    load(0, w_other, 6);
+    wait_quiet();
+    ring_settle();
+    expect_pair_errors(2, 2'b11, 20, 1, 2, "second error, other bank");
+    ring_write(2, REG_STATUS, 32'h0000_0002);
+    expect_pair_errors(2, 2'b01, 20, 1, 0, "bank 1 cleared");
+    ring_write(2, REG_STATUS, 32'h0000_0001);
+    expect_pair_errors(2, 2'b00, 0, -1, 0, "station 2 cleared");
+    case_end("");
+
+    // Banks 4 and 5 are station 3. With its check off a bank uses the tag
+    // word as read, so a bad parity bit alone still hits.
+    case_begin("parity check enable per bank");
+    set_parity_checks(3, 2'b10);
+    load(0, wa(tag + 25'd3, 40, 2, 4));
+    load(1, wa(tag + 25'd5, 40, 2, 5));
+    wait_quiet();
+    tag_upset(wa(tag + 25'd3, 40, 2, 4), 0);
+    tag_upset(wa(tag + 25'd5, 40, 2, 5), 0);
+    reads_before = u_ref.reads_accepted;
+    beats_before = u_ref.wb_beats;
+    load(0, wa(tag + 25'd3, 40, 2, 4));
+    load(1, wa(tag + 25'd5, 40, 2, 5), 3);
+    wait_quiet();
+    expect_traffic(reads_before, 1, beats_before, "bank 4 unchecked, bank 5 checked");
+    ring_settle();
+    expect_pair_errors(3, 2'b10, 40, 1, 1, "bank 5 checked");
+    set_parity_checks(3, 2'b01);
+    reads_before = u_ref.reads_accepted;
+    store(wa(tag + 25'd3, 40, 7, 4), random64(), 8'hFF);
+    load(0, wa(tag + 25'd3, 40, 7, 4), 3);
+    load(1, wa(tag + 25'd3, 40, 2, 4), 3);
+    wait_quiet();
+    expect_traffic(reads_before, 1, beats_before, "bank 4 checked by a store");
+    ring_settle();
+    expect_pair_errors(3, 2'b11, 40, 1, 2, "bank 4 checked");
+    ring_write(3, REG_STATUS, 32'h0000_0003);
+    set_parity_checks(3, 2'b11);
+    expect_pair_errors(3, 2'b00, 0, -1, 0, "station 3 cleared");
+    case_end("");
+
+    // Banks 6 and 7 are station 4. Lookups in one cycle log two errors, and
+    // either may be the first.
+    case_begin("parity errors in both banks at once");
+    for (int set = 50; set < 52; set++) begin
+      load(0, wa(tag + 25'd4, set, 0, 6));
+      load(1, wa(tag + 25'd6, set, 0, 7));
+    end
+    wait_quiet();
+    for (int set = 50; set < 52; set++) begin
+      tag_upset(wa(tag + 25'd4, set, 0, 6), 2);
+      tag_upset(wa(tag + 25'd6, set, 0, 7), 1);
+    end
+    reads_before = u_ref.reads_accepted;
+    beats_before = u_ref.wb_beats;
+    load(0, wa(tag + 25'd4, 50, 0, 6));
+    load(1, wa(tag + 25'd6, 50, 0, 7));
+    wait_quiet();
+    ring_settle();
+    expect_pair_errors(4, 2'b11, 50, -1, 2, "both banks at once");
+    load(0, wa(tag + 25'd4, 51, 0, 6));
+    load(1, wa(tag + 25'd6, 51, 0, 7));
+    wait_quiet();
+    expect_traffic(reads_before, 4, beats_before, "four upset sectors");
+    ring_settle();
+    expect_pair_errors(4, 2'b11, 50, -1, 4, "four errors");
+    ring_read(4, REG_ERR_INFO, value);
+    ring_write(4, REG_STATUS, 32'h0000_0003);
+    expect_pair_errors(4, 2'b00, 0, -1, 0, "station 4 cleared");
+    case_end($sformatf("(first logged bank %0d)", value[0]));
+
+    $display("NOTE %0d tag parity errors predicted", u_ref.parity_errors);
+    if (u_ref.parity_errors != 9) begin
+      fail($sformatf("%0d tag parity errors predicted, 9 intended", u_ref.parity_errors));
+    end
+
+    case_begin("parity write-back check");
+    flush_and_check("parity");
     case_end("");
   endtask
 
@@ -2169,6 +2403,23 @@ module ilex_l1d_tb;
   // Sequence
   // ===========================================================================
 
+  task automatic run_test(input string name);
+    case (name)
+      "workload":     test_workload();
+      "conflict":     test_conflict();
+      "miss":         test_miss();
+      "evict":        test_evict();
+      "backpressure": test_backpressure();
+      "errors":       test_errors();
+      "parity":       test_parity();
+      "ring":         test_ring();
+      "core_reset":   test_core_reset();
+      "random":       test_random();
+      "resources":    test_resources();
+      default:        fail($sformatf("unknown test %s", name));
+    endcase
+  endtask
+
   initial begin
     string name;
     if ($value$plusargs("test=%s", name)) begin
@@ -2185,19 +2436,17 @@ module ilex_l1d_tb;
 
     power_up(test_name != "workload");
 
-    case (test_name)
-      "workload":     test_workload();
-      "conflict":     test_conflict();
-      "miss":         test_miss();
-      "evict":        test_evict();
-      "backpressure": test_backpressure();
-      "errors":       test_errors();
-      "ring":         test_ring();
-      "core_reset":   test_core_reset();
-      "random":       test_random();
-      "resources":    test_resources();
-      default:        fail($sformatf("unknown test %s", test_name));
-    endcase
+    // Tests named in one run, separated by commas, follow one another
+    begin
+      int start;
+      start = 0;
+      for (int i = 0; i <= test_name.len(); i++) begin
+        if (i == test_name.len() || test_name.getc(i) == ",") begin
+          run_test(test_name.substr(start, i - 1));
+          start = i + 1;
+        end
+      end
+    end
 
     // Error registers at the end of every run
     case_begin("error registers at the end");

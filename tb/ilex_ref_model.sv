@@ -139,9 +139,28 @@ module ilex_ref_model #(
   int          max_latency;
   longint      last_response_cycle;
 
+  // Tag words upset by the bench, by bank and set. A parity-only upset
+  // leaves the tag and state as written.
+  bit          upset_live     [8][64];
+  logic [24:0] upset_tag_of   [8][64];
+  bit          upset_parity   [8][64];
+
+  // Parity errors predicted at lookups, in order, for the ring side
+  int          parity_station [$];
+  logic [6:0]  parity_info    [$];
+  longint      parity_cycle   [$];
+  longint      parity_errors;
+
   // Ring register model
   logic        top_control;
   logic [1:0]  pair_control   [4];
+  logic [1:0]  pair_status    [4];
+  logic [6:0]  pair_info      [4];
+  logic [6:0]  pair_info_care [4];
+  longint      pair_info_at   [4];
+  bit          pair_logged    [4];
+  int          pair_count     [4];
+  int          parity_taken;
   bit          top_clean;
   logic [40:0] ring_expect    [$];
   logic [31:0] ring_care      [$];
@@ -198,8 +217,18 @@ module ilex_ref_model #(
     ring_out_waiting      = 1'b0;
     ring_out_waiting_frame = '0;
     ring_frames_checked   = 0;
+    parity_errors         = 0;
+    parity_taken          = 0;
     for (int i = 0; i < 4; i++) begin
       pair_control[i] = 2'b11;
+    end
+    clear_pair_registers();
+    for (int b = 0; b < 8; b++) begin
+      for (int set = 0; set < 64; set++) begin
+        upset_live[b][set]   = 1'b0;
+        upset_tag_of[b][set] = '0;
+        upset_parity[b][set] = 1'b0;
+      end
     end
     for (int i = 0; i < 256; i++) begin
       live[i]          = 1'b0;
@@ -323,6 +352,62 @@ module ilex_ref_model #(
       live[i] = 1'b0;
     end
     live_count = 0;
+  endtask
+
+  // ===========================================================================
+  // Tag parity
+  // ===========================================================================
+
+  // The bench has flipped one bit of the tag word holding the sector of w
+  task automatic note_upset(input logic [36:0] w, input bit parity_only);
+    upset_live[w[2:0]][w[11:6]]   = 1'b1;
+    upset_tag_of[w[2:0]][w[11:6]] = w[36:12];
+    upset_parity[w[2:0]][w[11:6]] = parity_only;
+  endtask
+
+  // Words of a sector fall back to what L2 holds
+  task automatic drop_sector(input logic [24:0] tag, input logic [5:0] set, input logic [2:0] bank);
+    logic [36:0] w;
+    for (int word = 0; word < 8; word++) begin
+      w = {tag, set, 3'(word), bank};
+      if (history.exists(w)) begin
+        while (history[w].size() > l2_ver(w) + 1) begin
+          void'(history[w].pop_back());
+        end
+      end
+      if (seen_ver(w) > l2_ver(w)) begin
+        seen_version[w] = l2_ver(w);
+      end
+    end
+  endtask
+
+  // A request about to look up the set of w. With the bank's check enabled
+  // an upset word is logged and taken as invalid: the sector misses with no
+  // victim, so its dirty words are lost, and the set takes a good tag word.
+  task automatic tag_lookup(input logic [36:0] w);
+    int          bank;
+    int          set;
+    int          station;
+    bank    = int'(w[2:0]);
+    set     = int'(w[11:6]);
+    station = bank / 2 + 1;
+    if (!upset_live[bank][set]) begin
+      return;
+    end
+    if (pair_control[station-1][bank%2]) begin
+      parity_station.push_back(station);
+      parity_info.push_back({w[11:6], w[0]});
+      parity_cycle.push_back(cycle);
+      parity_errors = parity_errors + 1;
+      drop_sector(upset_tag_of[bank][set], w[11:6], w[2:0]);
+      upset_live[bank][set] = 1'b0;
+    end else if (!upset_parity[bank][set]) begin
+      fail($sformatf("bank %0d set %0d looked up with a tag or state bit upset and its check disabled, which this model does not predict",
+                     bank, set));
+      upset_live[bank][set] = 1'b0;
+    end else if (w[36:12] != upset_tag_of[bank][set]) begin
+      upset_live[bank][set] = 1'b0;
+    end
   endtask
 
   // ===========================================================================
@@ -598,6 +683,17 @@ module ilex_ref_model #(
     // Loads see the memory before a store of the same cycle, or after it
     st_accepted = (ls_st_valid === 1'b1 && ls_st_ready === 1'b1);
     st_addr     = ls_st_addr;
+
+    // Tag parity of this cycle's sets
+    if (ls_ld0_valid === 1'b1 && ls_ld0_ready === 1'b1) begin
+      tag_lookup(ls_ld0_addr);
+    end
+    if (ls_ld1_valid === 1'b1 && ls_ld1_ready === 1'b1) begin
+      tag_lookup(ls_ld1_addr);
+    end
+    if (st_accepted) begin
+      tag_lookup(st_addr);
+    end
     if (ls_ld0_valid === 1'b1 && ls_ld0_ready === 1'b1) begin
       accept_load(0, ls_ld0_addr, ls_ld0_id);
       nothing_accepted = 1'b0;
@@ -657,8 +753,54 @@ module ilex_ref_model #(
       case (register)
         REG_INFO:      data = {16'h0000, 8'h02, 8'h02};
         REG_CONTROL:   data = {30'd0, pair_control[station-1]};
+        REG_STATUS:    data = {30'd0, pair_status[station-1]};
+        REG_ERR_INFO:  begin
+          data = {25'd0, pair_info[station-1]};
+          if (pair_status[station-1] != 2'b00) begin
+            care = {25'h1FF_FFFF, pair_info_care[station-1]};
+          end else if (pair_logged[station-1]) begin
+            care = 32'd0;
+          end
+        end
+        REG_ERR_COUNT: data = 32'(pair_count[station-1]);
         default:       data = 32'd0;
       endcase
+    end
+  endtask
+
+  task automatic clear_pair_registers();
+    for (int i = 0; i < 4; i++) begin
+      pair_status[i]     = 2'b00;
+      pair_info[i]       = '0;
+      pair_info_care[i]  = '1;
+      pair_info_at[i]    = -1;
+      pair_logged[i]     = 1'b0;
+      pair_count[i]      = 0;
+    end
+  endtask
+
+  // Predicted parity errors reach the ring registers. The bench leaves time
+  // for the crossing before it reads them.
+  task automatic take_parity_errors();
+    int         s;
+    logic [6:0] info;
+    while (parity_taken < parity_station.size()) begin
+      s    = parity_station[parity_taken] - 1;
+      info = parity_info[parity_taken];
+      if (pair_status[s] == 2'b00) begin
+        pair_info[s]       = info;
+        pair_info_care[s]  = '1;
+        pair_info_at[s]    = parity_cycle[parity_taken];
+      end else if (pair_info_at[s] == parity_cycle[parity_taken]) begin
+        // Lookups of one cycle in both banks: either may be taken first
+        pair_info_care[s] = pair_info_care[s] & ~(pair_info[s] ^ info);
+      end
+      pair_logged[s] = 1'b1;
+      pair_status[s] = pair_status[s] | (2'b01 << info[0]);
+      if (pair_count[s] < 32'h0000_FFFF) begin
+        pair_count[s] = pair_count[s] + 1;
+      end
+      parity_taken = parity_taken + 1;
     end
   endtask
 
@@ -668,6 +810,10 @@ module ilex_ref_model #(
     end
     if (station > 0 && register == REG_CONTROL) begin
       pair_control[station-1] = data[1:0];
+    end
+    if (station > 0 && register == REG_STATUS) begin
+      pair_status[station-1] = pair_status[station-1] & ~data[1:0];
+      pair_count[station-1]  = 0;
     end
   endtask
 
@@ -704,6 +850,8 @@ module ilex_ref_model #(
 
     ring_cycle = ring_cycle + 1;
 
+    take_parity_errors();
+
     if (ring_rst_n !== 1'b1) begin
       ring_reset_cycles = ring_reset_cycles + 1;
       ring_window       = 1'b1;
@@ -713,6 +861,8 @@ module ilex_ref_model #(
       for (int i = 0; i < 4; i++) begin
         pair_control[i] = 2'b11;
       end
+      clear_pair_registers();
+      parity_taken = parity_station.size();
       if (ring_reset_cycles > RING_GRACE && ring_in_ready !== 1'b0) begin
         ring_fail("ring_in_ready is high during ring reset");
       end

@@ -14,11 +14,27 @@ module fakeram7_64x28 (
   logic [27:0] mem [64];
 
   // A write returns the old word on rd_out
-  always_ff @(posedge clk) begin
+  always @(posedge clk) begin
     if (ce_in) begin
       rd_out <= mem[addr_in];
       if (we_in) begin
         mem[addr_in] <= wd_in;
+      end
+    end
+  end
+
+  // Bench upsets, served on the falling edge clear of the read and write
+  int served = 0;
+
+  always @(negedge clk) begin
+    logic [27:0] stored;
+    if (served != ilex_macro_upset_pkg::upset_request) begin
+      served = ilex_macro_upset_pkg::upset_request;
+      stored = mem[ilex_macro_upset_pkg::upset_set];
+      if (stored[27:3] === ilex_macro_upset_pkg::upset_tag && stored[2:1] === 2'b01) begin
+        stored[ilex_macro_upset_pkg::upset_bit] = ~stored[ilex_macro_upset_pkg::upset_bit];
+        mem[ilex_macro_upset_pkg::upset_set]    = stored;
+        ilex_macro_upset_pkg::upset_hits        = ilex_macro_upset_pkg::upset_hits + 1;
       end
     end
   end
