@@ -18,6 +18,7 @@
     "rtl/ilex_pair_registers.sv",
     "rtl/ilex_bank_pair.sv",
     "rtl/macros/fakeram_256x64.sv",
+    "rtl/macros/ilex_macro_upset_pkg.sv",
     "rtl/macros/fakeram7_64x28.sv"
   ],
   "inc": [],
@@ -76,7 +77,7 @@
       "+test=miss",
       "+test=evict",
       "+test=backpressure",
-      "+test=errors",
+      "+test=errors,parity",
       "+test=ring",
       "+test=core_reset",
       "+test=resources",

@@ -46,7 +46,7 @@ model = ["rtl/macros/fakeram_256x64.sv"]
 
 [[macro]]
 name  = "fakeram7_64x28"
-model = ["rtl/macros/fakeram7_64x28.sv"]
+model = ["rtl/macros/ilex_macro_upset_pkg.sv", "rtl/macros/fakeram7_64x28.sv"]
 
 [[macro]]
 name  = "fakeregfile_128x64"
@@ -109,8 +109,23 @@ scheme = "synchroniser"
 from   = ["u_top_registers.control_q*"]
 reason = "the stale-fill log enable is a quasi-static ring register, sampled by u_control_sync on the core clock"
 
-# Each partition draws its whole power through the top's mesh: 39.3 mW in its
-# own sign-off run (pair_route_02), memories and cells together. Its Liberty
-# views carry no power, so without this entry the top's drop leaves it out.
+# Each partition draws its whole power through the top's mesh, memories and
+# cells together: 39.3 mW, at least the 39.2 mW of its latest whole run
+# (pair_route_08). Its Liberty views carry no power, so without this entry
+# the top's drop leaves it out.
 [power]
 macro_mw.ilex_bank_pair = 39.3
+
+# =============================================================================
+# Mutants
+# =============================================================================
+
+# The memory models stand for hard macros that synthesis does not build, and
+# the tag memory's model serves the bench's tag upsets.
+[[mutants.keep]]
+module = "fakeram7_64x28"
+reason = "behavioural model of a hard macro that synthesis does not build; it serves the bench's tag upsets"
+
+[[mutants.keep]]
+module = "fakeram_256x64"
+reason = "behavioural model of a hard macro that synthesis does not build"
