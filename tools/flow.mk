@@ -52,8 +52,9 @@ $(PAIR_RESULTS)/1_2_yosys.v: $(PAIR_SYNTH)
 	cp $(PAIR_SDC) $(PAIR_RESULTS)/1_2_yosys.sdc
 
 # ---------------------------------------------------------------- layout
-# Each stage's database goes when a script that it reads has changed, so
-# the flow restarts from that stage.
+# Each stage's database goes when the content of a script that it reads has
+# changed since the stage last ran, so the flow restarts from that stage.
+# Dates do not count: a fresh checkout dates every file alike.
 PAIR_FLOW_DIR := flow/ilex_bank_pair
 PAIR_STAGE_INPUTS := \
   2_1_floorplan:$(PAIR_CONFIG),$(PAIR_FLOW_DIR)/pins.tcl,$(PAIR_FLOW_DIR)/scan_swap.tcl \
@@ -63,12 +64,15 @@ PAIR_STAGE_INPUTS := \
   4_1_cts:$(PAIR_FLOW_DIR)/post_cts.tcl
 
 pair-restart:
+	@mkdir -p $(PAIR_RESULTS)
 	@for entry in $(PAIR_STAGE_INPUTS); do \
 	  stage=$${entry%%:*}; inputs=$$(echo $${entry#*:} | tr , ' '); \
-	  odb=$(PAIR_RESULTS)/$$stage.odb; \
-	  if [ -f $$odb ] && [ -n "$$(find $$inputs -newer $$odb)" ]; then \
+	  odb=$(PAIR_RESULTS)/$$stage.odb; stamp=$(PAIR_RESULTS)/$$stage.inputs; \
+	  sum=$$(cat $$inputs | sha256sum | cut -d' ' -f1); \
+	  if [ -f $$odb ] && [ "$$(cat $$stamp 2>/dev/null)" != "$$sum" ]; then \
 	    echo "restart from $$stage"; rm -f $$odb; \
 	  fi; \
+	  echo $$sum > $$stamp; \
 	done
 
 pair-floorplan: $(PAIR_RESULTS)/1_2_yosys.v pair-restart

@@ -132,6 +132,8 @@ pair-full-image: $(FULL_RESULTS)/6_final.def
 	  || { tail -20 $(FULL_BUILD)/image.log; exit 1; }
 
 # ---------------------------------------------------------------- sign-off
-# One whole sign-off run at a time on the machine
+# One whole sign-off run at a time on the machine. SIGNOFF_FLAGS=--record
+# writes its figures to the run table.
+SIGNOFF_FLAGS ?=
 pair-full-signoff: $(FULL_RESULTS)/6_final.gds
-	$(SIGNOFF) run signoff/ilex_bank_pair.toml -j $(FLOW_THREADS) --out $(BUILD)/signoff/ilex_bank_pair_full
+	$(SIGNOFF) run signoff/ilex_bank_pair.toml -j $(FLOW_THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/ilex_bank_pair_full

@@ -22,7 +22,9 @@ OWN_VIEWS    := $(TOP_BUILD)/abstract
 PAIR_FINAL_VIEWS ?= $(BUILD)/ilex_bank_pair_views
 ifneq ($(wildcard $(PAIR_FINAL_VIEWS)/ilex_bank_pair.lef),)
   TOP_VIEWS  := $(PAIR_FINAL_VIEWS)
-  PAIR_GDS   ?= $(abspath $(PAIR_FINAL_VIEWS)/ilex_bank_pair.gds)
+  ifeq ($(strip $(PAIR_GDS)),)
+    PAIR_GDS := $(abspath $(PAIR_FINAL_VIEWS)/ilex_bank_pair.gds)
+  endif
 else
   TOP_VIEWS  := $(OWN_VIEWS)
 endif
@@ -257,3 +259,41 @@ top-flat: $(FLAT_TOP_NETLIST) $(FLAT_TOP_SPEF) $(FLAT_PAIR_NETLIST) $(FLAT_PAIR_
 
 top-early: $(TOP_PLACED)
 	$(SIGNOFF) run signoff/ilex_l1d.toml --early $(TOP_PLACED)
+
+# ---------------------------------------------------------------- Vt mix
+# SLVT share of the top alone and of the whole block (the top and four
+# partitions), one laypnr session a layout
+VT_PAIR_DB ?= $(BUILD)/ilex_bank_pair_full/results/asap7/ilex_bank_pair/full/6_final.odb
+VT_TOP_DB  ?= $(TOP_RESULTS)/6_final.odb
+
+.PHONY: top-vt
+top-vt: $(VT_PAIR_DB) $(VT_TOP_DB)
+	mkdir -p $(TOP_BUILD)/vt
+	VT_DB=$(VT_PAIR_DB) VT_NAME=ilex_bank_pair $(LAYOUT_EXE) -no_init -exit scripts/vt_mix.tcl \
+	  > $(TOP_BUILD)/vt/pair.log 2>&1 || { tail -5 $(TOP_BUILD)/vt/pair.log; exit 1; }
+	VT_DB=$(VT_TOP_DB) VT_NAME=ilex_l1d $(LAYOUT_EXE) -no_init -exit scripts/vt_mix.tcl \
+	  > $(TOP_BUILD)/vt/top.log 2>&1 || { tail -5 $(TOP_BUILD)/vt/top.log; exit 1; }
+	grep -h "^VT" $(TOP_BUILD)/vt/pair.log $(TOP_BUILD)/vt/top.log | awk ' \
+	  { print; n[$$2] = $$4; s[$$2] = $$10 } \
+	  END { if (!("ilex_bank_pair" in n) || !("ilex_l1d" in n)) { print "VT counts missing"; exit 1 } \
+	        whole = n["ilex_l1d"] + 4 * n["ilex_bank_pair"]; slvt = s["ilex_l1d"] + 4 * s["ilex_bank_pair"]; \
+	        printf "VT share  top %.1f%%  partition %.1f%%  whole block %.1f%% of %d cells (limit 35%%) %s\n", \
+	          100 * s["ilex_l1d"] / n["ilex_l1d"], 100 * s["ilex_bank_pair"] / n["ilex_bank_pair"], \
+	          100 * slvt / whole, whole, (100 * slvt / whole <= 35) ? "PASS" : "FAIL" }'
+
+# ---------------------------------------------------------------- full DRC
+# The flow's own DRC deck over the whole top GDS, partitions included, in
+# one klayout run, and its rules against those that the top's sign-off run
+# takes as a stock block's. Sign-off's deck samples windows of the die; this
+# one reads all of it, and takes hours.
+TOP_SIGNOFF_DIR ?= $(BUILD)/signoff/ilex_l1d
+TOP_DRC_REPORT  := $(TOP_BUILD)/reports/asap7/ilex_l1d/base/6_drc.lyrdb
+
+.PHONY: top-drc top-drc-cases
+top-drc: $(TOP_RESULTS)/6_final.gds
+	$(TOP_ORFS) -o $(TOP_RESULTS)/6_final.gds drc
+	python3 scripts/drc_classes.py $(TOP_DRC_REPORT) $(TOP_SIGNOFF_DIR)
+
+# A report with a V7 enclosure marker must fail the rule comparison.
+top-drc-cases:
+	! python3 scripts/drc_classes.py tests/cases/drc/v7_enclosure.lyrdb $(TOP_SIGNOFF_DIR)

@@ -34,7 +34,8 @@ RESET_BUILD  ?= $(BUILD)/verif/reset
 RESET_SIM     = poppy sim --timescale 1ns/1ps -nospecify --threads $(SIM_THREADS)
 KIT_CELL_DIR  = $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 KIT_CELLS     = $(wildcard $(KIT_CELL_DIR)/asap7sc7p5t_*.v) $(KIT_CELL_DIR)/empty.v
-MACRO_MODELS  = rtl/macros/fakeram_256x64.sv rtl/macros/fakeram7_64x28.sv rtl/macros/fakeregfile_128x64.sv
+MACRO_MODELS  = rtl/macros/fakeram_256x64.sv rtl/macros/ilex_macro_upset_pkg.sv rtl/macros/fakeram7_64x28.sv \
+                rtl/macros/fakeregfile_128x64.sv
 
 # reset_run NAME TOP: the run must pass, its self test must fail
 define reset_run
@@ -59,9 +60,43 @@ sim-reset-pair:
 	mkdir -p $(RESET_BUILD)
 	python3 scripts/kit_models.py $(RESET_BUILD)/cells $(KIT_CELLS) > $(RESET_BUILD)/cells.f
 	cat $(RESET_BUILD)/cells.f > $(RESET_BUILD)/pair.f
-	printf '%s\n' rtl/ilex_pkg.sv rtl/macros/fakeram_256x64.sv rtl/macros/fakeram7_64x28.sv $(PAIR_SYNTH) \
+	printf '%s\n' rtl/ilex_pkg.sv rtl/macros/fakeram_256x64.sv rtl/macros/ilex_macro_upset_pkg.sv rtl/macros/fakeram7_64x28.sv $(PAIR_SYNTH) \
 	  tests/reset/ilex_reset_pair_tb.sv >> $(RESET_BUILD)/pair.f
 	$(call reset_run,pair,ilex_reset_pair_tb)
+
+# ---------------------------------------------------------------- assertion bad cases
+
+# Each case in tests/cases/assertions starts its reset as a synchronizer can
+# from a random start (high, low at one edge, high again) with a bad start
+# state, then resets the block and drives one bad input. A case passes only
+# when the run fails, its first failed assertion is the one the case is named
+# after, and that failure comes after the reset was released.
+ASSERT_BUILD ?= $(BUILD)/verif/assertions
+ASSERT_CASES  = $(basename $(notdir $(wildcard tests/cases/assertions/*.f)))
+ASSERT_SIM    = poppy sim --timescale 1ns/1ps -nospecify --threads $(SIM_THREADS)
+
+.PHONY: assert-cases
+assert-cases:
+	mkdir -p $(ASSERT_BUILD)
+	@failed=0; \
+	for name in $(ASSERT_CASES); do \
+	  log=$(ASSERT_BUILD)/$$name.log; \
+	  $(ASSERT_SIM) -f tests/cases/assertions/$$name.f $(KIT_SEQ_MODEL) --top $${name}_tb > $$log 2>&1; \
+	  status=$$?; \
+	  first=$$(grep -m1 -A1 "ProcAssertFail" $$log | sed -n 's/.*Scope: *//p'); \
+	  released=$$(grep -n -m1 "^CASE reset released" $$log | cut -d: -f1); \
+	  fired=$$(grep -n -m1 "ProcAssertFail" $$log | cut -d: -f1); \
+	  if [ $$status -ne 0 ] && [ "$${first##*.}" = "$$name" ] && [ -n "$$released" ] && [ -n "$$fired" ] \
+	     && [ $$released -lt $$fired ]; then \
+	    echo "ASSERT PASS $$name: fires after reset on its bad case"; \
+	  else \
+	    echo "ASSERT FAIL $$name: exit $$status, first failed assertion '$$first', see $$log"; \
+	    failed=$$((failed + 1)); \
+	  fi; \
+	done; \
+	total=$$(echo $(ASSERT_CASES) | wc -w); \
+	echo "$$((total - failed)) passed, $$failed failed"; \
+	[ $$total -gt 0 ] && [ $$failed -eq 0 ]
 
 # ---------------------------------------------------------------- scan shift
 
@@ -92,15 +127,19 @@ scan-shift: scan-shift-pair scan-shift-top
 
 # Each level shifts through its chains, then through a copy with one chain
 # opened, which must fail on that chain alone
+# The routed partition, whose chains were taken leaf by leaf after the tree,
+# where it exists, else the placed one
 scan-shift-pair:
-	pair=$(call newest_netlist,$(PAIR_RESULTS),ilex_bank_pair); \
+	pair=$(call newest_netlist,$(FULL_RESULTS),ilex_bank_pair); \
+	[ -n "$$pair" ] || pair=$(call newest_netlist,$(PAIR_RESULTS),ilex_bank_pair); \
 	[ -n "$$pair" ] || { echo "SCAN FAIL: no stitched partition database in $(PAIR_RESULTS)"; exit 1; }; \
 	python3 scripts/scan_shift.py --top ilex_bank_pair --netlist $$pair \
 	  --cells $(KIT_CELLS) --macros $(MACRO_MODELS) --out $(SCAN_BUILD)/pair \
 	  --cut $(SCAN_CUT_PAIR) --command '$(SCAN_SIM)'
 
 scan-shift-top:
-	pair=$(call newest_netlist,$(PAIR_RESULTS),ilex_bank_pair); \
+	pair=$(call newest_netlist,$(FULL_RESULTS),ilex_bank_pair); \
+	[ -n "$$pair" ] || pair=$(call newest_netlist,$(PAIR_RESULTS),ilex_bank_pair); \
 	top=$(call newest_netlist,$(TOP_RESULTS),ilex_l1d); \
 	[ -n "$$pair" ] || { echo "SCAN FAIL: no stitched partition database in $(PAIR_RESULTS)"; exit 1; }; \
 	[ -n "$$top" ] || { echo "SCAN FAIL: no stitched top database in $(TOP_RESULTS)"; exit 1; }; \
