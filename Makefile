@@ -9,13 +9,14 @@ SIGNOFF ?= signoff
 FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 FUNCTION_CORES  ?= 4
 
-.PHONY: all ci ci-function-pair ci-function-top ci-flow-all ci-top-early lock model signoff
+.PHONY: all ci ci-function-pair ci-function-top ci-flow-all ci-top-early lock model signoff release
 all: ci
 
 include tools/sim.mk
 include tools/flow.mk
 include tools/flow_top.mk
 -include tools/flow_pair_finish.mk
+include tools/handoff.mk
 
 # ---------------------------------------------------------------- checks
 lock:
@@ -36,6 +37,7 @@ ci-top-early: pair-abstract top-synth
 
 # The flow's stages run one after another: its own make is not run in parallel.
 ci-flow-all:
+	$(MAKE) --no-print-directory -j1 assert-cases
 	$(MAKE) --no-print-directory -j1 ci-flow
 	$(MAKE) --no-print-directory -j1 ci-top-early
 
@@ -48,13 +50,25 @@ ci:
 	$(MAKE) --no-print-directory -j 3 --output-sync=target ci-function-pair ci-function-top ci-flow-all
 
 # ---------------------------------------------------------------- sign-off
-# Both levels from a clean checkout to GDS, each level's whole sign-off run,
-# flat timing and the project's own scripts. Outside CI: it takes hours.
+# Both levels from a clean checkout to GDS, each level's whole sign-off run
+# with its figures recorded, flat timing and the project's own scripts.
+# Outside CI: it takes hours. A release run (--release) compares with the
+# recorded figures, so it is a run of its own: make release.
+RELEASE_FLAGS ?= --record
 signoff:
+	rm -f $(BUILD)/signoff_failed
 	$(MAKE) --no-print-directory -j1 pair-synth pair-place pair-check
 	$(MAKE) --no-print-directory -j1 pair-full pair-full-clock pair-full-image
-	$(MAKE) --no-print-directory -j1 pair-full-signoff
+	$(MAKE) --no-print-directory -j1 pair-full-signoff SIGNOFF_FLAGS="$(RELEASE_FLAGS)" || echo $(PAIR) >> $(BUILD)/signoff_failed
 	$(MAKE) --no-print-directory -j1 top-synth top-place top-place-check top-cts top-route top-finish
-	$(MAKE) --no-print-directory -j1 top-flat top-image
-	$(SIGNOFF) run signoff/$(TOP).toml -j 8 --out $(BUILD)/signoff/$(TOP)
-	$(MAKE) --no-print-directory -j1 scan-shift sim-reset
+	$(MAKE) --no-print-directory -j1 top-flat top-image top-vt
+	$(SIGNOFF) run signoff/$(TOP).toml -j 8 $(RELEASE_FLAGS) --out $(BUILD)/signoff/$(TOP) || echo $(TOP) >> $(BUILD)/signoff_failed
+	$(MAKE) --no-print-directory -j1 scan-shift sim-reset assert-cases
+	@if [ -f $(BUILD)/signoff_failed ]; then echo "not signed off: $$(cat $(BUILD)/signoff_failed)"; exit 1; fi
+
+# ---------------------------------------------------------------- release
+# Both levels with the release bars, on the layouts and records that make
+# signoff left
+release:
+	$(SIGNOFF) run signoff/$(PAIR).toml -j 8 --release --out $(BUILD)/signoff/$(PAIR)_release
+	$(SIGNOFF) run signoff/$(TOP).toml -j 8 --release --out $(BUILD)/signoff/$(TOP)_release
