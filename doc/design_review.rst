@@ -116,8 +116,10 @@ S5   The epoch is one bit, so a second core reset  High      After a core reset 
                                                              dropped.
 S6   With no power given to the partitions at the  Medium    The top's analysis carries each partition's   The top's sign-off ir check
      top, the top's IR-drop analysis would leave             full power, the 18 mW of its macros and its   with that power: 2.59% and
-     out the current of all four partitions and              cells' power from its own sign-off run,       2.73% against 2%, open
-     pass a grid that is too weak.                           drawn at its supply pins.
+     out the current of all four partitions and              cells' power from its own sign-off run,       2.73% against 2% at first;
+     pass a grid that is too weak.                           drawn at its supply pins. The top's M7        1.00% and 0.95% with the
+                                                             straps over the partitions come five times    denser straps
+                                                             as dense, and M8 twice, to carry it.          (top_route_14)
 ===  ============================================  ========  ============================================  ============================
 
 3. Findings of the Protocol Models
@@ -135,13 +137,13 @@ M1   One word can sit in two write-back slots (a   High      Slots of one buffer
      complete slots left free, the younger copy              of the copies.
      could reach L2 first and the older one
      overwrite it.
-M2   With a one-bit set lock, a ``fill_last``      High      The tracker frees an entry in the cycle its   The bank pipeline model.
-     still on its way to the bank could unlock               last fill leaves for the bank and refuses a   No bench test forces the
-     the set after a new entry for the same                  miss to that entry in that cycle, so every    race, so the rule rests on
-     sector had been granted, and a later fill               later grant reaches the bank after the        the order of two registered
-     could land in another sector.                           ``fill_last``. The bank clears the lock when  channels and is listed as a
-                                                             the fill arrives and sets it when a grant     weakness
-                                                             arrives, in arrival order.
+M2   With a one-bit set lock, a ``fill_last``      High      The tracker frees an entry in the cycle its   The bank pipeline model, and
+     still on its way to the bank could unlock               last fill leaves for the bank and refuses a   the assertion
+     the set after a new entry for the same                  miss to that entry in that cycle, so every    ``fill_last_before_later_``
+     sector had been granted, and a later fill               later grant reaches the bank after the        ``grant`` on the partition
+     could land in another sector.                           ``fill_last``. The bank clears the lock when  pins in every bench run; its
+                                                             the fill arrives and sets it when a grant     bad case fires it
+                                                             arrives, in arrival order.                    (``make assert-cases``)
 ===  ============================================  ========  ============================================  ============================
 
 4. Checked Without Fault

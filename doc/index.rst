@@ -12,3 +12,6 @@ server core, built in ASAP7 for 850 MHz. Its documents are listed below.
    interface
    models
    design_review
+   integration
+   release_notes
+   handoff_manifest

@@ -81,8 +81,10 @@ Port                  Dir    Width  Description
 ``ls_st_be``          in     8      Byte enables. All ones is a full-word store. Zero is
                                     not allowed
 ``ls_st_data``        in     64     Store data, byte i on bits 8i+7:8i
-``ls_st_id``          in     8      Element ID. Stores get no response, so the ID
-                                    travels with the store to its bank and no further
+``ls_st_id``          in     8      Element ID. Stores get no response. The ID travels
+                                    with the store to its bank, and on a miss to the
+                                    tracker on ``miss_id``, which drops it. It reaches
+                                    no output of the block
 ``ls_rsp0_valid``     out    1      Load response valid, one cycle per response
 ``ls_rsp0_data``      out    64     Loaded word
 ``ls_rsp0_id``        out    8      Element ID of the load
@@ -249,6 +251,10 @@ Port                 Dir    Width   Description
 ``fill_last``        in     [1:0]   Last pending word of the entry: unlock the set
 ``fill_credit``      out    [1:0]   [bank][half], 2 bits each: that half's slot is free
 ===================  =====  ======  ========================================================
+
+For one bank and set, a grant with ``grant_lock`` for a new entry reaches
+the partition no earlier than the ``fill_last`` of the set's previous entry.
+A lock and an unlock of one set in the same cycle leave it locked.
 
 3.5 Victim words
 ----------------

@@ -17,3 +17,17 @@ top_route_06,ilex_l1d,6_final,0.040,0.000,0.014,1270,0,,,60-bit scan bus; scan o
 top_route_07,ilex_l1d,6_final,0.038,0.000,0.014,1140,0,5611,,buffered macro clock pins; flat SS +0.039/+0.022 FF +0.291/+0.006 ns
 pair_route_02,ilex_bank_pair,6_final,0.000,0.000,0.011,0,0,3751,60.2,twelve chains; full global route after repair; SLVT clock leaf ECO; sign-off FAIL on gatesim and ir
 top_signoff_02,ilex_l1d,signoff,0.039,0.000,0.013,,10,5586,,whole run FAIL (record); drc and levels open; ir 2.59/2.73% with partition power
+pair_route_03,ilex_bank_pair,6_final,0.000,0.000,0.012,0,0,,,memory M5 straps; derived budgets; drop 0.43/0.64%; shift hold -0.034 ns; port register 33.4 ps late
+pair_route_04,ilex_bank_pair,6_final,0.000,0.000,0.008,0,0,3599,,30 um leaf clusters; port registers 22.3 ps; 2576 hold buffers
+pair_route_05,ilex_bank_pair,6_final,0.000,0.000,0.012,0,0,3692,,chains by clock leaf with 712 lockup latches; 1507 hold buffers; slack and clocks pass
+pair_route_06,ilex_bank_pair,6_final,0.000,0.000,0.009,0,0,3531,,lockup latches only into later leaves (43); 1488 hold buffers
+top_route_08,ilex_l1d,6_final,0.000,0.000,0.014,1730,3,,,denser M7 over partitions; M8 at 5.4 um; drop 1.00/0.95%; V7 enclosure 14 nm
+top_route_09,ilex_l1d,5_1_grt,,,,3179,,,,cells in the channels; global route stopped
+top_route_10,ilex_l1d,3_place,,,,,,,,hard channel blockage over taps; detailed placement stopped
+top_route_11,ilex_l1d,6_final,0.000,0.000,0.014,1,0,,,soft channel blockage; one M7 edge over
+top_route_12,ilex_l1d,5_1_grt,,,,4,,,,placement density 0.48; not kept
+top_route_13,ilex_l1d,6_final,,,,1,0,,,full global route after the repairs; one M7 edge over
+pair_route_07,ilex_bank_pair,signoff,0.071,0.000,0.013,2,0,3554,,first closure; SIGNOFF PASS; 1962 hold buffers; 29 lockup latches
+top_route_14,ilex_l1d,signoff,0.030,0.000,0.013,0,0,5531,,first closure; SIGNOFF PASS; flat SS +0.026 ns; 4 bus copies over budget; drop 1.00/0.95%
+pair_route_08,ilex_bank_pair,signoff,0.043,0.000,0.013,0,0,3542,,second closure; SIGNOFF PASS after memory clocks on separate leaves; 1592 hold buffers
+top_route_15,ilex_l1d,signoff,0.010,0.000,0.010,0,0,5426,,second closure; SIGNOFF PASS; flat SS +0.005 ns; 6 miss-channel bus copies over budget; drop 1.00/0.95%

@@ -4,16 +4,34 @@ ilex_bank_pair,bench_gather_issue_cycles,4
 ilex_bank_pair,bench_load_hit_latency_cycles,5
 ilex_bank_pair,bench_requests_per_100_cycles,300
 ilex_bank_pair,bench_requests_per_100_cycles_with_fills,299
-ilex_bank_pair,cell_area_um2,3751.23
+ilex_bank_pair,cell_area_um2,3541.98
 ilex_bank_pair,core_area_um2,10121.3
 ilex_bank_pair,die_area_um2,10566.1
 ilex_bank_pair,excepted_endpoints,116
 ilex_bank_pair,exceptions,6
-ilex_bank_pair,hold_slack_ns,0.010923
+ilex_bank_pair,hold_slack_ns,0.01293
 ilex_bank_pair,max_delays_ns,1.176
 ilex_bank_pair,period_ns,1.176
-ilex_bank_pair,power_mw,39.2591
-ilex_bank_pair,setup_slack_ns,0.094837
-ilex_bank_pair,synth_cells,16636
-ilex_bank_pair,timed_endpoints,24058
-ilex_bank_pair,wire_length_um,166620
+ilex_bank_pair,power_mw,39.2039
+ilex_bank_pair,setup_slack_ns,0.042949
+ilex_bank_pair,synth_cells,16572
+ilex_bank_pair,timed_endpoints,24094
+ilex_bank_pair,wire_length_um,175420
+ilex_l1d,bench_cycles,5526
+ilex_l1d,bench_gather_issue_cycles,4
+ilex_l1d,bench_load_hit_latency_cycles,5
+ilex_l1d,bench_requests_per_100_cycles,300
+ilex_l1d,bench_requests_per_100_cycles_with_fills,299
+ilex_l1d,cell_area_um2,5425.77
+ilex_l1d,core_area_um2,54600.5
+ilex_l1d,die_area_um2,55643.4
+ilex_l1d,excepted_endpoints,176
+ilex_l1d,exceptions,9
+ilex_l1d,hold_slack_ns,0.010232
+ilex_l1d,max_delays_ns,1.176
+ilex_l1d,period_ns,1.176
+ilex_l1d,power_mw,184.024
+ilex_l1d,setup_slack_ns,0.009765
+ilex_l1d,synth_cells,26005
+ilex_l1d,timed_endpoints,32159
+ilex_l1d,wire_length_um,499264

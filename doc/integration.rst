@@ -1,0 +1,320 @@
+==========================================
+Ilex-L1D Integration Notes
+==========================================
+
+Ilex-L1D (top cell ``ilex_l1d``) is delivered as a hard block, placed once
+per core. It contains four placements of the bank-pair partition
+``ilex_bank_pair`` around a spine of top logic, and 26 memory macros. The
+block is built in ASAP7 and closed for 850 MHz at the SS corner. The views
+named here are built by ``make handoff`` into ``build/handoff`` and listed,
+with their checksums and source runs, in "Ilex-L1D Hand-off Manifest".
+
+Every figure in these notes names the run that produced it (records in
+``runs/``). The figures come from the release build of ``make signoff`` at
+commit 82993d0: the routed partition ``pair_route_08`` and the routed top
+``top_route_15``, each with its whole sign-off run.
+
+1. Hand-off Views
+=================
+
+The views are given in the table below. Each Liberty view was written in a
+session with one corner loaded, from the functional constraints without
+``set_driving_cell``, so that no view carries a driver on the clock or any
+other input.
+
+==========================================  ==================================================
+File                                        Contents
+==========================================  ==================================================
+``gds/ilex_l1d.gds``                        Block layout, with the four partitions merged. The
+                                            memory macros are empty cells, since the PDK has
+                                            no layout for them
+``lef/ilex_l1d.lef``                        Block abstract: pins, M9 supply pins, obstructions
+``lib/ilex_l1d_{slow,typical,fast}.lib``    Block timing at SS, TT and FF
+``netlist/ilex_l1d.v``                      Top netlist, partitions as instances
+``netlist/ilex_bank_pair.v``                Partition netlist
+``netlist/ilex_l1d_flat.v``                 Whole block flat down to cells and macros
+``lef/ilex_bank_pair.lef``,                 Partition views as the top was built with them
+``lib/ilex_bank_pair_*.lib``
+``spef/ilex_l1d_*.spef``,                   Parasitics of each level, one file per corner
+``spef/ilex_bank_pair_*.spef``
+``sdc/``                                    Constraints of both levels, per mode
+``pins/ilex_l1d_pins_*.csv``                Pin order of each edge (south, north, west)
+``budgets/``                                Partition port budgets
+``timing/boundary_{slow,fast}.txt``         Flat timing of both levels, with the slack of each
+                                            partition port bus against its budget
+``equivalence/``                            Proof of the flat netlist against the RTL
+==========================================  ==================================================
+
+The PDK has one set of extraction rules, so the three SPEF files of a level
+hold the same extraction. The SDC files source the sign-off installation's
+helper ``/opt/signoff/sdc.tcl``, which places the port delays at the mean
+clock arrival of the port registers.
+
+2. Outline and Pins
+===================
+
+2.1 Outline
+-----------
+
+The block is a rectangle of 298.244 x 186.570 um (55,643 um2). The spine
+of top logic is 56 um wide in the middle of the die (x = 121.122 to
+177.122 um). The partitions fill the four corners, with an 8 um channel
+between the two partitions of each side. Signal pins sit on three edges,
+as given in the table below (``top_route_15``).
+
+=====  ===============================================  ====  =====  ========================
+Edge   Ports                                            Pins  Layer  Span (um)
+=====  ===============================================  ====  =====  ========================
+South  ``ls_*``, ``scan_*``, ``clk``, ``rst_n``         482   M5     x = 122.124 to 176.076
+North  ``l2_*``                                         371   M5     x = 128.844 to 173.916
+West   ``ring_*``, ``ring_clk``, ``ring_rst_n``         88    M4     y = 89.868 to 95.532
+East   none                                             0
+=====  ===============================================  ====  =====  ========================
+
+The west pins lie in the channel between ``u_pair1`` and ``u_pair0``. The
+L2 tag is 9 bits wide, for the 24 tracker entries of the delivered block.
+
+2.2 Pin order files
+-------------------
+
+Each edge has one CSV file, written from the routed database. It has one
+row per pin, in order along the edge (west to east on the south and north
+edges, south to north on the west edge). The columns are given in the
+table below.
+
+=============  ==============================================================
+Column         Meaning
+=============  ==============================================================
+``order``      Position along the edge, from 1
+``pin``        Pin name, with its bit index
+``bus``        Bus name (the pin name for a single-bit port)
+``bit``        Bit index, empty for a single-bit port
+``direction``  ``input`` or ``output``
+``layer``      Pin layer
+``x_um``       Centre of the pin shape
+``y_um``       Centre of the pin shape
+=============  ==============================================================
+
+The pins of a bus are not in bit order along the edge, because each pin
+was placed near the logic it connects to. The neighbor must follow the
+files, not the bit index. The hand-off target checks every row against the
+block LEF (pin, direction, layer and centre within 1 nm), and checks that
+a pin moved in the LEF fails that check.
+
+3. Supply and Power
+===================
+
+3.1 Supply pins
+---------------
+
+VDD and VSS are pins on M9 only, as vertical straps of 1.6 um over the
+block's height (y = 1.071 to 185.499 um). Each net has a strap every
+10.8 um, VSS from x = 2.28 um (28 straps) and VDD from x = 5.08 um (27
+straps). The chip's grid must land on every strap. The block uses M9 for
+nothing else.
+
+3.2 Power
+---------
+
+The block's power, as the sign-off power checks give it, is shown in the
+table below.
+
+======================================  ========  =====  ========  ==================
+Part                                    Power     Count  Total     Run
+======================================  ========  =====  ========  ==================
+Top logic and write-back macros         26.8 mW   1      26.8 mW   ``top_route_15``
+Partition, as the top's analysis draws  39.3 mW   4      157.2 mW  ``top_route_15``
+Block                                                    184.0 mW
+======================================  ========  =====  ========  ==================
+
+At the 0.7 V nominal supply this is about 263 mA on each rail. The top's
+analysis draws 39.3 mW at each partition's pins, at least the 39.2 mW of
+the partition's own run (``pair_route_08``). The memory powers inside
+these figures are estimates, because the macro models carry no measured
+power.
+
+3.3 IR drop
+-----------
+
+The block's static IR drop budget is 3% of the supply on each rail, counted
+from its M9 pins to every cell and macro. It is split as 1% inside a
+partition and 2% in the top's grid. Any drop in the chip's grid up to the
+M9 pins comes on top of this budget and is the chip's own. The measured
+drops are given in the table below.
+
+==========  ======  ============  ============  ===========================================
+Level       Limit   VDD           VSS           Run
+==========  ======  ============  ============  ===========================================
+Partition   1%      0.43% (3.0)   0.64% (4.5)   ``pair_route_08``
+Top         2%      1.00% (7.0)   0.95% (6.6)   ``top_route_15``
+Block       3%      1.43%         1.59%         Sum of the two worst points
+==========  ======  ============  ============  ===========================================
+
+Values in parentheses are millivolts. The top's figures were taken with
+each partition drawing 39.3 mW at its supply pins. Both levels are within
+their shares, so the chip's grid has the remaining 2% or more up to the
+block's M9 pins to itself, as its own budget gives it.
+
+4. Routing over the Block
+=========================
+
+The core reserves one M7 track in three over the whole outline for its
+vector register file buses. The block's M7 tracks are at a 0.064 um pitch
+from x = 0.016 um, and the reserved ones are every third track from the
+first, at x = 0.016 + 0.192 k um for k = 0 to 1553 (1,554 tracks) over the
+full height. The block keeps every supply and signal shape on M7 clear of
+them by at least one spacing (62,228 supply and 10,865 signal shapes
+checked in ``top_route_15``).
+
+The LEF blocks M7 in 1,553 strips between the reserved tracks, each one
+spacing (0.032 um) clear of the reserved wire, so the core can route on
+every reserved track and on no other M7 track. M1 to M6 and M8 are blocked
+over the whole outline, and M9 carries the supply pins alone.
+
+5. Clocks and Resets
+====================
+
+5.1 Clocks
+----------
+
+The block has two clocks, asynchronous to each other. They are given in the
+table below.
+
+============  =========  =========  ====================  =====================================
+Clock         ``func``   ``shift``  Pin                   Drives
+============  =========  =========  ====================  =====================================
+``clk``       1.176 ns   10 ns      South, x = 147.228    Top logic, the four partitions and
+                                                          the write-back macros
+``ring_clk``  10 ns      10 ns      West, y = 93.660      The five ring stations and the ring
+                                                          side of the crossings
+============  =========  =========  ====================  =====================================
+
+``clk`` is the core clock at 850 MHz. ``ring_clk`` runs at 100 MHz and may
+have any phase to ``clk``. Every signal between the two domains crosses
+inside the block through two-flop synchronizers, so the chip needs no
+timing between them. The Liberty views carry each clock's insertion delay to the port
+registers.
+
+5.2 Resets
+----------
+
+Both resets are active low and asynchronous at the pins. Each is
+synchronized inside the block by two flops on its own clock, and registered
+once more at each partition boundary. ``rst_n`` is on the south edge at
+x = 129.132 um, ``ring_rst_n`` on the west edge at y = 92.892 um.
+
+At power-up both resets must be asserted together, each for at least four
+cycles of its running clock. This also clears the epoch bit of the L2 tag.
+After a core reset is released, the block runs in this order:
+
+#. Each bank writes its 64 tag words to invalid in 64 cycles, then returns
+   its four queue credits.
+#. The block waits until ``l2_req_idle`` has been seen high since the
+   release. L2 must drive it high only when it holds no read of this cache
+   that it has yet to return.
+#. The load-store ports raise ``ready``, about 70 cycles after the release
+   at the earliest.
+
+While the core reset is asserted, ``l2_req_valid`` and ``l2_wb_valid``
+fall even if a transfer is pending, and dirty words in the cache are lost.
+Between the release and ``ready``, every fill is accepted and dropped. A
+ring reset alone returns the ring registers to their reset values and holds
+``ring_in_ready`` low until every station has left reset, and core traffic
+goes on.
+
+6. L2 Ordering Rule
+===================
+
+The block sends reads on ``l2_req_`` and write-backs on ``l2_wb_``, which
+are separate channels. L2 must return, for a read accepted after a
+write-back beat to the same word, the data of that beat. The block never
+requests a word that it still holds in its write-back buffer, and relies on
+this rule for the rest ("Ilex-L1D Specification", Section 7.5, "L2 ordering
+rule").
+
+7. Scan
+=======
+
+The block is fully scanned with 60 chains, as given in the table below. A
+chain holds flops of one clock only, and at most 562 flops (limit 600) in
+the scan shift run of the routed netlists of ``top_route_15`` and
+``pair_route_08``.
+
+=============  ==============  ============  =========================================
+Chains         Bits            Clock         Logic
+=============  ==============  ============  =========================================
+12k to 12k+10  11 per k        ``clk``       Partition ``u_pair<k>``, k = 0 to 3
+12k+11         1 per k         ``ring_clk``  Partition ``u_pair<k>``
+48 to 58       11              ``clk``       Top logic
+59             1               ``ring_clk``  Top logic
+=============  ==============  ============  =========================================
+
+Chain n runs from ``scan_in[n]`` to ``scan_out[n]``.
+
+``scan_en`` is high in shift mode, with both clocks at 10 ns, and must be
+held low in functional mode. It is a pin on the south edge. Each partition
+chain ends in a lockup latch, and the top adds one flop on the chain's own
+clock next to its scan output, so a partition chain is one bit longer at the
+block's pins than inside the partition. Inside a partition a chain takes
+its flops clock leaf by clock leaf, with a lockup latch where it moves to a
+leaf that the clock reaches later (18 latches in a partition); a pattern
+shifts as through a plain chain of the same length.
+
+8. External Delays
+==================
+
+The block was closed in functional mode against the external delays in the
+table below (input and output delays alike), on top of 35 ps setup and
+8 ps hold uncertainty and 5% OCV. Each delay is taken at the mean clock
+arrival of the port registers. Every input is driven by
+``BUFx2_ASAP7_75t_R`` and every output drives 10 fF.
+
+======================================  ============  ==========  ===============================
+Ports                                   Clock         Max delay   Left inside the block
+======================================  ============  ==========  ===============================
+``ls_*``                                ``clk``       420 ps      721 ps
+``l2_*``                                ``clk``       640 ps      501 ps
+``ring_*``                              ``ring_clk``  5 ns        4.965 ns
+``scan_en``, ``scan_in``, ``scan_out``  Chain clock   420 ps
+``rst_n``                               ``clk``       420 ps      Bounded to 1.176 ns, no hold
+``ring_rst_n``                          ``ring_clk``  420 ps      Bounded to 1.176 ns, no hold
+======================================  ============  ==========  ===============================
+
+Every minimum delay is 0. In shift mode every port has 5 ns at a 10 ns
+clock. The chip's own paths to these ports must fit in the given external
+delays at SS, and meet hold with 0 ps external delay at FF.
+
+9. Status
+=========
+
+Both levels end their whole sign-off runs with SIGNOFF PASS (partition
+``pair_route_08``, top ``top_route_15``), and flat timing across both
+levels closes at SS and FF, as shown in the table below.
+
+============================================  ===================  ===============================
+Check                                         Result               Run
+============================================  ===================  ===============================
+Sign-off, partition                           SIGNOFF PASS         ``pair_route_08``
+Sign-off, top                                 SIGNOFF PASS         ``top_route_15``
+Setup at SS, top                              +0.010 ns            ``top_route_15``
+Hold at SS and FF, top                        +0.033 / +0.010 ns   ``top_route_15``
+Flat setup and hold, SS                       +0.005 / +0.029 ns   ``top_route_15``
+Flat setup and hold, FF                       +0.250 / +0.012 ns   ``top_route_15``
+Router violations                             0 at both levels     ``top_route_15``,
+                                                                   ``pair_route_08``
+Flat netlist against the RTL, ``scan_en`` 0   Equivalent           ``top_route_15``,
+                                                                   ``pair_route_08``
+============================================  ===================  ===============================
+
+The items that stand open are these:
+
+* Port budgets of the partition: 6 of 156 bus copies take more than their
+  budget at SS in the flat boundary report of ``top_route_15``, all on the
+  miss channel (worst ``miss_word`` out of ``u_pair2``, 59 ps over), while
+  flat timing closes with +5.3 ps. The chip sees no effect of this; it
+  matters only to a later change of either level.
+* The flow's own DRC deck over the whole die was stopped unfinished after
+  2 h 55 min. The sign-off deck, which samples a fifth of the die's windows,
+  passes at both levels.
+* Three partition mutants survive with no test (release notes,
+  Section 4).

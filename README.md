@@ -8,112 +8,127 @@ sectors of eight 8-byte words under one 25-bit tag. Three load-store ports
 drain through a two-half write-back buffer. It is built in ASAP7 for
 850 MHz (1.176 ns) at the SS corner as four placements of one hardened
 bank-pair partition (`ilex_bank_pair`) around a spine of top logic
-(`ilex_l1d`), with 26 SRAM macros.
+(`ilex_l1d`), with 26 SRAM macros and about 92,000 cells.
 
-![Routed top level, run top_route_07](doc/figures/ilex_l1d_layout.png)
+![Routed top level, run top_route_15](doc/figures/ilex_l1d_layout.png)
 
-The design is **not signed off**. Both levels are routed to a GDS with no
-router violation and with setup and hold met at SS and FF, but the whole
-sign-off runs are not clean, and every open item stands in
-`signoff/pending`. The RTL is frozen at commit `e67d305`; later RTL changes
-need a reason from a report, a review or a failing test, named in their
-commit. The freeze netlist fixes the partition outline at
-120.042 x 88.020 um (53.2% utilization) and the die at
-298.244 x 186.570 um (55,643 um2, 1.6:1, 56 um spine), as the specification
-(Section 14.2.1) derives.
+Both levels **sign off**: the partition and the top each end a whole
+sign-off run with `SIGNOFF PASS`, recorded in `runs/signoff.csv`, and flat
+timing across both levels closes at SS and FF. Both were built from a clean
+checkout by `make signoff` at commit `82993d0` (partition `pair_route_08`,
+top `top_route_15`). Release 1.0 is declared at commit `2faf8fa`, with its
+state in the release notes ("Ilex-L1D Release Notes"). Two items of the closure stand open: 6 of the 156 partition bus
+copies take more than their budget at SS on the miss channel, whose two
+shares leave only 5 to 35 ps (listed in `signoff/pending`), and the flow's
+own DRC deck has not yet read the whole die. The RTL is frozen at commit
+`e67d305`; assertions, the tag macro model and the bench have changed
+since, and none of these changes alters a synthesized netlist. The freeze netlist fixes
+the partition outline at 120.042 x 88.020 um and the die at 298.244 x
+186.570 um (55,643 um2, 1.6:1, 56 um spine), as the specification (Section
+14.2.1) derives.
 
 ## Targets and results
 
-Each figure names the run that made it (records in `runs/`) and the commit
-of that run.
+Each figure names the run that made it (records in `runs/`, sign-off
+figures in `runs/signoff.csv`) and the commit of that run.
 
 | Target | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Setup at SS, partition (sign-off) | slack >= 0 at 1.176 ns | +0.095 ns | pair_route_02, 0027ef5 | met |
-| Hold at SS and FF, partition (sign-off) | slack >= 0 | +0.036 / +0.011 ns | pair_route_02, 0027ef5 | met |
-| Setup at SS, top (sign-off, partitions by Liberty) | slack >= 0 | +0.039 ns | top_route_07, ff800b4 | met |
-| Hold at SS and FF, top (sign-off) | slack >= 0 | +0.038 / +0.013 ns | top_route_07, ff800b4 | met |
-| Flat timing, setup and hold (own script) | slack >= 0 | SS +0.039 / +0.022 ns, FF +0.291 / +0.006 ns | top_route_07, ff800b4 | met |
-| Partition port budgets, flat | top within budget | 67 of 184 port buses over budget at SS, all closing flat | top_route_07, ff800b4 | open |
-| Port registers, partition | 5% or 30 ps of the mean | 24.6 ps | pair_route_02, 0027ef5 | met |
-| Load hit latency | at most 5 cycles | 5 | bench `+test=workload`, e67d305 | met |
-| Throughput, distinct banks | at least 300 per 100 cycles | 300 (299 with fill responses competing) | bench `+test=workload`, e67d305 | met |
-| 8-element gather | at most 4 cycles | 4 | bench `+test=workload`, e67d305 | met |
-| Cells, partition | ceiling 40,000 (estimate 20,000) | 16,507 | synthesis, e67d305 | below the estimate |
-| Cells, top | ceiling 36,000 (estimate 18,000) | 26,014 at 24 tracker entries | top_route_07, ff800b4 | above the estimate |
-| Cells, whole design | about 98,000 | 92,042 | 4 x 16,507 + 26,014 | nearest within 12 to 24 entries |
+| Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 27 checks | pair_route_08, 82993d0 | met |
+| Sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 28 checks | top_route_15, 82993d0 | met |
+| Setup at SS / TT / FF, partition | slack >= 0 at 1.176 ns | +43 / +81 / +96 ps | pair_route_08, 82993d0 | met |
+| Hold at SS / TT / FF, partition | slack >= 0 | +13 / +15 / +14 ps | pair_route_08, 82993d0 | met |
+| Setup at SS / TT / FF, top (partitions by Liberty) | slack >= 0 | +10 / +175 / +250 ps | top_route_15, 82993d0 | met |
+| Hold at SS / TT / FF, top | slack >= 0 | +33 / +19 / +10 ps | top_route_15, 82993d0 | met |
+| Flat timing, setup and hold (own script) | slack >= 0 | SS +5.3 / +29.3 ps, FF +249.8 / +11.5 ps | top_route_15, 82993d0 | met |
+| Partition port budgets, flat (own script) | every bus copy within its budget | 150 of 156 at SS, 156 of 156 at FF; worst `miss_word` out of `u_pair2`, 59 ps over | top_route_15, 82993d0 | open |
+| Port registers from the mean, partition / top | 5% of the period (58.8 ps) | 25.0 / 9.7 ps | pair_route_08, top_route_15 | met |
+| Clock slew at TT, partition / top | 60 ps | 56.9 / 34.4 ps | pair_route_08, top_route_15 | met |
+| Static IR drop, partition | 1% per rail | 0.43% VDD, 0.64% VSS | pair_route_08, 82993d0 | met |
+| Static IR drop, top, with the partitions' power | 2% per rail | 1.00% VDD, 0.95% VSS (each partition drawing 39.3 mW) | top_route_15, 82993d0 | met |
+| Static IR drop, block | 3% per rail | 1.43% VDD, 1.59% VSS | sum of the two worst points | met |
+| Load hit latency | at most 5 cycles | 5 | bench `+test=workload` | met |
+| Throughput, distinct banks | at least 300 per 100 cycles | 300 (299 with fill responses competing) | bench `+test=workload` | met |
+| 8-element gather | at most 4 cycles | 4 | bench `+test=workload` | met |
+| Bench, RTL and gate level | every run passes | 12 of 12 runs; 96 of 96 gate-level runs at each level | pair_route_08, top_route_15 | met |
+| Coverage, partition / top | 90% of lines and branches | 100 / 98.1%; 99.8 / 98.5% | pair_route_08, top_route_15 | met |
+| Mutants, partition | 85% and 70% | 28 of 30, 19 of 20 | pair_route_08, 82993d0 | met |
+| Mutants, top | 85% and 70% | 28 of 30, 20 of 20 | top_route_15, 82993d0 | met |
+| Cells, partition / top / whole | about 20,000 / 18,000 / 98,000 planned | 16,572 / 26,005 / 92,293 synthesized; 20,735 / 37,063 placed | pair_route_08, top_route_15 | top above its estimate |
 | Partition utilization at RTL freeze | 53% | 53.2% | CI floorplan check, e67d305 | met |
-| SLVT share | at most 35% | 0.3% partition | pair_route_02, 0027ef5 | met |
-| Scan chains | one domain, at most 600 flops | at most 491 in a partition | CI floorplan check, e67d305 | met |
-| M7 reservation | one track in three free | 11,088 supply and 12,807 signal shapes clear of 1,554 reserved tracks | top_route_07, ff800b4 | met |
-| Router violations | none | 0 at both levels | pair_route_02, top_route_07 | met |
-| DRC and LVS, partition | clean | pass | pair_route_02, 0027ef5 | met |
-| DRC, top | clean | unfinished, markers in the first 32 of 114 windows | top_signoff_01 | open |
-| Static IR drop, partition | 1% | 1.17% VDD, 1.20% VSS | pair_route_02, 0027ef5 | open |
-| Static IR drop, top, with the partitions' power | 2% | 2.59% VDD, 2.73% VSS | sign-off power and ir checks on top_route_07, 5ae99bf | open |
-| Bench | every run passes | 12 of 12 | sign-off bench check, 7a099a7 | met |
-| Coverage | 90% of lines and branches | 98.7% lines, 96.8% branches | sign-off coverage check | met |
-| Mutants, top | 85% and 70% | 27 of 30, 19 of 20 | sign-off mutants check | met |
-| Mutants, partition | 85% and 70% | 25 of 30, 14 of 20 | sign-off mutants check | open |
-| Gate-level runs, partition | every run from every start | fails from three of four starts | pair_route_02, 0027ef5 | open |
-| Sign-off, partition | SIGNOFF PASS | FAIL before the pending rows (gatesim, ir, mutants) | pair_route_02, 0027ef5 | open |
-| Sign-off, top | SIGNOFF PASS | FAIL: 27 checks pass, drc (10 markers of V7.M7.EN.1), levels and record open, ir open since | top_signoff_02, ff800b4 | open |
+| Die area (goal) | partition 10,567 um2, top 55,644 um2 | 10,566 / 55,643 um2 | pair_route_08, top_route_15 | met |
+| SLVT share | at most 35% | partition 0.3%, top 0%, whole block 0.2% of 120,003 cells | pair_route_08, top_route_15 | met |
+| Scan chains | one domain, at most 600 flops | at most 562; every chain of both routed levels shifts, an opened chain fails alone | make signoff, 890b169 | met |
+| M7 reservation | one track in three free | 62,228 supply and 10,865 signal shapes clear of 1,554 reserved tracks | top_route_15, 82993d0 | met |
+| Global route of the top | no overflow before detailed routing | 0 edges over (1,140 in top_route_07) | top_route_15, 82993d0 | met |
+| Router violations | none | 0 at both levels | pair_route_08, top_route_15 | met |
+| DRC, partition / top (sign-off deck, sampled windows) | no class beyond a stock block's | pass / pass | pair_route_08, top_route_15 | met |
+| DRC, top, flow's deck over the whole die | no class beyond a stock block's | stopped unfinished after 2 h 55 min at line 186 of the 561-line deck (22 GB) | top_route_14, 94b4000 | open |
+| LVS, partition / top | pass | pass / pass | pair_route_08, top_route_15 | met |
+| Hold buffers, partition | fewer, by cause | 1,592 (4,056 in pair_route_02) | pair_route_08, 82993d0 | met |
+| Hand-off views | built from the closure layouts | 39 files, flat netlist equivalent to the RTL with `scan_en` at 0 | make handoff, 890b169 | met |
+| Release runs (`--release`) | SIGNOFF PASS at both levels | partition SIGNOFF PASS (28 checks), top SIGNOFF PASS (29 checks), figures within 2% of the record | pair_route_08, top_route_15 | met |
 
 ## Closed and open
 
-Closed, with the run or check that shows it:
+Closed in this round, with the run or check that shows it:
 
-* The whole RTL at full size (`MISS_ENTRIES` 24) passes all 12 bench runs,
-  which print the workload figures above. The bench was written from the
-  specification against a reference model in `tb/`.
-* The two Murphi models (`make model`, about 4.5 minutes) pass, and each
-  old-rule variant gives its expected counterexample ("Ilex-L1D Protocol
-  Models").
-* Both levels are placed, routed with no router violation and written to a
-  GDS, with setup and hold met at SS and FF in the flow and in flat timing.
-  The partition's LEF and Liberty views (slow, typical, fast, one corner a
-  session) feed the top, which places all four copies from one netlist.
-* Scan: twelve chains a partition and twelve at the top, one clock each, at
-  most 562 flops. `make scan-shift` shifts through all 12 partition chains
-  and all 60 top chains of the routed netlists, and an opened chain fails
-  alone at each level.
-* `make sim-reset`: no control output is unknown after reset, on the RTL
-  and on the partition's synthesized netlist.
-* The equivalence check proves the placed partition netlist equal to the
-  RTL with `scan_en` held at 0 (in CI).
+* Both levels end a whole sign-off run with `SIGNOFF PASS`, built from a
+  clean checkout by `make signoff`; the runs are recorded in
+  `runs/signoff.csv` (records `pair_route_08` and `top_route_15`), and
+  both pass again with the release bars (`make release`).
+* Port budgets: one table (`constraints/ilex_bank_pair_budgets.csv`)
+  generates the partition's SDC budgets, the specification's table
+  (Section 14.9) and the sign-off port entries, with min budgets from the
+  top's earliest arrival. The partition keeps its own share and 25 ps.
+* Hold buffers of the partition: 4,056 (`pair_route_02`) to 1,592, by the
+  min budgets (input ports 1,438 to 84) and by scan chains taken clock leaf
+  by clock leaf after the tree, with a lockup latch only into a later leaf
+  (scan shift paths 1,512 to 355).
+* Static IR drop: partition 1.20% to 0.64% (M5 straps over each memory),
+  top 2.73% to 0.95% (VDD 2.59% to 1.00%) with the partitions' own power
+  (five times the M7 straps over the partitions, M8 at twice the
+  density); the drop by layer is in the run records `pair_route_03` and
+  `top_route_08`.
+* DRC: the V7 enclosure fault at every M7 strap end (99 cuts at 4 nm in
+  `top_route_07`) is gone (none under 11 nm in 576,898 cuts); the sign-off
+  deck passes on the windows it samples.
+* Gate-level runs pass from every start at both levels: the top's
+  assertions go live only after two low reset edges, and each still fires
+  on its bad case (`make assert-cases`).
+* Partition mutants 25 to 28 of 30: the tag parity run upsets stored tag
+  words through the tag macro model's own upset package.
+* Top global route ends with no edge over capacity before detailed
+  routing (layer capacity by role, soft blockages over the channels, a
+  full global route after the repairs). The top has a scripted timing ECO
+  stage on its routed database. The `fill_last` ordering rule (design
+  review M2) has an assertion at the partition pins.
 
-Open, each with its figure in `signoff/pending` or below:
+Open, each with its figure:
 
-* Partition static IR drop is 1.17% on VDD and 1.20% on VSS against its 1%
-  share, at the tag memory of bank 1.
-* Partition gate-level runs pass from the first random start and stop from
-  the other three starts, because two assertions of the top's RTL
-  (`credits_within_queue`, `evict_into_reserved_slot`) are enabled by a
-  synchronized reset that can start at 1 before the reset pin has acted.
-* Partition mutants: 25 of 30 caught (85% needed). The five survivors
-  cannot be reached at the ports (tag parity logic among them), so a better
-  test needs a way to inject a parity error.
-* Top: the whole sign-off run (top_signoff_02) passes 27 checks, slack,
-  clocks, gate-level runs, mutants and LVS among them. The deck finds 10
-  markers of V7.M7.EN.1 in the windows it ran on, the top is not signed off
-  while the partition is not, and the run was not recorded in
-  `runs/signoff.csv`. Global route left 1,140 gcell edges over their
-  adjusted capacity (all with free tracks) before the detailed route,
-  which closed clean.
-* Port budgets: 67 of 184 partition port buses at SS take more than their
-  budget at the top, all closing flat. The worst is `fill_data` into
-  `u_pair3` (785 ps against 350 ps). The fill budgets need raising, or the
-  fill path a register stage in the spine.
-* The top has no scripted ECO stage yet; the partition has one (clock leaf
-  Vt swap).
-* The rule that a `fill_last` reaches a bank before any later grant (design
-  review, M2) rests on the order of two registered channels, with no bench
-  test that forces the race.
-* `make signoff` has not been run end to end in one go. Its stages were run
-  one at a time, as the run records say.
-* Top static IR drop is 2.59% on VDD and 2.73% on VSS against its 2% share,
-  once each partition draws its own run's 39.3 mW through the top's mesh
-  (design review, S6). Without that power the check read a pass.
+* Partition port budgets against the flat paths (`signoff/pending`): 6 of
+  156 bus copies over at SS in `top_route_15`, all miss-channel outputs
+  (worst `miss_word` out of `u_pair2`, 59 ps), while flat timing closes
+  (+5.3 ps). Three sets of budgets were tried: the first hand-set ones
+  (67 copies over in `top_route_07`), those derived from `top_route_07`
+  (4 over in `top_route_14`) and those derived from `top_route_14` (6 over
+  in `top_route_15`); the top's share of a bus moved by up to 147 ps
+  between placements. The miss channel's two shares leave 5
+  to 35 ps, and the specification allows it no register stage.
+* The flow's own DRC deck over the whole die: `make top-drc` ran on the
+  GDS of `top_route_14` for 2 h 55 min and was stopped at line 186 of the
+  561-line deck, holding 22 GB, so it does not show that no marker beyond
+  a stock block's is left anywhere on the die. Sign-off's deck samples 114 of the 570 windows and passes at
+  both levels.
+* No tag is made: the repository keeps none, and the release notes name
+  the commit.
+* Three partition mutants survive with no test: a store ID bit that
+  reaches no output, a clock-gate enable during the reset sweep, and the
+  bank's wait for a draining victim, whose only effect is the timing of the
+  next L2 read (arguments in the run record `pair_route_08`).
+* `make signoff` stopped twice on its own faults and was run again from
+  the stage that changed (records `top_route_14` and `pair_route_08`); its
+  last pass took 83 minutes from the partition's clock tree on.
 
 ## Building and testing
 
@@ -124,20 +139,37 @@ The test command is
 It runs the sign-off command's function checks (lock, design, bench,
 coverage and mutants) for both levels, beside the partition flow through
 global placement, the equivalence check of the placed netlist against the
-RTL, the early sign-off runs of both levels and the project's floorplan and
-scan check with the bad inputs it must reject. `.ci/run` installs what the
-checks use and calls it.
+RTL, the early sign-off runs of both levels, the project's floorplan and
+scan check with the bad inputs it must reject, and the assertion bad cases
+(`make assert-cases`), each of which must fire its own assertion. It takes
+about 20 minutes. `.ci/run` installs what the checks use and calls it.
 
-Other targets: `make model` (the two Murphi models, outside CI),
-`make sim-bench`, `make sim-reset` (four-state reset check), `make
-scan-shift` (scan shift simulation of both levels), and the flow targets
+The design is rebuilt and signed off from a clean checkout by
+
+    make signoff
+
+which builds both levels from synthesis to GDS and views, runs the whole
+sign-off run of each level with `--record`, flat timing across both
+levels with the boundary report, the layout pictures, the SLVT share, the
+scan shift through every chain of both routed levels, the four-state reset
+check and the assertion cases. On this machine it stopped twice on faults of its own, each fixed and run
+again from the stage that changed: the pass from synthesis through the
+partition's sign-off run took 40 minutes, and the last pass, from the
+partition's clock tree to the end, 83 minutes (4,964 s), so a whole pass
+takes about an hour and a half. `make release` then runs both
+levels with the release bars, on the layouts and records that `make
+signoff` left, and `make handoff` builds the hand-off views (block GDS,
+LEF and Liberty per corner, netlists, SPEF, SDC, pin orders, budgets, flat
+timing and a checksum manifest) in about 4 minutes; `make top-drc` runs the
+flow's own DRC deck over the whole top GDS (hours). The flow targets are
 listed in `tools/README.rst`, which also gives the team tools, their
-versions and the step each one runs.
+versions and the step each one runs. `make model` runs the two Murphi
+models outside CI (about 4.5 minutes).
 
-Needed on the machine: the `signoff` command (sign-off), the team's
-synthesis, layout, simulation and equivalence tools named in `tools/`,
-OpenROAD with OpenROAD-flow-scripts and its ASAP7 platform, Verilator,
-Python 3 and GNU make. Only `SIGNOFF PASS` counts as signed off.
+Needed on the machine: the `signoff` command (sign-off; only `SIGNOFF
+PASS` counts as signed off), the team's synthesis, layout, simulation and
+equivalence tools named in `tools/`, OpenROAD with OpenROAD-flow-scripts
+and its ASAP7 platform, KLayout, Verilator, Python 3 and GNU make.
 
 ## Repository
 
@@ -145,13 +177,13 @@ Python 3 and GNU make. Only `SIGNOFF PASS` counts as signed off.
 |---|---|
 | `rtl/` | SystemVerilog RTL, one module per file; `rtl/macros/` holds the memory models |
 | `tb/` | Top-level testbench and reference model |
-| `tests/` | Bad floorplan cases and the four-state reset benches |
+| `tests/` | Bad floorplan, pin order, DRC and assertion cases, and the four-state reset benches |
 | `model/` | Murphi models of the L2 protocol and the bank pipeline |
-| `constraints/` | SDC by level, mode, clock and interface |
-| `flow/` | Layout configuration and scripts of both levels |
+| `constraints/` | SDC by level, mode, clock and interface; the partition's port budget table |
+| `flow/` | Layout configuration and scripts of both levels, ECO stages included |
 | `signoff/` | Sign-off configurations, locked limits and the open items |
 | `designs/` | Design descriptions for sign-off |
-| `scripts/` | The project's own checks: floorplan, scan shift, flat timing |
-| `doc/` | Specification, interface, design review, protocol models |
+| `scripts/` | The project's own checks and reports: floorplan, scan shift, flat timing, budgets, hold buffers, drop by layer, pin orders, DRC rules |
+| `doc/` | Specification, interface, design review, protocol models, integration notes, release notes, hand-off manifest |
 | `runs/` | Run table and run records |
 | `tools/` | Everything that names a team tool |
