@@ -15,7 +15,9 @@ export PLATFORM        = asap7
 export VERILOG_FILES   = $(PROJECT_ROOT)/rtl/ilex_l1d.sv
 export SDC_FILE       ?= $(PROJECT_ROOT)/constraints/ilex_l1d_flow.sdc
 
-export ASAP7_USE_VT    = RVT LVT
+# Repair may take SLVT cells on the miss channel, the top's tightest paths.
+# Synthesis maps to RVT and LVT alone.
+export ASAP7_USE_VT    = RVT LVT SLVT
 export CORNER          = WC
 export CORNERS         = slow fast
 
@@ -100,7 +102,11 @@ export PRE_CTS_TCL            = $(TOP_FLOW_DIR)/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(TOP_FLOW_DIR)/post_cts.tcl
 export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -max_skew 40
-export SETUP_SLACK_MARGIN     = 0
+# Repair aims 60 ps past zero. The partition's views show its outputs up to
+# 35 ps ahead of its budget, and the partition keeps 25 ps of each bus, so a
+# top closed at zero took up to 59 ps more than its budget on the miss
+# channel (top_route_15).
+export SETUP_SLACK_MARGIN     = 60
 export HOLD_SLACK_MARGIN      = 15
 
 # ---- Routing -----------------------------------------------------------------
