@@ -37,7 +37,7 @@ ci-top-early: pair-abstract top-synth
 
 # The flow's stages run one after another: its own make is not run in parallel.
 ci-flow-all:
-	$(MAKE) --no-print-directory -j1 assert-cases
+	$(MAKE) --no-print-directory -j1 assert-cases drc-window-case
 	$(MAKE) --no-print-directory -j1 ci-flow
 	$(MAKE) --no-print-directory -j1 ci-top-early
 
@@ -65,6 +65,38 @@ signoff:
 	$(SIGNOFF) run signoff/$(TOP).toml -j 8 $(RELEASE_FLAGS) --out $(BUILD)/signoff/$(TOP) || echo $(TOP) >> $(BUILD)/signoff_failed
 	$(MAKE) --no-print-directory -j1 scan-shift sim-reset assert-cases
 	@if [ -f $(BUILD)/signoff_failed ]; then echo "not signed off: $$(cat $(BUILD)/signoff_failed)"; exit 1; fi
+
+# ---------------------------------------------------------------- whole-die DRC
+# The flow's own DRC deck over every window of the top's GDS, partitions and
+# macros included, several windows at a time. One klayout run over the whole
+# die had read a third of the deck after 2 h 55 min in 22 GB.
+DRC_DECK     ?= $(FLOW_HOME)/platforms/asap7/drc/asap7.lydrc
+DRC_COLUMNS  ?= 8
+DRC_ROWS     ?= 5
+DRC_HALO     ?= 2.0
+DRC_JOBS     ?= 7
+DRC_WINDOWS  := $(BUILD)/drc_windows
+
+.PHONY: top-drc-windows drc-window-case
+top-drc-windows: $(TOP_RESULTS)/6_final.gds
+	mkdir -p $(DRC_WINDOWS)
+	python3 scripts/drc_windows.py $< $(DRC_DECK) $(DRC_WINDOWS) --columns $(DRC_COLUMNS) \
+	  --rows $(DRC_ROWS) --halo $(DRC_HALO) --jobs $(DRC_JOBS) > $(DRC_WINDOWS)/run.log \
+	  || { cat $(DRC_WINDOWS)/run.log; exit 1; }
+	cat $(DRC_WINDOWS)/run.log
+	python3 scripts/drc_classes.py $(DRC_WINDOWS)/drc_windows.lyrdb $(TOP_SIGNOFF_DIR)
+
+# A V7 enclosure fault on a window boundary counts once, and a cut sliver in
+# a halo not at all.
+drc-window-case:
+	mkdir -p $(BUILD)/drc_cases
+	python3 tests/cases/drc/window_case.py $(BUILD)/drc_cases/window_case.gds
+	python3 scripts/drc_windows.py $(BUILD)/drc_cases/window_case.gds $(DRC_DECK) $(BUILD)/drc_cases/windows \
+	  --columns 2 --rows 1 --halo 2.0 --jobs 2 > $(BUILD)/drc_cases/windows.log \
+	  || { cat $(BUILD)/drc_cases/windows.log; exit 1; }
+	cat $(BUILD)/drc_cases/windows.log
+	grep -Eq '^RULE V7.M7.EN.1 +1$$' $(BUILD)/drc_cases/windows.log
+	! grep -q '^RULE M2' $(BUILD)/drc_cases/windows.log
 
 # ---------------------------------------------------------------- release
 # Both levels with the release bars, on the layouts and records that make
