@@ -59,13 +59,14 @@ if {[dict size $entry]} {
   lappend budgets $entry
 }
 
-proc budget {port key} {
+# Index 0 of an entry's delay pair is the min budget, index 1 the max.
+proc budget {port key {index 1}} {
   foreach entry $::budgets {
     if {[dict exists $entry modes] && "func" ni [dict get $entry modes]} {
       continue
     }
     if {[string match [dict get $entry name] $port] && [dict exists $entry $key]} {
-      return [expr {1000.0 * [lindex [dict get $entry $key] 1]}]
+      return [expr {1000.0 * [lindex [dict get $entry $key] $index]}]
     }
   }
   return ""
@@ -138,9 +139,10 @@ set hold_uncertainty  8.0
 set out [open $report_file w]
 puts $out [format "# flat timing, corner %s, parasitics %s: setup %.1f ps, hold %.1f ps" $corner \
   [expr {$::env(FLAT_TOP_SPEF) ne "" ? "extracted" : "none"}] [sta::worst_slack -max] [sta::worst_slack -min]]
-puts $out [format "%-8s %-20s %-3s %9s %9s %9s %9s %9s %9s" \
-  instance port dir top_ps budget_ps margin flat_setup flat_hold early_ps]
+puts $out [format "%-8s %-20s %-3s %9s %9s %9s %9s %9s %9s %9s %9s" \
+  instance port dir top_ps budget_ps margin flat_setup flat_hold early_ps min_ps min_margin]
 set worst_margin ""
+set worst_min_margin ""
 foreach instance $instances {
   set rows {}
   foreach pin [get_pins $instance/*] {
@@ -175,6 +177,7 @@ foreach instance $instances {
       set early [expr {$clock_mean - $required_early + $hold_uncertainty}]
     }
     set limit [budget $port $key]
+    set min_limit [budget $port $key 0]
     if {$limit eq "" || ![string is double -strict $top_delay]} {
       continue
     }
@@ -190,13 +193,22 @@ foreach instance $instances {
         continue
       }
     }
-    dict set rows $bus [list [string range $direction 0 2] $top_delay $margin $limit $setup $hold $early]
+    dict set rows $bus [list [string range $direction 0 2] $top_delay $margin $limit $setup $hold $early $min_limit]
   }
+
+  # The min side: the bus's earliest bit against its min budget
   foreach bus [lsort [dict keys $rows]] {
-    lassign [dict get $rows $bus] direction top_delay margin limit setup hold early
+    lassign [dict get $rows $bus] direction top_delay margin limit setup hold early min_limit
+    set min_margin "-"
+    if {$early < 1e8} {
+      set min_margin [format %.1f [expr {$early - $min_limit}]]
+      if {$worst_min_margin eq "" || $min_margin < $worst_min_margin} {
+        set worst_min_margin $min_margin
+      }
+    }
     set early [expr {$early < 1e8 ? [format %.1f $early] : "-"}]
-    puts $out [format "%-8s %-20s %-3s %9.1f %9.1f %9.1f %9.1f %9.1f %9s" \
-      $instance $bus $direction $top_delay $limit $margin $setup $hold $early]
+    puts $out [format "%-8s %-20s %-3s %9.1f %9.1f %9.1f %9.1f %9.1f %9s %9.1f %9s" \
+      $instance $bus $direction $top_delay $limit $margin $setup $hold $early $min_limit $min_margin]
     if {$worst_margin eq "" || $margin < $worst_margin} {
       set worst_margin $margin
     }
@@ -204,8 +216,9 @@ foreach instance $instances {
 }
 close $out
 
-puts [format "FLAT %s setup %.1f tns %.1f hold %.1f worst budget margin %.1f" $corner \
-  [sta::worst_slack -max] [sta::total_negative_slack -max] [sta::worst_slack -min] $worst_margin]
+puts [format "FLAT %s setup %.1f tns %.1f hold %.1f worst budget margin %.1f min budget margin %.1f" \
+  $corner [sta::worst_slack -max] [sta::total_negative_slack -max] [sta::worst_slack -min] $worst_margin \
+  $worst_min_margin]
 report_checks -path_delay max -group_path_count 5 -format end
 report_checks -path_delay min -group_path_count 5 -format end
 report_checks -path_delay max -digits 1
