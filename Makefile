@@ -71,8 +71,8 @@ signoff:
 # macros included, several windows at a time. One klayout run over the whole
 # die had read a third of the deck after 2 h 55 min in 22 GB.
 DRC_DECK     ?= $(FLOW_HOME)/platforms/asap7/drc/asap7.lydrc
-DRC_COLUMNS  ?= 8
-DRC_ROWS     ?= 5
+DRC_COLUMNS  ?= 10
+DRC_ROWS     ?= 8
 DRC_HALO     ?= 2.0
 DRC_JOBS     ?= 7
 DRC_WINDOWS  := $(BUILD)/drc_windows
@@ -95,7 +95,7 @@ drc-window-case:
 	  --columns 2 --rows 1 --halo 2.0 --jobs 2 > $(BUILD)/drc_cases/windows.log \
 	  || { cat $(BUILD)/drc_cases/windows.log; exit 1; }
 	cat $(BUILD)/drc_cases/windows.log
-	grep -Eq '^RULE V7.M7.EN.1 +1$$' $(BUILD)/drc_cases/windows.log
+	grep -Eq '^RULE V7.M7.EN.1 +1 +1$$' $(BUILD)/drc_cases/windows.log
 	! grep -q '^RULE M2' $(BUILD)/drc_cases/windows.log
 
 # ---------------------------------------------------------------- release

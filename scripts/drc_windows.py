@@ -16,6 +16,7 @@ fails or leaves no report.
 import argparse
 import concurrent.futures
 import os
+import re
 import subprocess
 import sys
 import time
@@ -25,34 +26,44 @@ import klayout.rdb as rdb
 
 
 # --------------------------------------------------------------- windows
-def make_windows(layout, top, columns, rows, halo_um, out_dir):
+def window_grid(top, columns, rows):
     box = top.bbox()
-    halo = int(round(halo_um / layout.dbu))
-    windows = []
-
     for row in range(rows):
         for column in range(columns):
             left = box.left + (box.width() * column) // columns
             right = box.left + (box.width() * (column + 1)) // columns
             bottom = box.bottom + (box.height() * row) // rows
             top_edge = box.bottom + (box.height() * (row + 1)) // rows
-            core = db.Box(left, bottom, right, top_edge)
-            clip_box = core.enlarged(halo, halo) & box
+            yield f"window_{row:02d}_{column:02d}", db.Box(left, bottom, right, top_edge)
 
-            name = f"window_{row:02d}_{column:02d}"
-            path = os.path.join(out_dir, name + ".gds")
-            clip_index = layout.clip(top.cell_index(), clip_box)
-            layout.rename_cell(clip_index, name)
 
-            options = db.SaveLayoutOptions()
-            options.format = "GDS2"
-            options.select_cell(clip_index)
-            layout.write(path, options)
-            layout.prune_cell(clip_index, -1)
+def window_entry(name, core, out_dir):
+    return {"name": name, "gds": os.path.join(out_dir, name + ".gds"), "core": core,
+            "report": os.path.join(out_dir, name + ".lyrdb"),
+            "log": os.path.join(out_dir, name + ".log")}
 
-            windows.append({"name": name, "gds": path, "core": core,
-                            "report": os.path.join(out_dir, name + ".lyrdb"),
-                            "log": os.path.join(out_dir, name + ".log")})
+
+def plan_windows(layout, top, columns, rows, out_dir):
+    return [window_entry(name, core, out_dir) for name, core in window_grid(top, columns, rows)]
+
+
+def make_windows(layout, top, columns, rows, halo_um, out_dir):
+    box = top.bbox()
+    halo = int(round(halo_um / layout.dbu))
+    windows = []
+
+    for name, core in window_grid(top, columns, rows):
+        window = window_entry(name, core, out_dir)
+        clip_box = core.enlarged(halo, halo) & box
+        clip_index = layout.clip(top.cell_index(), clip_box)
+        layout.rename_cell(clip_index, name)
+
+        options = db.SaveLayoutOptions()
+        options.format = "GDS2"
+        options.select_cell(clip_index)
+        layout.write(window["gds"], options)
+        layout.prune_cell(clip_index, -1)
+        windows.append(window)
     return windows
 
 
@@ -75,20 +86,40 @@ def run_deck(window, deck, klayout):
 
 
 # --------------------------------------------------------------- markers
-def item_box(item, dbu):
+def value_box(value):
+    if value.is_box():
+        return value.box()
+    if value.is_polygon():
+        return value.polygon().bbox()
+    if value.is_edge_pair():
+        return value.edge_pair().bbox()
+    if value.is_edge():
+        return value.edge().bbox()
+    if value.is_path():
+        return value.path().bbox()
+    return db.DBox()
+
+
+def item_box(item):
     box = db.DBox()
     for value in item.each_value():
-        if value.is_box():
-            box += value.box()
-        elif value.is_polygon():
-            box += value.polygon().bbox()
-        elif value.is_edge_pair():
-            box += value.edge_pair().bbox()
-        elif value.is_edge():
-            box += value.edge().bbox()
-        elif value.is_path():
-            box += value.path().bbox()
+        box += value_box(value)
     return box
+
+
+def to_top(report, cell, top_name):
+    """Transformation from a report cell into the window's top cell, along
+    the example reference that the report keeps for each cell."""
+    trans = db.DCplxTrans()
+    for _depth in range(64):
+        if cell.name() == top_name:
+            return trans
+        references = list(cell.each_reference())
+        if not references:
+            return None
+        trans = references[0].trans * trans
+        cell = report.cell_by_id(references[0].parent_cell_id)
+    return None
 
 
 def inside_core(center, core, dbu, die):
@@ -99,12 +130,21 @@ def inside_core(center, core, dbu, die):
     return in_x and in_y
 
 
-def merge_reports(windows, dbu, die, merged_path, top_name):
+# A deep run reports a marker in the cell where it lies, in that cell's
+# coordinates. In a cell of the original layout (or an orientation variant of
+# one, $VAR) it holds for every placement of the cell, so it is counted once
+# per cell over all windows. A cell made by the clip exists only at a window
+# edge, so its marker is placed by the report's reference and must lie in the
+# window's core, as must every marker of the top cell.
+def merge_reports(windows, dbu, die, merged_path, top_name, original_cells):
     merged = rdb.ReportDatabase("DRC over every window")
     merged.top_cell_name = top_name
-    merged_cell = merged.create_cell(top_name)
+    merged_top = merged.create_cell(top_name)
+    merged_cells = {}
     categories = {}
     counts = {}
+    in_cells = {}
+    seen = set()
     dropped = 0
 
     for window in windows:
@@ -115,21 +155,44 @@ def merge_reports(windows, dbu, die, merged_path, top_name):
             if name not in categories:
                 categories[name] = merged.create_category(name)
                 categories[name].description = category.description
-                counts.setdefault(name, 0)
+                counts[name] = 0
+                in_cells[name] = 0
             for item in report.each_item_per_category(category.rdb_id()):
-                box = item_box(item, dbu)
+                cell = report.cell_by_id(item.cell_id())
+                box = item_box(item)
                 if box.empty():
                     raise SystemExit(f"marker without geometry in {window['report']} ({name})")
-                if not inside_core(box.center(), window["core"], dbu, die):
-                    dropped += 1
-                    continue
-                counts[name] += 1
-                new_item = merged.create_item(merged_cell.rdb_id(), categories[name].rdb_id())
-                for value in item.each_value():
+                base = re.sub(r"\$VAR\d+$", "", cell.layout_name() or cell.name())
+
+                if cell.name() != window["name"] and base in original_cells:
+                    key = (name, base, tuple(v.to_s() for v in item.each_value()))
+                    if key in seen:
+                        continue
+                    seen.add(key)
+                    in_cells[name] += 1
+                    if base not in merged_cells:
+                        merged_cells[base] = merged.create_cell(base)
+                    target = merged_cells[base]
+                    values = list(item.each_value())
+                else:
+                    trans = to_top(report, cell, window["name"])
+                    if trans is None:
+                        raise SystemExit(f"no reference from {cell.name()} to {window['name']} "
+                                         f"in {window['report']}")
+                    placed = trans * box
+                    if not inside_core(placed.center(), window["core"], dbu, die):
+                        dropped += 1
+                        continue
+                    counts[name] += 1
+                    target = merged_top
+                    values = [rdb.RdbItemValue(trans * value_box(v)) for v in item.each_value()]
+
+                new_item = merged.create_item(target.rdb_id(), categories[name].rdb_id())
+                for value in values:
                     new_item.add_value(value)
 
     merged.save(merged_path)
-    return counts, dropped
+    return counts, in_cells, dropped
 
 
 # --------------------------------------------------------------- main
@@ -143,6 +206,8 @@ def main():
     parser.add_argument("--halo", type=float, default=2.0, help="um")
     parser.add_argument("--jobs", type=int, default=6)
     parser.add_argument("--klayout", default="klayout")
+    parser.add_argument("--merge-only", action="store_true",
+                        help="merge the reports of an earlier run in out_dir")
     args = parser.parse_args()
 
     # The deck resolves a relative report path from the GDS's folder
@@ -156,8 +221,12 @@ def main():
     top = tops[0]
     die = top.bbox()
     top_name = top.name
+    original_cells = {cell.name for cell in layout.each_cell()}
 
-    windows = make_windows(layout, top, args.columns, args.rows, args.halo, args.out_dir)
+    if args.merge_only:
+        windows = plan_windows(layout, top, args.columns, args.rows, args.out_dir)
+    else:
+        windows = make_windows(layout, top, args.columns, args.rows, args.halo, args.out_dir)
     print(f"WINDOWS {len(windows)} of {die.width() * layout.dbu / args.columns:.1f} x "
           f"{die.height() * layout.dbu / args.rows:.1f} um, halo {args.halo} um, "
           f"{args.jobs} at a time", flush=True)
@@ -165,8 +234,13 @@ def main():
     del layout
 
     failed = []
+    if args.merge_only:
+        args.jobs = 1
+        windows_to_run = []
+    else:
+        windows_to_run = windows
     with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
-        runs = [pool.submit(run_deck, window, args.deck, args.klayout) for window in windows]
+        runs = [pool.submit(run_deck, window, args.deck, args.klayout) for window in windows_to_run]
         for run in concurrent.futures.as_completed(runs):
             name, code, seconds = run.result()
             print(f"RUN {name} exit {code} in {seconds:.0f} s", flush=True)
@@ -178,12 +252,13 @@ def main():
         raise SystemExit(f"deck failed in {failed}, no report from {missing}")
 
     merged_path = os.path.join(args.out_dir, "drc_windows.lyrdb")
-    counts, dropped = merge_reports(windows, dbu, die, merged_path, top_name)
+    counts, in_cells, dropped = merge_reports(windows, dbu, die, merged_path, top_name,
+                                              original_cells)
     for name in sorted(counts):
-        if counts[name]:
-            print(f"RULE {name:24s} {counts[name]:8d}")
-    print(f"MARKERS {sum(counts.values())} in window cores, {dropped} in halos dropped, "
-          f"report {merged_path}")
+        if counts[name] or in_cells[name]:
+            print(f"RULE {name:24s} {counts[name]:8d} {in_cells[name]:8d}")
+    print(f"MARKERS {sum(counts.values())} in window cores, {sum(in_cells.values())} in cells "
+          f"(once a cell), {dropped} in halos dropped, report {merged_path}")
 
 
 if __name__ == "__main__":
