@@ -47,13 +47,15 @@ def plan_windows(layout, top, columns, rows, out_dir):
     return [window_entry(name, core, out_dir) for name, core in window_grid(top, columns, rows)]
 
 
-def make_windows(layout, top, columns, rows, halo_um, out_dir):
+def make_windows(layout, top, columns, rows, halo_um, out_dir, only):
     box = top.bbox()
     halo = int(round(halo_um / layout.dbu))
     windows = []
 
     for name, core in window_grid(top, columns, rows):
         window = window_entry(name, core, out_dir)
+        if only and name not in only:
+            continue
         clip_box = core.enlarged(halo, halo) & box
         clip_index = layout.clip(top.cell_index(), clip_box)
         layout.rename_cell(clip_index, name)
@@ -208,6 +210,8 @@ def main():
     parser.add_argument("--klayout", default="klayout")
     parser.add_argument("--merge-only", action="store_true",
                         help="merge the reports of an earlier run in out_dir")
+    parser.add_argument("--windows", default="",
+                        help="comma-separated windows to run again; the rest keep their reports")
     args = parser.parse_args()
 
     # The deck resolves a relative report path from the GDS's folder
@@ -223,10 +227,16 @@ def main():
     top_name = top.name
     original_cells = {cell.name for cell in layout.each_cell()}
 
+    only = set(name for name in args.windows.split(",") if name)
+    windows = plan_windows(layout, top, args.columns, args.rows, args.out_dir)
+    unknown = only - {window["name"] for window in windows}
+    if unknown:
+        raise SystemExit(f"no such windows: {sorted(unknown)}")
     if args.merge_only:
-        windows = plan_windows(layout, top, args.columns, args.rows, args.out_dir)
+        windows_to_run = []
     else:
-        windows = make_windows(layout, top, args.columns, args.rows, args.halo, args.out_dir)
+        windows_to_run = make_windows(layout, top, args.columns, args.rows, args.halo,
+                                      args.out_dir, only)
     print(f"WINDOWS {len(windows)} of {die.width() * layout.dbu / args.columns:.1f} x "
           f"{die.height() * layout.dbu / args.rows:.1f} um, halo {args.halo} um, "
           f"{args.jobs} at a time", flush=True)
@@ -234,11 +244,6 @@ def main():
     del layout
 
     failed = []
-    if args.merge_only:
-        args.jobs = 1
-        windows_to_run = []
-    else:
-        windows_to_run = windows
     with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
         runs = [pool.submit(run_deck, window, args.deck, args.klayout) for window in windows_to_run]
         for run in concurrent.futures.as_completed(runs):
