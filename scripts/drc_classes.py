@@ -16,10 +16,28 @@ import xml.etree.ElementTree as ElementTree
 from collections import Counter
 
 
+def rule_name(name, description):
+    """The flow's deck joins some rule names to their description (a comma is
+    missing between the two strings) and leaves one name blank. The rule is
+    then the text ahead of ' : ', once where the deck wrote it twice."""
+    text = name.strip() or description.strip()
+    if " : " in text:
+        text = text.split(" : ", 1)[0].strip()
+        half = len(text) // 2
+        if len(text) % 2 == 0 and text[:half] == text[half:]:
+            text = text[:half]
+    return text
+
+
 def report_rules(path):
     """Marker count of each rule in a report database."""
     counts = Counter()
     root = ElementTree.parse(path).getroot()
+    descriptions = {}
+    for category in root.iter("category"):
+        name = category.findtext("name")
+        if name is not None:
+            descriptions[name.strip("'")] = category.findtext("description") or ""
     items = root.find("items")
     if items is None:
         sys.exit(f"{path}: no items section")
@@ -27,7 +45,11 @@ def report_rules(path):
         category = item.findtext("category")
         if category is None:
             sys.exit(f"{path}: a marker without a rule")
-        counts[category.strip().strip("'")] += 1
+        name = category.strip().strip("'")
+        rule = rule_name(name, descriptions.get(name, ""))
+        if not rule:
+            sys.exit(f"{path}: a marker whose rule has no name")
+        counts[rule] += 1
     return counts
 
 
