@@ -294,6 +294,12 @@ top-drc: $(TOP_RESULTS)/6_final.gds
 	$(TOP_ORFS) -o $(TOP_RESULTS)/6_final.gds drc
 	python3 scripts/drc_classes.py $(TOP_DRC_REPORT) $(TOP_SIGNOFF_DIR)
 
-# A report with a V7 enclosure marker must fail the rule comparison.
+# A report with a V7 enclosure marker must fail the rule comparison, also
+# beside the deck's joined and blank rule names, which must read as their rules.
 top-drc-cases:
 	! python3 scripts/drc_classes.py tests/cases/drc/v7_enclosure.lyrdb $(TOP_SIGNOFF_DIR)
+	mkdir -p $(TOP_BUILD)
+	! python3 scripts/drc_classes.py tests/cases/drc/deck_names.lyrdb $(TOP_SIGNOFF_DIR) \
+	  > $(TOP_BUILD)/drc_names.txt
+	grep -Eq '^DRC LIG.LISD.S.7 +1  stock$$' $(TOP_BUILD)/drc_names.txt
+	grep -Eq '^DRC M1.S.2 +1  stock$$' $(TOP_BUILD)/drc_names.txt
