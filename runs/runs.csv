@@ -31,3 +31,7 @@ pair_route_07,ilex_bank_pair,signoff,0.071,0.000,0.013,2,0,3554,,first closure; 
 top_route_14,ilex_l1d,signoff,0.030,0.000,0.013,0,0,5531,,first closure; SIGNOFF PASS; flat SS +0.026 ns; 4 bus copies over budget; drop 1.00/0.95%
 pair_route_08,ilex_bank_pair,signoff,0.043,0.000,0.013,0,0,3542,,second closure; SIGNOFF PASS after memory clocks on separate leaves; 1592 hold buffers
 top_route_15,ilex_l1d,signoff,0.010,0.000,0.010,0,0,5426,,second closure; SIGNOFF PASS; flat SS +0.005 ns; 6 miss-channel bus copies over budget; drop 1.00/0.95%
+top_trial_16,ilex_l1d,6_final,0.076,0.000,0.012,0,0,,,trial of repair margin 60 ps and SLVT at d83e04d; flat SS +0.062 ns; every bus copy within its max budget
+pair_route_09,ilex_bank_pair,signoff,0.043,0.000,0.013,0,0,3542,,clean make signoff at a979167; same netlist, layout and figures as pair_route_08; SIGNOFF PASS
+top_route_16,ilex_l1d,signoff,0.079,0.000,0.012,0,0,5527,,clean make signoff at a979167 after stops at the picture (d83e04d) and electrical (99e6a0c); slew ECO 13 cells; SIGNOFF PASS; flat SS +0.062 ns; 5 min-budget copies early at FF
+top_drc_01,ilex_l1d,drc,,,,,24,,,flow's DRC deck over 80 windows of top_route_16; one rule beyond a stock block's (M4.S.2 at the mirrored write-back macro's pins)

@@ -60,3 +60,11 @@ not reach it. The next run limits the leaf clusters.
   FINAL slow  setup +20.6 ps  tns 0.0 ps  hold +24.2 ps
   FINAL fast  setup +102.4 ps  tns 0.0 ps  hold +12.0 ps
   VT slow cells 22116  RVT 20778  LVT 951  SLVT 387 (1.7%, limit 35%) PASS
+
+Commit names
+============
+
+The commits named in this record belong to a history of the repository
+that was rewritten before it was published, and cannot be checked out.
+Their changes stand in the commits from 2a96870 to 9f14f5c. The closure
+was repeated from a clean checkout in pair_route_09 and top_route_16.

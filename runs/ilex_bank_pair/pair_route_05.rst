@@ -19,3 +19,11 @@ area rose from 3,599 to 3,692 um2. The sign-off slack check passed in both
 modes with the shift constraints of commit 462e3fd (36 of 36 items), and
 the clock check passed (16 of 16, clock slew at TT within 60 ps). The next
 run puts a latch only where it is needed.
+
+Commit names
+============
+
+The commits named in this record belong to a history of the repository
+that was rewritten before it was published, and cannot be checked out.
+Their changes stand in the commits from 2a96870 to 9f14f5c. The closure
+was repeated from a clean checkout in pair_route_09 and top_route_16.

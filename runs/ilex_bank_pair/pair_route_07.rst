@@ -69,3 +69,11 @@ tracks, and detailed routing was clean. The two surviving mutants were
 proved equivalent by the check. The survivors that no test reaches, the
 store ID bit that reaches no output and the valid/dirty clock-gate enable
 during the reset sweep, were not drawn this time.
+
+Commit names
+============
+
+The commits named in this record belong to a history of the repository
+that was rewritten before it was published, and cannot be checked out.
+Their changes stand in the commits from 2a96870 to 9f14f5c. The closure
+was repeated from a clean checkout in pair_route_09 and top_route_16.

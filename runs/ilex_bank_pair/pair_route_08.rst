@@ -75,3 +75,11 @@ Three mutants survive and none has a test.
   miss is offered early, the tracker refuses it until the victim's slot
   is free, and only the timing of the next L2 read moves, by 1 to 3
   cycles, which the specification does not fix.
+
+Commit names
+============
+
+The commits named in this record belong to a history of the repository
+that was rewritten before it was published, and cannot be checked out.
+Their changes stand in the commits from 2a96870 to 9f14f5c. The closure
+was repeated from a clean checkout in pair_route_09 and top_route_16.

@@ -60,3 +60,11 @@ die's edge.
 ::
 
   FLW-0952  worst setup 93.3 ps at the slow corner, worst hold 13.7 ps at the fast corner
+
+Commit names
+============
+
+The commits named in this record belong to a history of the repository
+that was rewritten before it was published, and cannot be checked out.
+Their changes stand in the commits from 2a96870 to 9f14f5c. The closure
+was repeated from a clean checkout in pair_route_09 and top_route_16.

@@ -81,3 +81,11 @@ latches each) and all 60 chains of the top, the reset check passed, and
 all six assertion cases fired. The Vt target had an empty prerequisite and
 did not run in the make (fixed in ca87c88); the figures above come from
 the same script run by hand.
+
+Commit names
+============
+
+The commits named in this record belong to a history of the repository
+that was rewritten before it was published, and cannot be checked out.
+Their changes stand in the commits from 2a96870 to 9f14f5c. The closure
+was repeated from a clean checkout in pair_route_09 and top_route_16.

@@ -79,3 +79,11 @@ two threads. The flat netlist was proved equal to the RTL with ``scan_en``
 at 0 (141 s), the block GDS holds the four partitions and the 26 macros,
 and the pin order files (482 south, 371 north and 88 west pins) match the
 block LEF, whose M7 obstructions leave all 1,554 reserved tracks free.
+
+Commit names
+============
+
+The commits named in this record belong to a history of the repository
+that was rewritten before it was published, and cannot be checked out.
+Their changes stand in the commits from 2a96870 to 9f14f5c. The closure
+was repeated from a clean checkout in pair_route_09 and top_route_16.
