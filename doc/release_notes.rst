@@ -10,10 +10,11 @@ partition ``ilex_bank_pair``, a spine of top logic with the crossbars, the
 is built in ASAP7 for 850 MHz (1.176 ns) at the SS corner, on a die of
 298.244 x 186.570 um.
 
-The release is commit 2faf8fa. Its layouts were built from a clean
-checkout by ``make signoff`` at commit 82993d0 (partition ``pair_route_08``,
-top ``top_route_15``), and its hand-off views by ``make handoff`` on those
-layouts.
+The release is commit a979167. Its layouts were built from a clean
+checkout by one ``make signoff`` at that commit (partition
+``pair_route_09``, top ``top_route_16``), and its hand-off views by ``make
+handoff`` on those layouts. Later commits change documents, run records
+and the window DRC script alone.
 
 1. Contents
 ===========
@@ -40,11 +41,11 @@ at which each was made. The records are in ``runs/``.
 ==================  ==============  =======  ==============================================
 Run                 Level           Commit   Use in this release
 ==================  ==============  =======  ==============================================
-``pair_route_08``   Partition       82993d0  Partition layout, views, whole sign-off run
-``top_route_15``    Top             82993d0  Block layout, GDS, netlists, pins, flat timing,
+``pair_route_09``   Partition       a979167  Partition layout, views, whole sign-off run
+``top_route_16``    Top             a979167  Block layout, GDS, netlists, pins, flat timing,
                                              whole sign-off run
-``top_route_14``    Top             94b4000  Full-die DRC run of the flow's own deck,
-                                             stopped unfinished
+``top_drc_01``      Top             a979167  The flow's own DRC deck over every window of
+                                             the die
 ==================  ==============  =======  ==============================================
 
 3. Signed Off
@@ -55,28 +56,28 @@ The checks that pass at release are given in the table below.
 ============================================  ==============================  ==================
 Check                                         Result                          Run
 ============================================  ==============================  ==================
-Whole sign-off run, partition                 SIGNOFF PASS, 27 checks         ``pair_route_08``
-Release run (``--release``), partition        SIGNOFF PASS, 28 checks         ``pair_route_08``
-Whole sign-off run, top                       SIGNOFF PASS, 28 checks         ``top_route_15``
-Release run (``--release``), top              SIGNOFF PASS, 29 checks         ``top_route_15``
-Setup at SS / TT / FF, partition              +0.043 / +0.081 / +0.096 ns     ``pair_route_08``
-Hold at SS / TT / FF, partition               +0.013 / +0.015 / +0.014 ns     ``pair_route_08``
-Setup at SS / TT / FF, top                    +0.010 / +0.175 / +0.250 ns     ``top_route_15``
-Hold at SS / TT / FF, top                     +0.033 / +0.019 / +0.010 ns     ``top_route_15``
-Flat timing, SS (setup / hold)                +0.005 / +0.029 ns              ``top_route_15``
-Flat timing, FF (setup / hold)                +0.250 / +0.012 ns              ``top_route_15``
-Static IR drop, partition (1%)                0.43% VDD, 0.64% VSS            ``pair_route_08``
-Static IR drop, top (2%)                      1.00% VDD, 0.95% VSS            ``top_route_15``
-DRC (sampled windows) and LVS                 Pass at both levels             ``pair_route_08``,
-                                                                              ``top_route_15``
-Router violations, global route overflow      0 at both levels                ``pair_route_08``,
-                                                                              ``top_route_15``
-M7 reservation                                1,554 tracks clear              ``top_route_15``
-SLVT share                                    0.2% of 120,003 cells           ``top_route_15``
-Flat block netlist against the RTL            Equivalent, ``scan_en`` at 0    ``top_route_15``
+Whole sign-off run, partition                 SIGNOFF PASS, 27 checks         ``pair_route_09``
+Release run (``--release``), partition        SIGNOFF PASS, 28 checks         ``pair_route_09``
+Whole sign-off run, top                       SIGNOFF PASS, 28 checks         ``top_route_16``
+Release run (``--release``), top              SIGNOFF PASS, 29 checks         ``top_route_16``
+Setup at SS / TT / FF, partition              +0.043 / +0.081 / +0.096 ns     ``pair_route_09``
+Hold at SS / TT / FF, partition               +0.013 / +0.015 / +0.014 ns     ``pair_route_09``
+Setup at SS / TT / FF, top                    +0.079 / +0.210 / +0.277 ns     ``top_route_16``
+Hold at SS / TT / FF, top                     +0.037 / +0.024 / +0.012 ns     ``top_route_16``
+Flat timing, SS (setup / hold)                +0.062 / +0.029 ns              ``top_route_16``
+Flat timing, FF (setup / hold)                +0.263 / +0.012 ns              ``top_route_16``
+Port budgets, max side                        156 of 156 bus copies within    ``top_route_16``
+Static IR drop, partition (1%)                0.43% VDD, 0.64% VSS            ``pair_route_09``
+Static IR drop, top (2%)                      1.00% VDD, 0.95% VSS            ``top_route_16``
+DRC (sampled windows) and LVS                 Pass at both levels             ``pair_route_09``,
+                                                                              ``top_route_16``
+Router violations, global route overflow      0 at both levels                ``pair_route_09``,
+                                                                              ``top_route_16``
+M7 reservation                                1,554 tracks clear              ``top_route_16``
+SLVT share                                    4.7% of 121,661 cells           ``top_route_16``
 Scan shift, reset check, assertion cases      Pass                            ``make signoff``
-Mutants, partition / top                      28 of 30 / 28 of 30             ``pair_route_08``,
-                                                                              ``top_route_15``
+Mutants, partition / top                      28 of 30 / 28 of 30             ``pair_route_09``,
+                                                                              ``top_route_16``
 Load hit latency                              5 cycles                        bench
 Throughput, distinct banks                    300 per 100 cycles              bench
 8-element gather                              4 cycles                        bench
@@ -87,17 +88,24 @@ Throughput, distinct banks                    300 per 100 cycles              be
 
 The items below stand open at release.
 
-* Partition port budgets (``signoff/pending``, key ``flat_budgets``): 6 of
-  156 bus copies take more than their budget at SS in the flat timing of
-  ``top_route_15``, all miss-channel outputs (worst ``miss_word`` out of
-  ``u_pair2``, 59 ps over), while flat timing closes at +5.3 ps. Three
-  sets of budgets were tried (hand-set, derived from ``top_route_07``,
-  derived from ``top_route_14``), and the two shares of these outputs
-  leave only 5 to 35 ps between them.
-* The flow's own DRC deck over the whole die (``make top-drc``) ran on the
-  GDS of ``top_route_14`` for 2 h 55 min and was stopped unfinished at line
-  186 of its 561 lines. Sign-off's
-  deck, which reads 114 of the die's 570 windows, passes at both levels.
+* Partition port budgets, min side (``signoff/pending``, key
+  ``flat_min_budgets``): at FF, 5 of 156 input bus copies of
+  ``top_route_16`` arrive earlier than their min budget, worst
+  ``fill_word`` into ``u_pair1`` at 62.5 ps against 85 ps, while flat hold
+  at those pins is +101 ps or more. The partition was closed against the
+  min budgets, so its hold margin at these inputs is 22.5 ps smaller than
+  it assumed; the chip sees no effect, since flat hold closes.
+* DRC of the flow's own deck over every window of the die (record
+  ``top_drc_01``): one rule beyond a stock block's, M4.S.2, with 24 markers
+  along the east edge of the mirrored write-back macro ``g_wb[1]``, where
+  the macro grid's V4 landing pad ends 32 nm from the router's wire into
+  the macro's pin (rule 40 nm). Sign-off's sampled deck passes at both
+  levels.
+* The flat block netlist of ``top_route_16`` was not decided against the
+  RTL with ``scan_en`` at 0 (``signoff/pending``, key
+  ``handoff_equivalence``): the check ended with no answer after 472 s,
+  and again after 2,771 s with both resets named. Sign-off's own
+  equivalence check passes at both levels.
 * Three partition mutants survive with no test, with the reasons given in
   the record of ``pair_route_08``.
 * The repository keeps no tags, so the release is named by its commit.
