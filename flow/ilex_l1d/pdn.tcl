@@ -117,7 +117,20 @@ foreach inst [$block getInsts] {
 # only once or twice, which left the worst drop of the top at its pins, so
 # the macro gets M5 straps of its own.
 define_pdn_grid -name wb_ram -macro -cells fakeregfile_128x64 -voltage_domains CORE \
-  -orient {R0 MY} -halo {2.0 2.0 2.0 2.0}
+  -orient {R0} -halo {2.0 2.0 2.0 2.0}
 add_pdn_stripe  -grid wb_ram -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.5
 add_pdn_connect -grid wb_ram -layers {M4 M5}
 add_pdn_connect -grid wb_ram -layers {M5 M6}
+
+# The grid counts its offset from the instance's west edge in either
+# orientation. The mirrored copy has its pins on the east edge, where the
+# same offset put a VDD strap 48 nm from the edge and its V4 pad on M4 32 nm
+# from the router's wire into the pin (M4.S.2, 24 markers in top_drc_01).
+# Its straps mirror those of R0: VDD first, and the last strap 0.44 um
+# inside the pin edge, as in R0.
+define_pdn_grid -name wb_ram_my -macro -cells fakeregfile_128x64 -voltage_domains CORE \
+  -orient {MY} -halo {2.0 2.0 2.0 2.0}
+add_pdn_stripe  -grid wb_ram_my -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.108 \
+  -starts_with POWER
+add_pdn_connect -grid wb_ram_my -layers {M4 M5}
+add_pdn_connect -grid wb_ram_my -layers {M5 M6}
