@@ -108,6 +108,9 @@ export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -max_
 # channel (top_route_15).
 export SETUP_SLACK_MARGIN     = 60
 export HOLD_SLACK_MARGIN      = 15
+# Each partition input's own hold slack at FF, which the top adds to its hold
+# requirement at the pin, so that its repair meets the min budgets
+export ILEX_PAIR_HOLD         = $(PAIR_VIEWS)/ilex_bank_pair_fast_hold.csv
 
 # ---- Routing -----------------------------------------------------------------
 

@@ -83,6 +83,7 @@ foreach entry $::ilex_macro_clocks {
 set ::clock_tree_built 1
 read_sdc $::env(TOP_FLOW_SDC)
 set_propagated_clock [all_clocks]
+source $::env(TOP_FLOW_DIR)/min_budgets.tcl
 estimate_parasitics -placement
 
 # ---- Repair ------------------------------------------------------------------

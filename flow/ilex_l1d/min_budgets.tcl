@@ -1,0 +1,63 @@
+# -----------------------------------------------------------------------------
+# min_budgets.tcl : the partitions' min input budgets as the top's hold targets
+# -----------------------------------------------------------------------------
+
+# A partition's timing view gives the top only the partition's real hold need
+# at each input pin, which lies below the pin's min budget by the partition's
+# own hold slack there. Repair against the view alone left five input bus
+# copies up to 22.5 ps earlier than their min budgets at FF (top_route_16),
+# with flat hold met. A min delay of the partition's hold slack on each of its
+# input pins raises the top's hold requirement there by that slack, so that
+# the top's hold repair keeps each input at or after its min budget. The
+# slack comes from the fast corner's view session, since a min delay holds at
+# both corners and hold binds at FF. At SS the partition's own slack is up to
+# 31 ps smaller on a few fill_data bits, so there the same delay asks that
+# much more than the budget. The exceptions stay in the flow's constraints;
+# sign-off reads the project's own.
+set hold_csv $::env(ILEX_PAIR_HOLD)
+if {![file exists $hold_csv]} {
+  utl::error FLW 990 "no input hold slacks of the partition in $hold_csv: write its views first"
+}
+set pair_hold {}
+set file [open $hold_csv]
+foreach line [split [read $file] \n] {
+  if {$line eq "" || [string index $line 0] eq "#" || [string match port,* $line]} {
+    continue
+  }
+  lassign [split $line ,] port slack
+  if {![string is double -strict $slack]} {
+    utl::error FLW 991 "unreadable line in $hold_csv: $line"
+  }
+  dict set pair_hold $port $slack
+}
+close $file
+if {[dict size $pair_hold] < 100} {
+  utl::error FLW 992 "only [dict size $pair_hold] ports in $hold_csv"
+}
+
+# Pins of every copy, grouped by their min delay in whole ps, rounded down
+set groups {}
+set pins 0
+set copies 0
+foreach inst [get_cells -filter "ref_name == ilex_bank_pair"] {
+  incr copies
+  foreach pin [get_pins -of_objects $inst] {
+    set port [get_property $pin name]
+    if {![dict exists $pair_hold $port]} {
+      continue
+    }
+    set delay [expr {int(floor([dict get $pair_hold $port]))}]
+    if {$delay <= 0} {
+      continue
+    }
+    dict lappend groups $delay $pin
+    incr pins
+  }
+}
+if {$copies != 4} {
+  utl::error FLW 993 "$copies partition copies found, 4 expected"
+}
+dict for {delay group} $groups {
+  set_min_delay $delay -to $group
+}
+utl::info FLW 994 "min budgets: $pins input pins of $copies partition copies get a min delay of their partition's hold slack ([dict size $groups] values)"
