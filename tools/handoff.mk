@@ -176,6 +176,12 @@ handoff-timing:
 # paths through links and inputs in its own folder, so it runs in the
 # resolved folder with its inputs one below. Exit 0 is PASS, 1 FAIL, 2 (no
 # answer) OPEN, and any other ERROR. Only PASS lets the target succeed.
+# Both resets are held for four ticks, and a register that no reset sets
+# may hold, after the reset, whatever value the proof picks
+# (unset_registers: chosen_after_reset), as the data registers of the RTL
+# have no reset. Without the two keys the flat netlist of top_route_16
+# stayed undecided after 472 s, and with the resets alone after 2,771 s;
+# with both it was proved in 250 s.
 HANDOFF_EQ_LIBS = $(VIEW_LIBS_slow) $(ASAP7_LIBS)/fakeregfile_128x64.lib
 HANDOFF_EQ_WALL ?= 3600
 comma := ,
@@ -194,6 +200,9 @@ coarse_cells: true
 clock: ['clk', 'ring_clk']
 control_rule: off
 constants: {scan_en: 0}
+reset: {rst_n: 0, ring_rst_n: 0}
+reset_cycles: 4
+unset_registers: chosen_after_reset
 threads: $(HANDOFF_THREADS)
 budget_wall_s: $(HANDOFF_EQ_WALL)
 report_json: 'report.json'
