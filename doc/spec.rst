@@ -1115,6 +1115,15 @@ the uncertainty, which the partition's constraints apply on their own side.
 The minimum is negative where the top's hold path is shorter than the
 clock's spread. A bus with no early arrival in the flat report takes 0.
 
+The top keeps to the minimum delays in its own layout. A partition's timing
+view gives the top only the partition's real hold need at an input pin,
+which lies below the pin's minimum delay by the partition's own hold slack
+there; a later placement of the top moved the earliest arrivals by up to
+50 ps, past that margin. After the clock tree the top's flow therefore adds
+the partition's hold slack at FF to its hold requirement at each partition
+input pin, so that its hold repair brings every input to its minimum delay
+or later, while the table keeps the values derived above.
+
 The budgets of the 39 core buses are given in the table below, in ps. Ring
 and scan ports keep their own budgets. Left is what remains of 1,141 ps
 after both shares.
