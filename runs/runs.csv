@@ -35,3 +35,7 @@ top_trial_16,ilex_l1d,6_final,0.076,0.000,0.012,0,0,,,trial of repair margin 60 
 pair_route_09,ilex_bank_pair,signoff,0.043,0.000,0.013,0,0,3542,,clean make signoff at a979167; same netlist, layout and figures as pair_route_08; SIGNOFF PASS
 top_route_16,ilex_l1d,signoff,0.079,0.000,0.012,0,0,5527,,clean make signoff at a979167 after stops at the picture (d83e04d) and electrical (99e6a0c); slew ECO 13 cells; SIGNOFF PASS; flat SS +0.062 ns; 5 min-budget copies early at FF
 top_drc_01,ilex_l1d,drc,,,,,24,,,flow's DRC deck over 80 windows of top_route_16; one rule beyond a stock block's (M4.S.2 at the mirrored write-back macro's pins)
+top_trial_17,ilex_l1d,6_final,0.118,0.000,0.014,0,0,,,trial of the partitions' min budgets as hold targets and the mirrored macro grid on 4 threads; same layout as top_route_17; flat FF min budget margin +4.4 ps
+top_control_17,ilex_l1d,6_final,0.105,0.000,0.014,0,0,,,control of top_trial_17 without the min delays; 4,544 hold buffers against 4,653; flat FF min budget margin -15.6 ps (4 input and 1 output copy early)
+pair_route_10,ilex_bank_pair,signoff,0.043,0.000,0.013,0,0,3542,,clean make signoff at 94b0c1d; same layout and figures as pair_route_09; views also list each input's hold slack; SIGNOFF PASS
+top_route_17,ilex_l1d,signoff,0.076,0.000,0.014,0,0,5408,,clean make signoff at 94b0c1d (5629 s); min budgets as hold targets and mirrored macro grid; SIGNOFF PASS; flat SS +0.062 ns; all 184 bus copies within max and min budgets

@@ -22,16 +22,16 @@ ilex_l1d,bench_gather_issue_cycles,4
 ilex_l1d,bench_load_hit_latency_cycles,5
 ilex_l1d,bench_requests_per_100_cycles,300
 ilex_l1d,bench_requests_per_100_cycles_with_fills,299
-ilex_l1d,cell_area_um2,5526.87
+ilex_l1d,cell_area_um2,5407.97
 ilex_l1d,core_area_um2,54600.5
 ilex_l1d,die_area_um2,55643.4
 ilex_l1d,excepted_endpoints,176
 ilex_l1d,exceptions,9
-ilex_l1d,hold_slack_ns,0.011695
+ilex_l1d,hold_slack_ns,0.013583
 ilex_l1d,max_delays_ns,1.176
 ilex_l1d,period_ns,1.176
-ilex_l1d,power_mw,184.096
-ilex_l1d,setup_slack_ns,0.078932
+ilex_l1d,power_mw,184.157
+ilex_l1d,setup_slack_ns,0.075911
 ilex_l1d,synth_cells,26005
 ilex_l1d,timed_endpoints,32159
-ilex_l1d,wire_length_um,509460
+ilex_l1d,wire_length_um,498534
