@@ -14,8 +14,8 @@ HANDOFF_TIMING   ?= $(FLAT_DIR)
 
 # Run and commit of each source layout, as runs/runs.csv and the README
 # record them. Files that this target writes itself carry HEAD.
-HANDOFF_TOP_RUN  ?= top_route_17@94b0c1d
-HANDOFF_PAIR_RUN ?= pair_route_10@94b0c1d
+HANDOFF_TOP_RUN  ?= top_route_18@35ccef1
+HANDOFF_PAIR_RUN ?= pair_route_11@35ccef1
 
 # The partition's port budgets, as their own make variable names them
 PAIR_BUDGETS     ?= $(wildcard constraints/ilex_bank_pair_budgets.*)
