@@ -39,3 +39,5 @@ top_trial_17,ilex_l1d,6_final,0.118,0.000,0.014,0,0,,,trial of the partitions' m
 top_control_17,ilex_l1d,6_final,0.105,0.000,0.014,0,0,,,control of top_trial_17 without the min delays; 4,544 hold buffers against 4,653; flat FF min budget margin -15.6 ps (4 input and 1 output copy early)
 pair_route_10,ilex_bank_pair,signoff,0.043,0.000,0.013,0,0,3542,,clean make signoff at 94b0c1d; same layout and figures as pair_route_09; views also list each input's hold slack; SIGNOFF PASS
 top_route_17,ilex_l1d,signoff,0.076,0.000,0.014,0,0,5408,,clean make signoff at 94b0c1d (5629 s); min budgets as hold targets and mirrored macro grid; SIGNOFF PASS; flat SS +0.062 ns; all 184 bus copies within max and min budgets
+pair_route_11,ilex_bank_pair,signoff,0.043,0.000,0.013,0,0,3542,,clean make signoff at 35ccef1 after the build folder was lost; repeats pair_route_10 with the same recorded figures; SIGNOFF PASS; release run PASS 28
+top_route_18,ilex_l1d,signoff,0.076,0.000,0.014,0,0,5408,,clean make signoff at 35ccef1 (4100 s); repeats top_route_17 (same recorded figures and picture); SIGNOFF PASS; release run PASS 29; hand-off flat netlist equivalent in 272 s
