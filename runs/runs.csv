@@ -41,3 +41,4 @@ pair_route_10,ilex_bank_pair,signoff,0.043,0.000,0.013,0,0,3542,,clean make sign
 top_route_17,ilex_l1d,signoff,0.076,0.000,0.014,0,0,5408,,clean make signoff at 94b0c1d (5629 s); min budgets as hold targets and mirrored macro grid; SIGNOFF PASS; flat SS +0.062 ns; all 184 bus copies within max and min budgets
 pair_route_11,ilex_bank_pair,signoff,0.043,0.000,0.013,0,0,3542,,clean make signoff at 35ccef1 after the build folder was lost; repeats pair_route_10 with the same recorded figures; SIGNOFF PASS; release run PASS 28
 top_route_18,ilex_l1d,signoff,0.076,0.000,0.014,0,0,5408,,clean make signoff at 35ccef1 (4100 s); repeats top_route_17 (same recorded figures and picture); SIGNOFF PASS; release run PASS 29; hand-off flat netlist equivalent in 272 s
+top_drc_02,ilex_l1d,drc,,,,,0,,,flow's DRC deck over 80 windows of top_route_18; no rule beyond a stock block's (16609 markers in 14 stock rules; M4.S.2 gone)
