@@ -11,8 +11,8 @@ with their checksums and source runs, in "Ilex-L1D Hand-off Manifest".
 
 Every figure in these notes names the run that produced it (records in
 ``runs/``). The figures come from the release build of ``make signoff`` at
-commit a979167: the routed partition ``pair_route_09`` and the routed top
-``top_route_16``, each with its whole sign-off run.
+commit 35ccef1: the routed partition ``pair_route_11`` and the routed top
+``top_route_18``, each with its whole sign-off run.
 
 1. Hand-off Views
 =================
@@ -43,7 +43,7 @@ File                                        Contents
 ``timing/boundary_{slow,fast}.txt``         Flat timing of both levels, with the slack of each
                                             partition port bus against its budget
 ``equivalence/``                            Job and report of the flat netlist against the
-                                            RTL, not decided for this release
+                                            RTL with ``scan_en`` at 0: equivalent
 ==========================================  ==================================================
 
 The PDK has one set of extraction rules, so the three SPEF files of a level
@@ -61,7 +61,7 @@ The block is a rectangle of 298.244 x 186.570 um (55,643 um2). The spine
 of top logic is 56 um wide in the middle of the die (x = 121.122 to
 177.122 um). The partitions fill the four corners, with an 8 um channel
 between the two partitions of each side. Signal pins sit on three edges,
-as given in the table below (``top_route_16``).
+as given in the table below (``top_route_18``).
 
 =====  ===============================================  ====  =====  ========================
 Edge   Ports                                            Pins  Layer  Span (um)
@@ -123,14 +123,14 @@ table below.
 ======================================  ========  =====  ========  ==================
 Part                                    Power     Count  Total     Run
 ======================================  ========  =====  ========  ==================
-Top logic and write-back macros         26.9 mW   1      26.9 mW   ``top_route_16``
-Partition, as the top's analysis draws  39.3 mW   4      157.2 mW  ``top_route_16``
-Block                                                    184.1 mW
+Top logic and write-back macros         27.0 mW   1      27.0 mW   ``top_route_18``
+Partition, as the top's analysis draws  39.3 mW   4      157.2 mW  ``top_route_18``
+Block                                                    184.2 mW
 ======================================  ========  =====  ========  ==================
 
 At the 0.7 V nominal supply this is about 263 mA on each rail. The top's
 analysis draws 39.3 mW at each partition's pins, at least the 39.2 mW of
-the partition's own run (``pair_route_09``). The memory powers inside
+the partition's own run (``pair_route_11``). The memory powers inside
 these figures are estimates, because the macro models carry no measured
 power.
 
@@ -146,8 +146,8 @@ drops are given in the table below.
 ==========  ======  ============  ============  ===========================================
 Level       Limit   VDD           VSS           Run
 ==========  ======  ============  ============  ===========================================
-Partition   1%      0.43% (3.0)   0.64% (4.5)   ``pair_route_09``
-Top         2%      1.00% (7.0)   0.95% (6.6)   ``top_route_16``
+Partition   1%      0.43% (3.0)   0.64% (4.5)   ``pair_route_11``
+Top         2%      1.00% (7.0)   0.95% (6.6)   ``top_route_18``
 Block       3%      1.43%         1.59%         Sum of the two worst points
 ==========  ======  ============  ============  ===========================================
 
@@ -164,8 +164,8 @@ vector register file buses. The block's M7 tracks are at a 0.064 um pitch
 from x = 0.016 um, and the reserved ones are every third track from the
 first, at x = 0.016 + 0.192 k um for k = 0 to 1553 (1,554 tracks) over the
 full height. The block keeps every supply and signal shape on M7 clear of
-them by at least one spacing (62,228 supply and 11,840 signal shapes
-checked in ``top_route_16``).
+them by at least one spacing (62,228 supply and 11,499 signal shapes
+checked in ``top_route_18``).
 
 The LEF blocks M7 in 1,553 strips between the reserved tracks, each one
 spacing (0.032 um) clear of the reserved wire, so the core can route on
@@ -238,8 +238,8 @@ rule").
 
 The block is fully scanned with 60 chains, as given in the table below. A
 chain holds flops of one clock only, and at most 562 flops (limit 600) in
-the scan shift run of the routed netlists of ``top_route_16`` and
-``pair_route_09``.
+the scan shift run of the routed netlists of ``top_route_18`` and
+``pair_route_11``.
 
 =============  ==============  ============  =========================================
 Chains         Bits            Clock         Logic
@@ -289,39 +289,34 @@ delays at SS, and meet hold with 0 ps external delay at FF.
 =========
 
 Both levels end their whole sign-off runs with SIGNOFF PASS (partition
-``pair_route_09``, top ``top_route_16``), and flat timing across both
-levels closes at SS and FF, as shown in the table below.
+``pair_route_11``, top ``top_route_18``), and flat timing across both
+levels closes at SS and FF with every partition bus copy within its max
+and its min budget, as shown in the table below.
 
 ============================================  ===================  ===============================
 Check                                         Result               Run
 ============================================  ===================  ===============================
-Sign-off, partition                           SIGNOFF PASS         ``pair_route_09``
-Sign-off, top                                 SIGNOFF PASS         ``top_route_16``
-Setup at SS, top                              +0.079 ns            ``top_route_16``
-Hold at SS and FF, top                        +0.037 / +0.012 ns   ``top_route_16``
-Flat setup and hold, SS                       +0.062 / +0.029 ns   ``top_route_16``
-Flat setup and hold, FF                       +0.263 / +0.012 ns   ``top_route_16``
-Router violations                             0 at both levels     ``top_route_16``,
-                                                                   ``pair_route_09``
-Flat netlist against the RTL, ``scan_en`` 0   Not decided (open)   ``top_route_16``,
-                                                                   ``pair_route_09``
+Sign-off, partition                           SIGNOFF PASS         ``pair_route_11``
+Sign-off, top                                 SIGNOFF PASS         ``top_route_18``
+Setup at SS, top                              +0.076 ns            ``top_route_18``
+Hold at SS and FF, top                        +0.033 / +0.014 ns   ``top_route_18``
+Flat setup and hold, SS                       +0.062 / +0.029 ns   ``top_route_18``
+Flat setup and hold, FF                       +0.277 / +0.007 ns   ``top_route_18``
+Port budgets, max and min side                184 of 184 copies    ``top_route_18``
+Router violations                             0 at both levels     ``top_route_18``,
+                                                                   ``pair_route_11``
+DRC, flow's deck over every window            No rule beyond a     ``top_drc_02``
+                                              stock block's
+Flat netlist against the RTL, ``scan_en`` 0   Equivalent           ``top_route_18``,
+                                                                   ``pair_route_11``
 ============================================  ===================  ===============================
 
-The items that stand open are these:
+No item stands open. These limitations are known:
 
-* Port budgets of the partition, min side: at FF, 5 of 156 input bus copies
-  of ``top_route_16`` arrive up to 22.5 ps earlier than their min budget
-  (``fill_word`` into ``u_pair1``), while flat hold at those pins is
-  +101 ps or more. Every bus copy is within its max budget. The chip sees
-  no effect of this; it matters only to a later change of either level.
-* The flow's own DRC deck over every window of the die found one rule
-  beyond a stock block's: M4.S.2, 24 markers along the east edge of the
-  mirrored write-back macro ``g_wb[1]`` (record ``top_drc_01``). The
-  sign-off deck, which samples a fifth of the die's windows, passes at
-  both levels. The chip's own routing is not affected, since the markers
-  lie inside the block.
-* The flat block netlist was not decided against the RTL with
-  ``scan_en`` at 0 (no answer after 472 s, and after 2,771 s with both
-  resets named). Sign-off's own equivalence check passes at both levels.
+* The least min budget margin is 4.4 ps (``fill_set`` into ``u_pair1`` at
+  FF), and the outputs' min budgets are held by the top's hold paths
+  without a target of their own in the flow (least margin 6.8 ps). The
+  chip sees no effect of this; it matters only to a later change of
+  either level.
 * Three partition mutants survive with no test (release notes,
-  Section 4).
+  Section 5).

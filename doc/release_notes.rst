@@ -2,7 +2,7 @@
 Ilex-L1D Release Notes
 ==========================================
 
-Release 1.0 of Ilex-L1D is the hard block ``ilex_l1d``, the 32 KB
+Release 1.1 of Ilex-L1D is the hard block ``ilex_l1d``, the 32 KB
 word-granularity banked sector L1 data cache of one vector server core. It
 holds eight direct-mapped 4 KB banks in four placements of the bank-pair
 partition ``ilex_bank_pair``, a spine of top logic with the crossbars, the
@@ -10,13 +10,37 @@ partition ``ilex_bank_pair``, a spine of top logic with the crossbars, the
 is built in ASAP7 for 850 MHz (1.176 ns) at the SS corner, on a die of
 298.244 x 186.570 um.
 
-The release is commit a979167. Its layouts were built from a clean
+The release is commit 35ccef1. Its layouts were built from a clean
 checkout by one ``make signoff`` at that commit (partition
-``pair_route_09``, top ``top_route_16``), and its hand-off views by ``make
-handoff`` on those layouts. Later commits change documents, run records
-and the window DRC script alone.
+``pair_route_11``, top ``top_route_18``), and its hand-off views by ``make
+handoff`` on those layouts at commit 0e11ce2, which changes only the run
+names that the hand-off target writes. Later commits change documents and
+run records alone.
 
-1. Contents
+1. Changes from Release 1.0
+===========================
+
+Release 1.0 was commit a979167 (partition ``pair_route_09``, top
+``top_route_16``). The RTL, the partition's layout, the outline, the pins
+and the port budgets are unchanged. The top's layout is new, for two
+causes:
+
+* The top's power grid gives the mirrored write-back macro ``g_wb[1]`` a
+  macro grid of its own, whose M5 straps mirror those of the unmirrored
+  macro. The M4 spacing fault at its pins (24 markers of ``M4.S.2`` in
+  Release 1.0) is gone.
+* The top's flow sets, on each partition input pin, a min delay of the
+  partition's own hold slack there, so that its hold repair brings every
+  input to its min budget or later. Five input bus copies that arrived up
+  to 22.5 ps before their min budget at FF in Release 1.0 now keep 7.0 to
+  26.3 ps.
+
+The top has 36,922 placed cells (38,721 in Release 1.0), 4,653 hold
+buffers (6,001) and 12.6% SLVT cells (14.2%). The hand-off views are
+rebuilt from the new layout, and the flat block netlist is now proved
+equal to the RTL.
+
+2. Contents
 ===========
 
 The release consists of the hand-off views that ``make handoff`` builds,
@@ -32,7 +56,7 @@ Document                                     Use
 "Ilex-L1D Hand-off Manifest"                 Every hand-off file with its source run
 ===========================================  =========================================
 
-2. Source of Each Figure
+3. Source of Each Figure
 ========================
 
 The runs behind this release are given in the table below, with the commit
@@ -41,14 +65,20 @@ at which each was made. The records are in ``runs/``.
 ==================  ==============  =======  ==============================================
 Run                 Level           Commit   Use in this release
 ==================  ==============  =======  ==============================================
-``pair_route_09``   Partition       a979167  Partition layout, views, whole sign-off run
-``top_route_16``    Top             a979167  Block layout, GDS, netlists, pins, flat timing,
+``pair_route_11``   Partition       35ccef1  Partition layout, views, whole sign-off run
+``top_route_18``    Top             35ccef1  Block layout, GDS, netlists, pins, flat timing,
                                              whole sign-off run
-``top_drc_01``      Top             a979167  The flow's own DRC deck over every window of
+``top_drc_02``      Top             35ccef1  The flow's own DRC deck over every window of
                                              the die
+``make handoff``    Both            0e11ce2  Hand-off views, equivalence of the flat netlist
 ==================  ==============  =======  ==============================================
 
-3. Signed Off
+``pair_route_11`` and ``top_route_18`` repeat the layouts of the clean
+build at 94b0c1d (``pair_route_10``, ``top_route_17``), whose records give
+the causes and the control run; no input of either flow changed between
+the two commits, and the recorded figures are the same.
+
+4. Signed Off
 =============
 
 The checks that pass at release are given in the table below.
@@ -56,56 +86,48 @@ The checks that pass at release are given in the table below.
 ============================================  ==============================  ==================
 Check                                         Result                          Run
 ============================================  ==============================  ==================
-Whole sign-off run, partition                 SIGNOFF PASS, 27 checks         ``pair_route_09``
-Release run (``--release``), partition        SIGNOFF PASS, 28 checks         ``pair_route_09``
-Whole sign-off run, top                       SIGNOFF PASS, 28 checks         ``top_route_16``
-Release run (``--release``), top              SIGNOFF PASS, 29 checks         ``top_route_16``
-Setup at SS / TT / FF, partition              +0.043 / +0.081 / +0.096 ns     ``pair_route_09``
-Hold at SS / TT / FF, partition               +0.013 / +0.015 / +0.014 ns     ``pair_route_09``
-Setup at SS / TT / FF, top                    +0.079 / +0.210 / +0.277 ns     ``top_route_16``
-Hold at SS / TT / FF, top                     +0.037 / +0.024 / +0.012 ns     ``top_route_16``
-Flat timing, SS (setup / hold)                +0.062 / +0.029 ns              ``top_route_16``
-Flat timing, FF (setup / hold)                +0.263 / +0.012 ns              ``top_route_16``
-Port budgets, max side                        156 of 156 bus copies within    ``top_route_16``
-Static IR drop, partition (1%)                0.43% VDD, 0.64% VSS            ``pair_route_09``
-Static IR drop, top (2%)                      1.00% VDD, 0.95% VSS            ``top_route_16``
-DRC (sampled windows) and LVS                 Pass at both levels             ``pair_route_09``,
-                                                                              ``top_route_16``
-Router violations, global route overflow      0 at both levels                ``pair_route_09``,
-                                                                              ``top_route_16``
-M7 reservation                                1,554 tracks clear              ``top_route_16``
-SLVT share                                    4.7% of 121,661 cells           ``top_route_16``
+Whole sign-off run, partition                 SIGNOFF PASS, 27 checks         ``pair_route_11``
+Release run (``--release``), partition        SIGNOFF PASS, 28 checks         ``pair_route_11``
+Whole sign-off run, top                       SIGNOFF PASS, 28 checks         ``top_route_18``
+Release run (``--release``), top              SIGNOFF PASS, 29 checks         ``top_route_18``
+Setup at SS / TT / FF, partition              +0.043 / +0.081 / +0.096 ns     ``pair_route_11``
+Hold at SS / TT / FF, partition               +0.013 / +0.015 / +0.014 ns     ``pair_route_11``
+Setup at SS / TT / FF, top                    +0.076 / +0.214 / +0.275 ns     ``top_route_18``
+Hold at SS / TT / FF, top                     +0.033 / +0.024 / +0.014 ns     ``top_route_18``
+Flat timing, SS (setup / hold)                +0.062 / +0.029 ns              ``top_route_18``
+Flat timing, FF (setup / hold)                +0.277 / +0.007 ns              ``top_route_18``
+Port budgets, max and min side                184 of 184 bus copies within    ``top_route_18``
+                                              both at SS and FF
+Static IR drop, partition (1%)                0.43% VDD, 0.64% VSS            ``pair_route_11``
+Static IR drop, top (2%)                      1.00% VDD, 0.95% VSS            ``top_route_18``
+DRC (sampled windows) and LVS                 Pass at both levels             ``pair_route_11``,
+                                                                              ``top_route_18``
+DRC, flow's deck over every window            No rule beyond a stock block's  ``top_drc_02``
+Router violations, global route overflow      0 at both levels                ``pair_route_11``,
+                                                                              ``top_route_18``
+M7 reservation                                1,554 tracks clear              ``top_route_18``
+SLVT share                                    4.1% of 119,862 cells           ``top_route_18``
+Flat netlist against the RTL, ``scan_en`` 0   Equivalent                      ``make handoff``
 Scan shift, reset check, assertion cases      Pass                            ``make signoff``
-Mutants, partition / top                      28 of 30 / 28 of 30             ``pair_route_09``,
-                                                                              ``top_route_16``
+Mutants, partition / top                      28 of 30 / 28 of 30             ``pair_route_11``,
+                                                                              ``top_route_18``
 Load hit latency                              5 cycles                        bench
 Throughput, distinct banks                    300 per 100 cycles              bench
 8-element gather                              4 cycles                        bench
 ============================================  ==============================  ==================
 
-4. Open
-=======
+5. Known Limitations
+====================
 
-The items below stand open at release.
+No check fails at release. The limitations below are known.
 
-* Partition port budgets, min side (``signoff/pending``, key
-  ``flat_min_budgets``): at FF, 5 of 156 input bus copies of
-  ``top_route_16`` arrive earlier than their min budget, worst
-  ``fill_word`` into ``u_pair1`` at 62.5 ps against 85 ps, while flat hold
-  at those pins is +101 ps or more. The partition was closed against the
-  min budgets, so its hold margin at these inputs is 22.5 ps smaller than
-  it assumed; the chip sees no effect, since flat hold closes.
-* DRC of the flow's own deck over every window of the die (record
-  ``top_drc_01``): one rule beyond a stock block's, M4.S.2, with 24 markers
-  along the east edge of the mirrored write-back macro ``g_wb[1]``, where
-  the macro grid's V4 landing pad ends 32 nm from the router's wire into
-  the macro's pin (rule 40 nm). Sign-off's sampled deck passes at both
-  levels.
-* The flat block netlist of ``top_route_16`` was not decided against the
-  RTL with ``scan_en`` at 0 (``signoff/pending``, key
-  ``handoff_equivalence``): the check ended with no answer after 472 s,
-  and again after 2,771 s with both resets named. Sign-off's own
-  equivalence check passes at both levels.
+* The top's flow holds only the partitions' inputs to their min budgets;
+  the outputs' min budgets are checked by the boundary report alone, and
+  every output copy is within its budget by 6.8 ps at the least.
+* The least min budget margin is 4.4 ps (``fill_set`` into ``u_pair1`` at
+  FF). A later change of either level has little room there.
 * Three partition mutants survive with no test, with the reasons given in
   the record of ``pair_route_08``.
+* The window DRC judges rules whose reach exceeds its 2 um halo inside
+  each window only (record ``top_drc_01``, Section 4).
 * The repository keeps no tags, so the release is named by its commit.

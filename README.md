@@ -10,87 +10,98 @@ drain through a two-half write-back buffer. It is built in ASAP7 for
 bank-pair partition (`ilex_bank_pair`) around a spine of top logic
 (`ilex_l1d`), with 26 SRAM macros and about 92,000 cells.
 
-![Routed top level, run top_route_16](doc/figures/ilex_l1d_layout.png)
+![Routed top level, run top_route_18 (the same layout as top_route_17)](doc/figures/ilex_l1d_layout.png)
 
 Both levels **sign off**: the partition and the top each end a whole
 sign-off run with `SIGNOFF PASS`, recorded in `runs/signoff.csv`, and flat
 timing across both levels closes at SS and FF with every partition bus
-within its max budget. Both were built from a clean checkout by one
-`make signoff` at commit `a979167` (partition `pair_route_09`, top
-`top_route_16`), and both pass again with the release bars. Release 1.0 is
-declared at commit `a979167`, the commit of those layouts, with its state
-in the release notes ("Ilex-L1D Release Notes"). Three items stay open: at
-FF 5 of the 156 partition bus copies arrive up to 22.5 ps earlier than
-their min budget, while flat hold at those pins is +101 ps or more; the
-run of the flow's own DRC deck over every window of the die found one rule
-beyond a stock block's, M4.S.2, with 24 markers at the pins of the
-mirrored write-back macro; and `make handoff` could not decide the flat
-block netlist against the RTL. All three are listed in `signoff/pending`. The RTL is frozen at commit
-`e67d305`; assertions, the tag macro model and the bench have changed
-since, and none of these changes alters a synthesized netlist. The freeze
-netlist fixes the partition outline at 120.042 x 88.020 um and the die at
-298.244 x 186.570 um (55,643 um2, 1.6:1, 56 um spine), as the
-specification (Section 14.2.1) derives.
+copy within its max and its min budget. Both were built from a clean
+checkout by one `make signoff` at commit `35ccef1` (partition
+`pair_route_11`, top `top_route_18`), which repeats the clean build at
+`94b0c1d` (`pair_route_10`, `top_route_17`) with the same recorded
+figures and layout picture, and both pass again with the release bars. Release 1.1
+is declared at commit `35ccef1`, with its state in the release notes
+("Ilex-L1D Release Notes"); its hand-off views were built at `0e11ce2`,
+which changes only the run names that the hand-off target writes. The
+flow's own DRC deck over every window of the die finds no rule beyond a
+stock block's (`top_drc_02`), and the flat block netlist is proved equal
+to the RTL (`make handoff`). No item is open, so `signoff/pending` is gone. The RTL
+is frozen at commit `e67d305`; assertions, the tag macro model and the
+bench have changed since, and none of these changes alters a synthesized
+netlist. The freeze netlist fixes the partition outline at 120.042 x
+88.020 um and the die at 298.244 x 186.570 um (55,643 um2, 1.6:1, 56 um
+spine), as the specification (Section 14.2.1) derives.
 
 ## Targets and results
 
 Each figure names the run that made it (records in `runs/`, sign-off
-figures in `runs/signoff.csv`) and the commit of that run. Both runs are
-those of `make signoff` at `a979167`.
+figures in `runs/signoff.csv`) and the commit of that run. The sign-off
+runs are those of `make signoff` at `35ccef1`; `top_drc_02` and the
+hand-off ran on the layouts that it left.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 27 checks | pair_route_09 | met |
-| Sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 28 checks | top_route_16 | met |
-| Setup at SS / TT / FF, partition | slack >= 0 at 1.176 ns | +43 / +81 / +96 ps | pair_route_09 | met |
-| Hold at SS / TT / FF, partition | slack >= 0 | +13 / +15 / +14 ps | pair_route_09 | met |
-| Setup at SS / TT / FF, top (partitions by Liberty) | slack >= 0 | +79 / +210 / +277 ps | top_route_16 | met |
-| Hold at SS / TT / FF, top | slack >= 0 | +37 / +24 / +12 ps | top_route_16 | met |
-| Flat timing, setup and hold (own script) | slack >= 0 | SS +61.7 / +29.3 ps, FF +262.8 / +11.5 ps | top_route_16 | met |
-| Partition port budgets, max side (own script) | every bus copy within its budget | 156 of 156 at SS and FF; worst `evict_data` out of `u_pair3`, 4.6 ps to spare | top_route_16 | met |
-| Partition port budgets, min side (own script) | every bus copy within its budget | 156 of 156 at SS, 151 of 156 at FF; worst `fill_word` into `u_pair1`, 22.5 ps early | top_route_16 | open |
-| Port registers from the mean, partition / top | 5% of the period (58.8 ps) | 25.0 / 9.5 ps | pair_route_09, top_route_16 | met |
-| Clock slew at TT, partition / top | 60 ps | 56.9 / 35.2 ps | pair_route_09, top_route_16 | met |
-| Static IR drop, partition | 1% per rail | 0.43% VDD, 0.64% VSS | pair_route_09 | met |
-| Static IR drop, top, with the partitions' power | 2% per rail | 1.00% VDD, 0.95% VSS (each partition drawing 39.3 mW) | top_route_16 | met |
+| Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 27 checks | pair_route_11 | met |
+| Sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 28 checks | top_route_18 | met |
+| Setup at SS / TT / FF, partition | slack >= 0 at 1.176 ns | +43 / +81 / +96 ps | pair_route_11 | met |
+| Hold at SS / TT / FF, partition | slack >= 0 | +13 / +15 / +14 ps | pair_route_11 | met |
+| Setup at SS / TT / FF, top (partitions by Liberty) | slack >= 0 | +76 / +214 / +275 ps | top_route_18 | met |
+| Hold at SS / TT / FF, top | slack >= 0 | +33 / +24 / +14 ps | top_route_18 | met |
+| Flat timing, setup and hold (own script) | slack >= 0 | SS +61.7 / +29.3 ps, FF +277.0 / +7.2 ps | top_route_18 | met |
+| Partition port budgets, max side (own script) | every bus copy within its budget | 184 of 184 at SS and FF; worst `evict_data` out of `u_pair1` at SS, 69.5 ps to spare | top_route_18 | met |
+| Partition port budgets, min side (own script) | every bus copy within its budget | 184 of 184 at SS and FF; worst `fill_set` into `u_pair1` at FF, 4.4 ps to spare | top_route_18 | met |
+| Port registers from the mean, partition / top | 5% of the period (58.8 ps) | 25.0 / 10.8 ps | pair_route_11, top_route_18 | met |
+| Clock slew at TT, partition / top | 60 ps | 56.9 / 35.5 ps | pair_route_11, top_route_18 | met |
+| Static IR drop, partition | 1% per rail | 0.43% VDD, 0.64% VSS | pair_route_11 | met |
+| Static IR drop, top, with the partitions' power | 2% per rail | 1.00% VDD, 0.95% VSS (each partition drawing 39.3 mW) | top_route_18 | met |
 | Static IR drop, block | 3% per rail | 1.43% VDD, 1.59% VSS | sum of the two worst points | met |
 | Load hit latency | at most 5 cycles | 5 | bench `+test=workload` | met |
 | Throughput, distinct banks | at least 300 per 100 cycles | 300 (299 with fill responses competing) | bench `+test=workload` | met |
 | 8-element gather | at most 4 cycles | 4 | bench `+test=workload` | met |
-| Bench, RTL and gate level | every run passes | 12 of 12 runs; 96 of 96 gate-level runs at each level | pair_route_09, top_route_16 | met |
-| Coverage, partition / top | 90% of lines and branches | 100 / 98.1%; 99.8 / 98.5% | pair_route_09, top_route_16 | met |
-| Mutants, partition | 85% and 70% | 28 of 30, 19 of 20 | pair_route_09 | met |
-| Mutants, top | 85% and 70% | 28 of 30, 20 of 20 | top_route_16 | met |
-| Cells, partition / top / whole | about 20,000 / 18,000 / 98,000 planned | 16,572 / 26,005 / 92,293 synthesized; 20,735 / 38,721 placed | pair_route_09, top_route_16 | top above its estimate |
+| Bench, RTL and gate level | every run passes | 12 of 12 runs; 96 of 96 gate-level runs at each level | pair_route_11, top_route_18 | met |
+| Coverage, partition / top | 90% of lines and branches | 100 / 98.1%; 99.8 / 98.5% | pair_route_11, top_route_18 | met |
+| Mutants, partition | 85% and 70% | 28 of 30, 19 of 20 | pair_route_11 | met |
+| Mutants, top | 85% and 70% | 28 of 30, 20 of 20 | top_route_18 | met |
+| Cells, partition / top / whole | about 20,000 / 18,000 / 98,000 planned | 16,572 / 26,005 / 92,293 synthesized; 20,735 / 36,922 placed | pair_route_11, top_route_18 | top above its estimate |
 | Partition utilization at RTL freeze | 53% | 53.2% | CI floorplan check, e67d305 | met |
-| Die area (goal) | partition 10,567 um2, top 55,644 um2 | 10,566 / 55,643 um2 | pair_route_09, top_route_16 | met |
-| SLVT share | at most 35% | partition 0.3%, top 14.2%, whole block 4.7% of 121,661 cells | pair_route_09, top_route_16 | met |
+| Die area (goal) | partition 10,567 um2, top 55,644 um2 | 10,566 / 55,643 um2 | pair_route_11, top_route_18 | met |
+| SLVT share | at most 35% | partition 0.3%, top 12.6%, whole block 4.1% of 119,862 cells | pair_route_11, top_route_18 | met |
 | Scan chains | one domain, at most 600 flops | at most 562; every chain of both routed levels shifts, an opened chain fails alone | make signoff | met |
-| M7 reservation | one track in three free | 62,228 supply and 11,840 signal shapes clear of 1,554 reserved tracks | top_route_16 | met |
-| Global route of the top | no overflow before detailed routing | 0 edges over (1,140 in top_route_07) | top_route_16 | met |
-| Router violations | none | 0 at both levels | pair_route_09, top_route_16 | met |
-| DRC, partition / top (sign-off deck, sampled windows) | no class beyond a stock block's | pass / pass | pair_route_09, top_route_16 | met |
-| DRC, top, flow's deck over every window of the die (own script) | no class beyond a stock block's | every window read; 24 markers of one rule beyond a stock block's (M4.S.2, 32 nm against 40 nm, at the east pins of the mirrored write-back macro), 17,314 markers in 14 stock rules | top_drc_01 | open |
-| LVS, partition / top | pass | pass / pass | pair_route_09, top_route_16 | met |
-| Hold buffers, partition | fewer, by cause | 1,592 (4,056 in pair_route_02) | pair_route_09 | met |
-| Hand-off views | built from the closure layouts | 39 files from the closure layouts; the flat netlist against the RTL with `scan_en` at 0 not decided, so `make handoff` ends in error | make handoff | open |
-| Release runs (`--release`) | SIGNOFF PASS at both levels | partition SIGNOFF PASS (28 checks), top SIGNOFF PASS (29 checks), figures within 2% of the record; run side by side with the commands of `make release` | pair_route_09, top_route_16 | met |
+| M7 reservation | one track in three free | 62,228 supply and 11,499 signal shapes clear of 1,554 reserved tracks | top_route_18 | met |
+| Global route of the top | no overflow before detailed routing | 0 edges over (1,140 in top_route_07) | top_route_18 | met |
+| Router violations | none | 0 at both levels | pair_route_11, top_route_18 | met |
+| DRC, partition / top (sign-off deck, sampled windows) | no class beyond a stock block's | pass / pass | pair_route_11, top_route_18 | met |
+| DRC, top, flow's deck over every window of the die (own script) | no class beyond a stock block's | every window read; 16,609 markers in 14 stock rules, none beyond a stock block's (24 of M4.S.2 in top_drc_01) | top_drc_02 | met |
+| LVS, partition / top | pass | pass / pass | pair_route_11, top_route_18 | met |
+| Hold buffers, partition / top | fewer, by cause | 1,592 (4,056 in pair_route_02) / 4,653 (6,001 in top_route_16) | pair_route_11, top_route_18 | met |
+| Hand-off views | built from the closure layouts | 39 files; flat netlist against the RTL with `scan_en` at 0 proved equal in 272 s | make handoff at 0e11ce2 | met |
+| Release runs (`--release`) | SIGNOFF PASS at both levels | partition SIGNOFF PASS (28 checks), top SIGNOFF PASS (29 checks), 20 of 20 recorded figures each within the record's bars; `make release` in 3,236 s | pair_route_11, top_route_18 | met |
 
-## Closed and open
+## Closed items and known weaknesses
 
 Closed, with the run or check that shows it:
 
 * Both levels end a whole sign-off run with `SIGNOFF PASS`, built from a
-  clean checkout by one `make signoff` (113 minutes); the runs are
-  recorded in `runs/signoff.csv` (records `pair_route_09` and
-  `top_route_16`), and both pass again with the release bars (`make
+  clean checkout by one `make signoff` (68 minutes); the runs are
+  recorded in `runs/signoff.csv` (records `pair_route_11` and
+  `top_route_18`), and both pass again with the release bars (`make
   release`).
 * Port budgets, max side: every bus copy is within its budget at SS and
-  FF. The top's repair now aims 60 ps past zero and may take SLVT cells,
+  FF. The top's repair aims 60 ps past zero and may take SLVT cells,
   since the partition's views show its outputs up to 35 ps inside their
   budgets and the partition keeps 25 ps of each bus: a top closed at zero
   had taken up to 59 ps more than its budget on the miss channel
   (`top_route_15`). Flat setup at SS rose from +5.3 to +61.7 ps.
+* Port budgets, min side: every bus copy is within its budget at SS and
+  FF (5 input copies had been up to 22.5 ps early at FF in
+  `top_route_16`). The top's hold repair had stopped where the
+  partition's timing view passed, which lies below a pin's min budget by
+  the partition's own hold slack there. Each partition view session now
+  writes every input's hold slack, and the top's flow sets a min delay of
+  that slack on each partition input pin after the clock tree, so that
+  its hold repair brings every input to its min budget or later
+  (`top_route_17`; 109 more hold buffers than the control run without
+  it).
 * One table (`constraints/ilex_bank_pair_budgets.csv`) generates the
   partition's SDC budgets, the specification's table (Section 14.9) and the
   sign-off port entries, with min budgets from the top's earliest arrival.
@@ -103,9 +114,11 @@ Closed, with the run or check that shows it:
   straps over the partitions, M8 at twice the density); the drop by layer
   is in the run records `pair_route_03` and `top_route_08`.
 * DRC: the V7 enclosure fault at every M7 strap end (99 cuts at 4 nm in
-  `top_route_07`) is gone; the sign-off deck passes on the windows it
-  samples, and the flow's own deck has read every window of the die
-  (`top_drc_01`; one rule beyond a stock block's stands open, below).
+  `top_route_07`) is gone, and so is the M4 spacing fault at the pins of
+  the mirrored write-back macro (24 markers in `top_drc_01`), whose macro
+  grid now mirrors the unmirrored one's straps. The sign-off deck passes
+  on the windows it samples, and the flow's own deck over every window
+  of the die finds no rule beyond a stock block's (`top_drc_02`).
 * Gate-level runs pass from every start at both levels: the top's
   assertions go live only after two low reset edges, and each still fires
   on its bad case (`make assert-cases`).
@@ -115,44 +128,38 @@ Closed, with the run or check that shows it:
   routing (layer capacity by role, soft blockages over the channels, a
   full global route after the repairs). The top has a scripted ECO stage
   on its routed database, which gives the next faster flavour of a
-  footprint to setup misses and to drivers near their slew limit (13 cells
-  in `top_route_16`, after a hold buffer had reached 397 ps against
-  320 ps at SS). The `fill_last` ordering rule (design review M2) has an
-  assertion at the partition pins.
+  footprint to setup misses and to drivers near their slew limit (6 cells
+  in `top_route_18`). The `fill_last` ordering rule (design review M2)
+  has an assertion at the partition pins.
+* Hand-off: the flat block netlist is proved equal to the RTL with
+  `scan_en` at 0, both resets held for four cycles and registers without
+  a reset free after it (EQUIVALENT in 272 s); the same job without those
+  two settings had left the netlist of `top_route_16` undecided.
 
-Open, each with its figure:
+Weaknesses, each with its figure; none fails a check:
 
-* Partition port budgets, min side (`signoff/pending`, key
-  `flat_min_budgets`): at FF, 5 of 156 input bus copies arrive earlier than
-  their min budget, worst `fill_word` into `u_pair1` at 62.5 ps against
-  85 ps, while flat hold at those pins is +101 ps or more. The top's repair
-  times the partition pins by the partition's own hold checks, not by the
-  min budgets, and the min budgets, derived with 25 ps of margin from
-  `top_route_14`, moved by up to 50 ps with the new top. The boundary
-  report has given the min side since commit `f37c802`.
-* DRC of the flow's own deck over every window of the die (`signoff/pending`,
-  key `drc_windows`, record `top_drc_01`): one rule beyond a stock
-  block's, M4.S.2, with 24 markers in 12 pairs along the east edge of the
-  mirrored write-back macro `g_wb[1]`. There the macro grid's V4 landing
-  pad on M4 ends 32 nm from the router's M4 wire into the macro's pin
-  (rule 40 nm); the unmirrored macro shows none. Sign-off's
-  deck, which samples a fifth of the windows, did not reach them. The fix
-  belongs in the top's macro grid (straps kept off the pin edge of a
-  mirrored macro) and was not run.
-* Equivalence of the flat block netlist against the RTL with `scan_en` at
-  0 (`signoff/pending`, key `handoff_equivalence`): `make handoff` could
-  not decide it for `top_route_16` (exit 2 after 472 s, no relation found
-  between the registers, and again after 2,771 s with both resets named).
-  Sign-off's own equivalence check passes at both levels, and the flat
-  netlist of `top_route_15` had been proved equal in 141 s.
+* The top's flow holds only the partitions' inputs to their min budgets.
+  An output's min budget is held by the top's hold path after the pin,
+  which the flow does not raise by the partition's slack there; every
+  output copy is within its min budget by 6.8 ps at the least, which only
+  the boundary report checks.
+* The min delays come from the partition's hold slack at FF. At SS they
+  ask up to 31 ps more than the budget on a few `fill_data` bits; flat
+  hold at SS is +29.3 ps.
+* The partition's SS view session, whose inputs switch with no driving
+  cell, reads hold -17.7 ps on `fill_data` inputs; the partition's
+  sign-off run, with the driving cells of its constraints, passes hold at
+  +13 ps at SS.
+* The least min budget margin (4.4 ps, `fill_set` into `u_pair1` at FF)
+  is 10.6 ps below the flow's hold margin of 15 ps, since the flow times
+  the pin by the partition's view and the report by the flat netlist.
 * Three partition mutants survive with no test: a store ID bit that
   reaches no output, a clock-gate enable during the reset sweep, and the
   bank's wait for a draining victim, whose only effect is the timing of the
   next L2 read (arguments in the run record `pair_route_08`).
-* `make signoff` stopped twice before this pass, at the top's picture,
-  which lacked the SLVT cells' LEF, and at the top's electrical check
-  (record `top_route_16`); the pass that signed off ran from a clean
-  checkout in one go.
+* The window DRC judges rules whose reach exceeds its 2 um halo
+  (`ACTIVE.LUP.1`, `GATE.AUX.2`, `ACTIVE.AUX.3`) inside each window only
+  (record `top_drc_01`, Section 4).
 * No tag is made: the repository keeps none, and the release notes name
   the commit.
 
@@ -168,8 +175,9 @@ global placement, the equivalence check of the placed netlist against the
 RTL, the early sign-off runs of both levels, the project's floorplan and
 scan check with the bad inputs it must reject, the assertion bad cases
 (`make assert-cases`), each of which must fire its own assertion, and the
-window DRC case (`make drc-window-case`). It takes about 20 minutes.
-`.ci/run` installs what the checks use and calls it.
+window DRC case (`make drc-window-case`). It took 12 minutes (736 s) on
+a clean clone at `35ccef1`. `.ci/run` installs what the checks use and
+calls it.
 
 The design is rebuilt and signed off from a clean checkout by
 
@@ -179,16 +187,17 @@ which builds both levels from synthesis to GDS and views, runs the whole
 sign-off run of each level with `--record`, flat timing across both
 levels with the boundary report, the layout pictures, the SLVT share, the
 scan shift through every chain of both routed levels, the four-state reset
-check and the assertion cases. On this machine it took 113
-minutes (6,803 s) from a clean checkout, beside other runs. `make
+check and the assertion cases. On this machine it took 68
+minutes (4,100 s) from a clean checkout at `35ccef1`, beside the window
+DRC run and the hand-off build for its last 15 minutes. `make
 release` then runs both levels with the release bars, on the layouts and
 records that `make signoff` left, and `make handoff` builds the hand-off
 views (block GDS, LEF and Liberty per corner, netlists, SPEF, SDC, pin
 orders, budgets, flat timing and a checksum manifest) in about
-10 minutes. `make top-drc-windows` runs the flow's own DRC
-deck over every window of the top's GDS, seven windows at a time (3 h
-30 min here, beside the sign-off runs), and compares its rules with those that the sign-off
-run takes as a stock block's; `make top-drc` runs the same deck in one
+7 minutes, of which the equivalence of the flat netlist took 272 s. `make top-drc-windows` runs the flow's own DRC
+deck over every window of the top's GDS, seven windows at a time (7,152 s
+for `top_drc_02`, beside the release runs), and compares its rules with
+those that the sign-off run takes as a stock block's; `make top-drc` runs the same deck in one
 piece, which did not finish in 2 h 55 min. The flow targets are listed in
 `tools/README.rst`, which also gives the team tools, their versions and
 the step each one runs. `make model` runs the two Murphi models outside CI
@@ -210,7 +219,7 @@ Python 3 and GNU make.
 | `model/` | Murphi models of the L2 protocol and the bank pipeline |
 | `constraints/` | SDC by level, mode, clock and interface; the partition's port budget table |
 | `flow/` | Layout configuration and scripts of both levels, ECO stages included |
-| `signoff/` | Sign-off configurations, locked limits and the open items |
+| `signoff/` | Sign-off configurations and locked limits |
 | `designs/` | Design descriptions for sign-off |
 | `scripts/` | The project's own checks and reports: floorplan, scan shift, flat timing, budgets, hold buffers, drop by layer, pin orders, DRC rules and windows |
 | `doc/` | Specification, interface, design review, protocol models, integration notes, release notes, hand-off manifest |
