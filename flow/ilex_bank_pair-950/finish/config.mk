@@ -1,0 +1,13 @@
+# -----------------------------------------------------------------------------
+# config.mk : bank-pair settings from clock tree to GDS, 950 MHz grade
+# -----------------------------------------------------------------------------
+
+include flow/ilex_bank_pair/finish/config.mk
+
+# =============================================================================
+# Sources
+# =============================================================================
+
+export SDC_FILE        = constraints/ilex_bank_pair-950_flow.sdc
+export FLOW_SDC_FILE   = $(SDC_FILE)
+export PAIR_FINISH_SDC = constraints/ilex_bank_pair-950_flow.sdc
