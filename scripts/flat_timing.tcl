@@ -19,9 +19,15 @@ read_verilog $::env(FLAT_PAIR_NETLIST)
 read_verilog $::env(FLAT_TOP_NETLIST)
 link_design ilex_l1d
 
-set ::clock_tree_built 1
+# A placement has no clock tree yet: FLAT_IDEAL keeps its clocks ideal.
+set ideal [expr {[info exists ::env(FLAT_IDEAL)] && $::env(FLAT_IDEAL)}]
+if {!$ideal} {
+  set ::clock_tree_built 1
+}
 read_sdc $::env(FLAT_SDC)
-set_propagated_clock [all_clocks]
+if {!$ideal} {
+  set_propagated_clock [all_clocks]
+}
 
 if {$::env(FLAT_TOP_SPEF) ne ""} {
   read_spef $::env(FLAT_TOP_SPEF)
