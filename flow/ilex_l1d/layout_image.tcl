@@ -1,7 +1,8 @@
 # -----------------------------------------------------------------------------
-# layout_image.tcl : small picture of the routed top
+# layout_image.tcl : placement picture of the routed top
 # -----------------------------------------------------------------------------
 
+# Libraries and layout
 set platform $::env(FLOW_HOME)/platforms/asap7
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach flavour {R L SL} {
@@ -11,13 +12,23 @@ read_lef $platform/lef/fakeregfile_128x64.lef
 read_lef $::env(IMAGE_PAIR_LEF)
 read_def $::env(IMAGE_DEF)
 
-# Cells, macros and signal wires; the supply mesh is left out
-save_image -resolution 0.5 \
+# Placement only
+# Every net class is turned off, not just the wire shapes, because the port
+# and supply pin shapes follow the net visibility. Instance pins and
+# obstructions are off so that partitions and macros show as outlines, and the
+# detailed view is on because cells smaller than a pixel are otherwise skipped.
+save_image -resolution 0.36 \
+  -display_option {Nets/Signal false} \
+  -display_option {Nets/Clock false} \
   -display_option {Nets/Power false} \
   -display_option {Nets/Ground false} \
+  -display_option {Nets/Reset false} \
+  -display_option {{Nets/Tie off} false} \
+  -display_option {Nets/Scan false} \
+  -display_option {Nets/Analog false} \
   -display_option {{Instances/Physical/Fill cell} false} \
-  -display_option {Layers/M8 false} \
-  -display_option {Layers/M9 false} \
-  -display_option {Layers/V7 false} \
-  -display_option {Layers/V8 false} \
+  -display_option {Instances/Physical/Welltap false} \
+  -display_option {Misc/Instances/Pins false} \
+  -display_option {Misc/Instances/Blockages false} \
+  -display_option {{Misc/Detailed view} true} \
   $::env(IMAGE_PNG)
