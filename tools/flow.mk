@@ -12,10 +12,15 @@ SIGNOFF      ?= signoff
 
 PAIR_BUILD   := $(BUILD)/ilex_bank_pair
 PAIR_DESIGN  := designs/ilex_bank_pair.json
-PAIR_CONFIG  := flow/ilex_bank_pair/config.mk
+PAIR_CONFIG  := flow/ilex_bank_pair$(GRADE_SUFFIX)/config.mk
 PAIR_SOURCES  = $(shell python3 scripts/design_files.py $(PAIR_DESIGN) files)
-PAIR_SDC     := constraints/ilex_bank_pair_flow.sdc
-FLOW_MAKE     = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
+PAIR_SDC     := constraints/ilex_bank_pair$(GRADE_SUFFIX)_flow.sdc
+# A grade's constraints source the release's common file
+PAIR_SDC_FILES := $(wildcard constraints/ilex_bank_pair$(GRADE_SUFFIX)_*.sdc) \
+                  $(if $(GRADE_SUFFIX),constraints/ilex_bank_pair_common.sdc)
+PAIR_SIGNOFF ?= signoff/ilex_bank_pair$(GRADE_SUFFIX).toml
+FLOW_MAKE     = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) GRADE=$(GRADE)
+,            := ,
 PAIR_SYNTH   := $(PAIR_BUILD)/synth/ilex_bank_pair.v
 PAIR_RESULTS := $(PAIR_BUILD)/results/asap7/ilex_bank_pair/base
 PAIR_LOGS    := $(PAIR_BUILD)/logs/asap7/ilex_bank_pair/base
@@ -37,10 +42,10 @@ PAIR_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # ---------------------------------------------------------------- synthesis
 pair-synth: $(PAIR_SYNTH)
 
-$(PAIR_SYNTH): $(PAIR_DESIGN) $(PAIR_SOURCES) $(wildcard constraints/ilex_bank_pair_*.sdc) tools/synth_pair.tcl
+$(PAIR_SYNTH): $(PAIR_DESIGN) $(PAIR_SOURCES) $(PAIR_SDC_FILES) tools/synth_pair.tcl
 	rm -rf $(PAIR_BUILD)/synth
 	mkdir -p $(PAIR_BUILD)/synth
-	NUM_CORES=$(FLOW_THREADS) gatesyn tools/synth_pair.tcl $(PAIR_BUILD)/synth $(PAIR_SOURCES) \
+	NUM_CORES=$(FLOW_THREADS) PAIR_SDC=$(PAIR_SDC) gatesyn tools/synth_pair.tcl $(PAIR_BUILD)/synth $(PAIR_SOURCES) \
 	  > $(PAIR_BUILD)/synth/synth.log 2>&1 || (tail -40 $(PAIR_BUILD)/synth/synth.log; exit 1)
 	grep -E "FLOW-04[0-2]|PROOF-001" $(PAIR_BUILD)/synth/synth.log || true
 
@@ -57,7 +62,7 @@ $(PAIR_RESULTS)/1_2_yosys.v: $(PAIR_SYNTH)
 # Dates do not count: a fresh checkout dates every file alike.
 PAIR_FLOW_DIR := flow/ilex_bank_pair
 PAIR_STAGE_INPUTS := \
-  2_1_floorplan:$(PAIR_CONFIG),$(PAIR_FLOW_DIR)/pins.tcl,$(PAIR_FLOW_DIR)/scan_swap.tcl \
+  2_1_floorplan:$(PAIR_CONFIG),$(if $(GRADE_SUFFIX),$(PAIR_FLOW_DIR)/config.mk$(,))$(PAIR_FLOW_DIR)/pins.tcl,$(PAIR_FLOW_DIR)/scan_swap.tcl \
   2_2_floorplan_macro:$(PAIR_FLOW_DIR)/macros.tcl \
   2_4_floorplan_pdn:$(PAIR_FLOW_DIR)/pdn.tcl \
   3_1_place_gp_skip_io:$(PAIR_FLOW_DIR)/scan_stitch.tcl \
@@ -114,7 +119,7 @@ $(PAIR_PLACED) $(PAIR_RESULTS)/3_place.v:
 	$(FLOW_MAKE) pair-place
 
 pair-early: $(PAIR_PLACED)
-	$(SIGNOFF) run signoff/ilex_bank_pair.toml --early $(PAIR_PLACED)
+	$(SIGNOFF) run $(PAIR_SIGNOFF) --early $(PAIR_PLACED)
 
 pair-check: $(PAIR_PLACED)
 	CHECK_DEF=$(PAIR_PLACED) CHECK_CONFIG=$(PAIR_CONFIG) \

@@ -7,13 +7,13 @@
 # stage leaves its database; one flow run at a time on FLOW_THREADS threads.
 
 FULL_BUILD   := $(BUILD)/ilex_bank_pair_full
-FULL_CONFIG  := flow/ilex_bank_pair/finish/config.mk
+FULL_CONFIG  := flow/ilex_bank_pair$(GRADE_SUFFIX)/finish/config.mk
 FULL_DIR     := flow/ilex_bank_pair/finish
 FULL_RESULTS := $(FULL_BUILD)/results/asap7/ilex_bank_pair/full
 FULL_LOGS    := $(FULL_BUILD)/logs/asap7/ilex_bank_pair/full
 FULL_REPORTS := $(FULL_BUILD)/reports/asap7/ilex_bank_pair/full
 FULL_VIEWS   ?= $(BUILD)/ilex_bank_pair_views
-FULL_SDC     := constraints/ilex_bank_pair_func.sdc
+FULL_SDC     := constraints/ilex_bank_pair$(GRADE_SUFFIX)_func.sdc
 
 FULL_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(FULL_CONFIG) WORK_HOME=$(FULL_BUILD) FLOW_VARIANT=full \
@@ -42,7 +42,7 @@ $(FULL_RESULTS)/3_place.odb: $(FULL_FROM)/3_place.def
 # make to rebuild placement in this folder.
 pair-full-cts: $(FULL_RESULTS)/4_cts.odb
 
-$(FULL_RESULTS)/4_cts.odb: $(FULL_RESULTS)/3_place.odb $(FULL_CONFIG) $(FULL_DIR)/pre_cts.tcl $(FULL_DIR)/post_cts.tcl
+$(FULL_RESULTS)/4_cts.odb: $(FULL_RESULTS)/3_place.odb $(FULL_CONFIG) $(FULL_DIR)/config.mk $(FULL_DIR)/pre_cts.tcl $(FULL_DIR)/post_cts.tcl
 	$(FULL_ORFS) do-cts
 
 pair-full-grt: $(FULL_RESULTS)/5_1_grt.odb
@@ -96,12 +96,12 @@ pair-full-clock: $(FULL_RESULTS)/6_final.def
 # LEF and one Liberty a corner, each corner in a laypnr session of its own,
 # from constraints without set_driving_cell. The kit has one set of
 # extraction rules, so the one SPEF serves every corner.
-FULL_VIEW_SDC := $(FULL_VIEWS)/sdc/ilex_bank_pair_func.sdc
+FULL_VIEW_SDC := $(FULL_VIEWS)/sdc/ilex_bank_pair$(GRADE_SUFFIX)_func.sdc
 
-$(FULL_VIEW_SDC): $(wildcard constraints/ilex_bank_pair_*.sdc)
+$(FULL_VIEW_SDC): $(PAIR_SDC_FILES)
 	rm -rf $(FULL_VIEWS)/sdc
 	mkdir -p $(FULL_VIEWS)/sdc
-	for file in constraints/ilex_bank_pair_*.sdc; do \
+	for file in $(PAIR_SDC_FILES); do \
 	  sed -e '/set_driving_cell/d' -e 's|constraints/|$(FULL_VIEWS)/sdc/|' $$file \
 	    > $(FULL_VIEWS)/sdc/$$(basename $$file); \
 	done
@@ -136,4 +136,4 @@ pair-full-image: $(FULL_RESULTS)/6_final.def
 # writes its figures to the run table.
 SIGNOFF_FLAGS ?=
 pair-full-signoff: $(FULL_RESULTS)/6_final.gds
-	$(SIGNOFF) run signoff/ilex_bank_pair.toml -j $(FLOW_THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/ilex_bank_pair_full
+	$(SIGNOFF) run $(PAIR_SIGNOFF) -j $(FLOW_THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/ilex_bank_pair_full

@@ -9,8 +9,11 @@ TOP_THREADS  ?= 4
 MISS_ENTRIES ?= 24
 
 TOP_BUILD    := $(BUILD)/ilex_l1d
-TOP_CONFIG   := flow/ilex_l1d/config.mk
-TOP_SDC      := constraints/ilex_l1d_flow.sdc
+TOP_CONFIG   := flow/ilex_l1d$(GRADE_SUFFIX)/config.mk
+TOP_SDC      := constraints/ilex_l1d$(GRADE_SUFFIX)_flow.sdc
+TOP_SDC_FILES := $(wildcard constraints/ilex_l1d$(GRADE_SUFFIX)_*.sdc) \
+                 $(if $(GRADE_SUFFIX),constraints/ilex_l1d_common.sdc)
+TOP_SIGNOFF  ?= signoff/ilex_l1d$(GRADE_SUFFIX).toml
 TOP_RESULTS  := $(TOP_BUILD)/results/asap7/ilex_l1d/base
 TOP_LOGS     := $(TOP_BUILD)/logs/asap7/ilex_l1d/base
 TOP_SYNTH    := $(TOP_BUILD)/synth/ilex_l1d.v
@@ -42,7 +45,7 @@ TOP_SYNTH_SOURCES = $(filter-out rtl/macros/%,$(TOP_SOURCES))
 # without set_driving_cell: the model would count the driver into every arc.
 PAIR_VIEW_DB  ?= $(PAIR_RESULTS)/3_place.odb
 PAIR_VIEW_LEF := $(OWN_VIEWS)/ilex_bank_pair.lef
-PAIR_VIEW_SDC := $(OWN_VIEWS)/sdc/ilex_bank_pair_func.sdc
+PAIR_VIEW_SDC := $(OWN_VIEWS)/sdc/ilex_bank_pair$(GRADE_SUFFIX)_func.sdc
 PAIR_VIEW_LIB := $(OWN_VIEWS)/ilex_bank_pair_slow.lib
 
 ASAP7_LIBS   := $(FLOW_HOME)/platforms/asap7/lib/NLDM
@@ -59,10 +62,10 @@ VIEW_LIBS_fast     = $(strip $(call view_libs,FF))
 
 pair-abstract: $(PAIR_VIEW_LIB)
 
-$(PAIR_VIEW_SDC): $(wildcard constraints/ilex_bank_pair_*.sdc)
+$(PAIR_VIEW_SDC): $(PAIR_SDC_FILES)
 	rm -rf $(OWN_VIEWS)/sdc
 	mkdir -p $(OWN_VIEWS)/sdc
-	for file in constraints/ilex_bank_pair_*.sdc; do \
+	for file in $(PAIR_SDC_FILES); do \
 	  sed -e '/set_driving_cell/d' -e 's|constraints/|$(OWN_VIEWS)/sdc/|' $$file \
 	    > $(OWN_VIEWS)/sdc/$$(basename $$file); \
 	done
@@ -140,7 +143,7 @@ endef
 
 top-synth: $(TOP_SYNTH)
 
-$(TOP_SYNTH): $(TOP_SYNTH_SOURCES) $(wildcard constraints/ilex_l1d_*.sdc) $(TOP_VIEWS)/ilex_bank_pair_slow.lib tools/flow_top.mk
+$(TOP_SYNTH): $(TOP_SYNTH_SOURCES) $(TOP_SDC_FILES) $(TOP_VIEWS)/ilex_bank_pair_slow.lib tools/flow_top.mk
 	$(call synth_top,$(TOP_BUILD)/synth)
 
 # Cell counts over the miss tracker's range, for sizing the top
@@ -246,10 +249,10 @@ top-flat: $(FLAT_TOP_NETLIST) $(FLAT_TOP_SPEF) $(FLAT_PAIR_NETLIST) $(FLAT_PAIR_
 	mkdir -p $(FLAT_DIR)
 	for corner in slow fast; do \
 	  libs="$(FLAT_LIBS_slow)"; [ $$corner = fast ] && libs="$(FLAT_LIBS_fast)"; \
-	  FLAT_CORNER=$$corner FLAT_LIBS="$$libs" FLAT_SDC=constraints/ilex_l1d_func.sdc \
+	  FLAT_CORNER=$$corner FLAT_LIBS="$$libs" FLAT_SDC=constraints/ilex_l1d$(GRADE_SUFFIX)_func.sdc \
 	  FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) \
 	  FLAT_PAIR_NETLIST=$(FLAT_PAIR_NETLIST) FLAT_PAIR_SPEF=$(FLAT_PAIR_SPEF) \
-	  FLAT_BUDGETS=signoff/ilex_bank_pair.toml FLAT_REPORT=$(FLAT_DIR)/boundary_$$corner.txt \
+	  FLAT_BUDGETS=$(PAIR_SIGNOFF) FLAT_REPORT=$(FLAT_DIR)/boundary_$$corner.txt \
 	    $(LAYOUT_EXE) -threads $(TOP_THREADS) -no_init -exit scripts/flat_timing.tcl \
 	    > $(FLAT_DIR)/flat_$$corner.log 2>&1 || { tail -20 $(FLAT_DIR)/flat_$$corner.log; exit 1; }; \
 	  grep "^FLAT" $(FLAT_DIR)/flat_$$corner.log; \
@@ -258,7 +261,7 @@ top-flat: $(FLAT_TOP_NETLIST) $(FLAT_TOP_SPEF) $(FLAT_PAIR_NETLIST) $(FLAT_PAIR_
 # ---------------------------------------------------------------- checks
 
 top-early: $(TOP_PLACED)
-	$(SIGNOFF) run signoff/ilex_l1d.toml --early $(TOP_PLACED)
+	$(SIGNOFF) run $(TOP_SIGNOFF) --early $(TOP_PLACED)
 
 # ---------------------------------------------------------------- Vt mix
 # SLVT share of the top alone and of the whole block (the top and four

@@ -43,7 +43,12 @@ set_keep_registers
 
 read_rtl -top ilex_bank_pair {*}$sources
 link_design ilex_bank_pair
-read_sdc -read_dir /opt/signoff constraints/ilex_bank_pair_flow.sdc
+# PAIR_SDC names a speed grade's constraints; the release's by default
+set sdc_file constraints/ilex_bank_pair_flow.sdc
+if {[info exists ::env(PAIR_SDC)]} {
+  set sdc_file $::env(PAIR_SDC)
+}
+read_sdc -read_dir /opt/signoff $sdc_file
 
 # =============================================================================
 # Build
