@@ -2,9 +2,18 @@
 # Makefile : Ilex-L1D checks, flow and hand-off views
 # ==========================================================================
 
+# GRADE=950 builds the 950 MHz speed grade in a build folder of its own,
+# from the grade's constraints and configurations. Without it, the release.
+GRADE   ?=
+ifneq ($(GRADE),)
+  GRADE_SUFFIX := -$(GRADE)
+  BUILD ?= build/$(GRADE)
+endif
 BUILD   ?= build
 PAIR    := ilex_bank_pair
 TOP     := ilex_l1d
+PAIR_SIGNOFF := signoff/$(PAIR)$(GRADE_SUFFIX).toml
+TOP_SIGNOFF  := signoff/$(TOP)$(GRADE_SUFFIX).toml
 SIGNOFF ?= signoff
 FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 FUNCTION_CORES  ?= 4
@@ -62,7 +71,7 @@ signoff:
 	$(MAKE) --no-print-directory -j1 pair-full-signoff SIGNOFF_FLAGS="$(RELEASE_FLAGS)" || echo $(PAIR) >> $(BUILD)/signoff_failed
 	$(MAKE) --no-print-directory -j1 top-synth top-place top-place-check top-cts top-route top-finish
 	$(MAKE) --no-print-directory -j1 top-flat top-image top-vt
-	$(SIGNOFF) run signoff/$(TOP).toml -j 8 $(RELEASE_FLAGS) --out $(BUILD)/signoff/$(TOP) || echo $(TOP) >> $(BUILD)/signoff_failed
+	$(SIGNOFF) run $(TOP_SIGNOFF) -j 8 $(RELEASE_FLAGS) --out $(BUILD)/signoff/$(TOP) || echo $(TOP) >> $(BUILD)/signoff_failed
 	$(MAKE) --no-print-directory -j1 scan-shift sim-reset assert-cases
 	@if [ -f $(BUILD)/signoff_failed ]; then echo "not signed off: $$(cat $(BUILD)/signoff_failed)"; exit 1; fi
 
@@ -102,5 +111,5 @@ drc-window-case:
 # Both levels with the release bars, on the layouts and records that make
 # signoff left
 release:
-	$(SIGNOFF) run signoff/$(PAIR).toml -j 8 --release --out $(BUILD)/signoff/$(PAIR)_release
-	$(SIGNOFF) run signoff/$(TOP).toml -j 8 --release --out $(BUILD)/signoff/$(TOP)_release
+	$(SIGNOFF) run $(PAIR_SIGNOFF) -j 8 --release --out $(BUILD)/signoff/$(PAIR)_release
+	$(SIGNOFF) run $(TOP_SIGNOFF) -j 8 --release --out $(BUILD)/signoff/$(TOP)_release
