@@ -8,3 +8,10 @@ include flow/ilex_l1d/config.mk
 
 export SDC_FILE     = $(PROJECT_ROOT)/constraints/ilex_l1d-950_flow.sdc
 export TOP_FLOW_SDC = $(PROJECT_ROOT)/constraints/ilex_l1d-950_flow.sdc
+
+# ---- Clock tree --------------------------------------------------------------
+
+# The top's own chains are stitched again by clock leaf once the tree
+# stands, since hops between clock-gate subtrees took most of the scan
+# shift hold buffers (top950_route_01).
+export ILEX_SCAN_LEAVES = 1

@@ -86,6 +86,14 @@ set_propagated_clock [all_clocks]
 source $::env(TOP_FLOW_DIR)/min_budgets.tcl
 estimate_parasitics -placement
 
+# ---- Scan chains by clock leaf -----------------------------------------------
+
+# The speed grade's flow sets ILEX_SCAN_LEAVES; the release keeps its chains.
+if {[info exists ::env(ILEX_SCAN_LEAVES)] && $::env(ILEX_SCAN_LEAVES)} {
+  source $::env(TOP_FLOW_DIR)/scan_leaves.tcl
+  estimate_parasitics -placement
+}
+
 # ---- Repair ------------------------------------------------------------------
 
 repair_timing_helper
