@@ -84,6 +84,11 @@ ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flip-flops are swapped in after the floorplan and chained after the first global placement"
 
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "the top's own chains, taken leaf by leaf after the clock tree, pass a lockup latch where they move to a later clock leaf"
+
 # =============================================================================
 # Resets
 # =============================================================================

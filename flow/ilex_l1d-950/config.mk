@@ -15,3 +15,8 @@ export TOP_FLOW_SDC = $(PROJECT_ROOT)/constraints/ilex_l1d-950_flow.sdc
 # stands, since hops between clock-gate subtrees took most of the scan
 # shift hold buffers (top950_route_01).
 export ILEX_SCAN_LEAVES = 1
+
+# The partitions' outputs are held to their min budgets too, from the
+# output hold slacks that the grade's view sessions write
+export ILEX_PAIR_OUTPUT_HOLD = $(PAIR_VIEWS)/ilex_bank_pair_fast_output_hold.csv
+export ILEX_HOLD_GAP_PS      = 0

@@ -14,44 +14,62 @@
 # 31 ps smaller on a few fill_data bits, so there the same delay asks that
 # much more than the budget. The exceptions stay in the flow's constraints;
 # sign-off reads the project's own.
-set hold_csv $::env(ILEX_PAIR_HOLD)
-if {![file exists $hold_csv]} {
-  utl::error FLW 990 "no input hold slacks of the partition in $hold_csv: write its views first"
-}
-set pair_hold {}
-set file [open $hold_csv]
-foreach line [split [read $file] \n] {
-  if {$line eq "" || [string index $line 0] eq "#" || [string match port,* $line]} {
-    continue
+proc read_hold_slacks {hold_csv} {
+  if {![file exists $hold_csv]} {
+    utl::error FLW 990 "no hold slacks of the partition in $hold_csv: write its views first"
   }
-  lassign [split $line ,] port slack
-  if {![string is double -strict $slack]} {
-    utl::error FLW 991 "unreadable line in $hold_csv: $line"
+  set slacks {}
+  set file [open $hold_csv]
+  foreach line [split [read $file] \n] {
+    if {$line eq "" || [string index $line 0] eq "#" || [string match port,* $line]} {
+      continue
+    }
+    lassign [split $line ,] port slack
+    if {![string is double -strict $slack]} {
+      utl::error FLW 991 "unreadable line in $hold_csv: $line"
+    }
+    dict set slacks $port $slack
   }
-  dict set pair_hold $port $slack
+  close $file
+  if {[dict size $slacks] < 100} {
+    utl::error FLW 992 "only [dict size $slacks] ports in $hold_csv"
+  }
+  return $slacks
 }
-close $file
-if {[dict size $pair_hold] < 100} {
-  utl::error FLW 992 "only [dict size $pair_hold] ports in $hold_csv"
+set pair_hold [read_hold_slacks $::env(ILEX_PAIR_HOLD)]
+
+# The speed grade also holds the partitions' outputs: a min delay of each
+# output's own hold slack on the paths through its pin. ILEX_HOLD_GAP_PS
+# adds the measured gap between the view and the flat netlist to both.
+set output_hold {}
+if {[info exists ::env(ILEX_PAIR_OUTPUT_HOLD)] && $::env(ILEX_PAIR_OUTPUT_HOLD) ne ""} {
+  set output_hold [read_hold_slacks $::env(ILEX_PAIR_OUTPUT_HOLD)]
 }
+set gap [expr {[info exists ::env(ILEX_HOLD_GAP_PS)] ? $::env(ILEX_HOLD_GAP_PS) : 0}]
 
 # Pins of every copy, grouped by their min delay in whole ps, rounded down
 set groups {}
+set output_groups {}
 set pins 0
+set output_pins 0
 set copies 0
 foreach inst [get_cells -filter "ref_name == ilex_bank_pair"] {
   incr copies
   foreach pin [get_pins -of_objects $inst] {
     set port [get_property $pin name]
-    if {![dict exists $pair_hold $port]} {
-      continue
+    if {[dict exists $pair_hold $port]} {
+      set delay [expr {int(floor([dict get $pair_hold $port] + $gap))}]
+      if {$delay > 0} {
+        dict lappend groups $delay $pin
+        incr pins
+      }
+    } elseif {[dict exists $output_hold $port]} {
+      set delay [expr {int(floor([dict get $output_hold $port] + $gap))}]
+      if {$delay > 0} {
+        dict lappend output_groups $delay $pin
+        incr output_pins
+      }
     }
-    set delay [expr {int(floor([dict get $pair_hold $port]))}]
-    if {$delay <= 0} {
-      continue
-    }
-    dict lappend groups $delay $pin
-    incr pins
   }
 }
 if {$copies != 4} {
@@ -60,4 +78,10 @@ if {$copies != 4} {
 dict for {delay group} $groups {
   set_min_delay $delay -to $group
 }
+dict for {delay group} $output_groups {
+  set_min_delay $delay -through $group
+}
 utl::info FLW 994 "min budgets: $pins input pins of $copies partition copies get a min delay of their partition's hold slack ([dict size $groups] values)"
+if {[dict size $output_hold]} {
+  utl::info FLW 995 "min budgets: $output_pins output pins get a min delay of their hold slack, gap $gap ps ([dict size $output_groups] values)"
+}
