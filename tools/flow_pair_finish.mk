@@ -98,6 +98,10 @@ pair-full-clock: $(FULL_RESULTS)/6_final.def
 # extraction rules, so the one SPEF serves every corner.
 FULL_VIEW_SDC := $(FULL_VIEWS)/sdc/ilex_bank_pair$(GRADE_SUFFIX)_func.sdc
 
+# The driver behind which the input hold slacks are read, where a grade sets
+# one; the release reads them at an ideal edge
+PAIR_VIEW_BUDGET_DRIVER ?=
+
 $(FULL_VIEW_SDC): $(PAIR_SDC_FILES)
 	rm -rf $(FULL_VIEWS)/sdc
 	mkdir -p $(FULL_VIEWS)/sdc
@@ -110,6 +114,7 @@ $(FULL_VIEW_SDC): $(PAIR_SDC_FILES)
 define full_view
 	@VIEW_DB=$(FULL_RESULTS)/6_final.odb VIEW_SPEF=$(FULL_RESULTS)/6_final.spef \
 	VIEW_SDC=$(FULL_VIEW_SDC) VIEW_CORNER=$(1) VIEW_DIR=$(FULL_VIEWS) VIEW_LIBS="$(VIEW_LIBS_$(1))" \
+	VIEW_BUDGET_DRIVER=$(PAIR_VIEW_BUDGET_DRIVER) \
 	  $(LAYOUT_EXE) -threads $(FLOW_THREADS) -no_init -exit $(FULL_DIR)/views.tcl \
 	  > $(FULL_VIEWS)/views_$(1).log 2>&1 || { tail -30 $(FULL_VIEWS)/views_$(1).log; exit 1; }
 
