@@ -8,6 +8,7 @@ GRADE   ?=
 ifneq ($(GRADE),)
   GRADE_SUFFIX := -$(GRADE)
   BUILD ?= build/$(GRADE)
+  PAIR_VIEW_BUDGET_DRIVER := BUFx2_ASAP7_75t_R
 endif
 BUILD   ?= build
 PAIR    := ilex_bank_pair
