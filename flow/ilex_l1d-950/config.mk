@@ -19,4 +19,8 @@ export ILEX_SCAN_LEAVES = 1
 # The partitions' outputs are held to their min budgets too, from the
 # output hold slacks that the grade's view sessions write
 export ILEX_PAIR_OUTPUT_HOLD = $(PAIR_VIEWS)/ilex_bank_pair_fast_output_hold.csv
-export ILEX_HOLD_GAP_PS      = 0
+# Gaps between the flow's view and the flat report, from top950_route_04 at
+# FF: inputs came out up to 20 ps short of the flow's 15 ps margin, and
+# outputs at least 22 ps past it
+export ILEX_HOLD_GAP_PS        = 20
+export ILEX_OUTPUT_HOLD_GAP_PS = -20

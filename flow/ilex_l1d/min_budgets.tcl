@@ -39,13 +39,16 @@ proc read_hold_slacks {hold_csv} {
 set pair_hold [read_hold_slacks $::env(ILEX_PAIR_HOLD)]
 
 # The speed grade also holds the partitions' outputs: a min delay of each
-# output's own hold slack on the paths through its pin. ILEX_HOLD_GAP_PS
-# adds the measured gap between the view and the flat netlist to both.
+# output's own hold slack on the paths through its pin. ILEX_HOLD_GAP_PS and
+# ILEX_OUTPUT_HOLD_GAP_PS add the gap measured between the flow's view and
+# the flat netlist, inputs and outputs apart, since the flat report put the
+# inputs short of the flow's margin and the outputs far past it.
 set output_hold {}
 if {[info exists ::env(ILEX_PAIR_OUTPUT_HOLD)] && $::env(ILEX_PAIR_OUTPUT_HOLD) ne ""} {
   set output_hold [read_hold_slacks $::env(ILEX_PAIR_OUTPUT_HOLD)]
 }
 set gap [expr {[info exists ::env(ILEX_HOLD_GAP_PS)] ? $::env(ILEX_HOLD_GAP_PS) : 0}]
+set output_gap [expr {[info exists ::env(ILEX_OUTPUT_HOLD_GAP_PS)] ? $::env(ILEX_OUTPUT_HOLD_GAP_PS) : $gap}]
 
 # Pins of every copy, grouped by their min delay in whole ps, rounded down
 set groups {}
@@ -64,7 +67,7 @@ foreach inst [get_cells -filter "ref_name == ilex_bank_pair"] {
         incr pins
       }
     } elseif {[dict exists $output_hold $port]} {
-      set delay [expr {int(floor([dict get $output_hold $port] + $gap))}]
+      set delay [expr {int(floor([dict get $output_hold $port] + $output_gap))}]
       if {$delay > 0} {
         dict lappend output_groups $delay $pin
         incr output_pins
@@ -83,5 +86,5 @@ dict for {delay group} $output_groups {
 }
 utl::info FLW 994 "min budgets: $pins input pins of $copies partition copies get a min delay of their partition's hold slack ([dict size $groups] values)"
 if {[dict size $output_hold]} {
-  utl::info FLW 995 "min budgets: $output_pins output pins get a min delay of their hold slack, gap $gap ps ([dict size $output_groups] values)"
+  utl::info FLW 995 "min budgets: $output_pins output pins get a min delay of their hold slack, gaps $gap ps in and $output_gap ps out ([dict size $output_groups] values)"
 }
