@@ -10,3 +10,12 @@ include flow/ilex_bank_pair/config.mk
 
 export SDC_FILE      = constraints/ilex_bank_pair-950_flow.sdc
 export FLOW_SDC_FILE = $(SDC_FILE)
+
+# =============================================================================
+# Repair
+# =============================================================================
+
+# Repair aims 20 ps past zero. A new layout moves the partition's own share
+# of an input bus by up to 27 ps, and a closure on the budgets derived after
+# the first closure met setup by 0.3 ps on miss_take (pair950_route_04).
+export SETUP_SLACK_MARGIN = 20

@@ -36,7 +36,20 @@ proc read_hold_slacks {hold_csv} {
   }
   return $slacks
 }
-set pair_hold [read_hold_slacks $::env(ILEX_PAIR_HOLD)]
+# Several files, one a corner, give each port the largest of its slacks,
+# since a min delay holds at every corner
+proc read_corner_slacks {files} {
+  set slacks {}
+  foreach hold_csv $files {
+    dict for {port slack} [read_hold_slacks $hold_csv] {
+      if {![dict exists $slacks $port] || $slack > [dict get $slacks $port]} {
+        dict set slacks $port $slack
+      }
+    }
+  }
+  return $slacks
+}
+set pair_hold [read_corner_slacks $::env(ILEX_PAIR_HOLD)]
 
 # The speed grade also holds the partitions' outputs: a min delay of each
 # output's own hold slack on the paths through its pin. ILEX_HOLD_GAP_PS and
@@ -45,7 +58,7 @@ set pair_hold [read_hold_slacks $::env(ILEX_PAIR_HOLD)]
 # inputs short of the flow's margin and the outputs far past it.
 set output_hold {}
 if {[info exists ::env(ILEX_PAIR_OUTPUT_HOLD)] && $::env(ILEX_PAIR_OUTPUT_HOLD) ne ""} {
-  set output_hold [read_hold_slacks $::env(ILEX_PAIR_OUTPUT_HOLD)]
+  set output_hold [read_corner_slacks $::env(ILEX_PAIR_OUTPUT_HOLD)]
 }
 set gap [expr {[info exists ::env(ILEX_HOLD_GAP_PS)] ? $::env(ILEX_HOLD_GAP_PS) : 0}]
 set output_gap [expr {[info exists ::env(ILEX_OUTPUT_HOLD_GAP_PS)] ? $::env(ILEX_OUTPUT_HOLD_GAP_PS) : $gap}]
@@ -83,6 +96,42 @@ dict for {delay group} $groups {
 }
 dict for {delay group} $output_groups {
   set_min_delay $delay -through $group
+}
+
+# The speed grade also holds the max budgets. The view gives the top the
+# partition's real times, which lie ahead of the max budget by the
+# partition's own setup slack at the pin, and the top's repair took that
+# slack for itself (evict_data out of u_pair3, 34 ps over its budget in
+# top950_route_06). A max delay of the period less that slack sets the
+# top's setup check at each pin to the budget.
+if {[info exists ::env(ILEX_PAIR_SETUP)] && $::env(ILEX_PAIR_SETUP) ne ""} {
+  set pair_setup [read_hold_slacks $::env(ILEX_PAIR_SETUP)]
+  set period [get_property [get_clocks clk] period]
+  set setup_groups {}
+  set setup_pins 0
+  foreach inst [get_cells -filter "ref_name == ilex_bank_pair"] {
+    foreach pin [get_pins -of_objects $inst] {
+      set port [get_property $pin name]
+      if {![dict exists $pair_setup $port]} {
+        continue
+      }
+      set slack [expr {int(floor([dict get $pair_setup $port]))}]
+      if {$slack <= 0} {
+        continue
+      }
+      dict lappend setup_groups [list [get_property $pin direction] [expr {$period - $slack}]] $pin
+      incr setup_pins
+    }
+  }
+  dict for {key group} $setup_groups {
+    lassign $key direction delay
+    if {$direction eq "input"} {
+      set_max_delay $delay -to $group
+    } else {
+      set_max_delay $delay -through $group
+    }
+  }
+  utl::info FLW 996 "max budgets: $setup_pins partition pins get a max delay of the period less their setup slack ([dict size $setup_groups] values)"
 }
 utl::info FLW 994 "min budgets: $pins input pins of $copies partition copies get a min delay of their partition's hold slack ([dict size $groups] values)"
 if {[dict size $output_hold]} {

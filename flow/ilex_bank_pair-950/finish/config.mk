@@ -11,3 +11,10 @@ include flow/ilex_bank_pair/finish/config.mk
 export SDC_FILE        = constraints/ilex_bank_pair-950_flow.sdc
 export FLOW_SDC_FILE   = $(SDC_FILE)
 export PAIR_FINISH_SDC = constraints/ilex_bank_pair-950_flow.sdc
+
+# =============================================================================
+# Repair
+# =============================================================================
+
+# As at placement: repair aims 20 ps past zero (pair950_route_04).
+export SETUP_SLACK_MARGIN = 20
