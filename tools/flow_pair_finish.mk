@@ -132,7 +132,7 @@ pair-full-image: $(FULL_RESULTS)/6_final.def
 	mkdir -p doc/figures
 	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(FULL_RESULTS)/6_final.def \
 	IMAGE_LEFS="$(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef $(wildcard $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_*_1x_220121a.lef) $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef $(FLOW_HOME)/platforms/asap7/lef/fakeram7_64x28.lef" \
-	IMAGE_PNG=doc/figures/ilex_bank_pair_layout.png \
+	IMAGE_PNG=doc/figures/ilex_bank_pair$(GRADE_SUFFIX)_layout.png \
 	  openroad -no_init -no_splash -exit $(FULL_DIR)/layout_image.tcl > $(FULL_BUILD)/image.log 2>&1 \
 	  || { tail -20 $(FULL_BUILD)/image.log; exit 1; }
 

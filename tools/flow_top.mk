@@ -227,7 +227,7 @@ top-clean-layout:
 top-image: $(TOP_RESULTS)/6_final.def
 	mkdir -p doc/figures
 	QT_QPA_PLATFORM=offscreen IMAGE_PAIR_LEF=$(TOP_VIEWS)/ilex_bank_pair.lef IMAGE_DEF=$(TOP_RESULTS)/6_final.def \
-	IMAGE_PNG=doc/figures/ilex_l1d_layout.png \
+	IMAGE_PNG=doc/figures/ilex_l1d$(GRADE_SUFFIX)_layout.png \
 	  openroad -no_init -no_splash -exit flow/ilex_l1d/layout_image.tcl > $(TOP_BUILD)/image.log 2>&1 \
 	  || { tail -20 $(TOP_BUILD)/image.log; exit 1; }
 
@@ -306,3 +306,15 @@ top-drc-cases:
 	  > $(TOP_BUILD)/drc_names.txt
 	grep -Eq '^DRC LIG.LISD.S.7 +1  stock$$' $(TOP_BUILD)/drc_names.txt
 	grep -Eq '^DRC M1.S.2 +1  stock$$' $(TOP_BUILD)/drc_names.txt
+
+# ---------------------------------------------------------------- hold buffers
+# The routed top's hold buffers by class, one laypnr session
+HOLD_LIBS ?= $(foreach vt,RVT LVT SLVT,$(wildcard $(ASAP7_LIBS)/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*))
+
+.PHONY: top-hold
+top-hold: $(TOP_RESULTS)/6_final.odb
+	mkdir -p $(TOP_BUILD)/hold
+	HOLD_ODB=$(TOP_RESULTS)/6_final.odb HOLD_LIBS="$(HOLD_LIBS)" HOLD_LEVEL=top \
+	  $(LAYOUT_EXE) -no_init -exit scripts/hold_buffers.tcl > $(TOP_BUILD)/hold/top.log 2>&1 \
+	  || { tail -5 $(TOP_BUILD)/hold/top.log; exit 1; }
+	grep -v "^\[" $(TOP_BUILD)/hold/top.log

@@ -14,11 +14,14 @@ HANDOFF_TIMING   ?= $(FLAT_DIR)
 
 # Run and commit of each source layout, as runs/runs.csv and the README
 # record them. Files that this target writes itself carry HEAD.
-HANDOFF_TOP_RUN  ?= top_route_18@35ccef1
-HANDOFF_PAIR_RUN ?= pair_route_11@35ccef1
+ifeq ($(GRADE),)
+  HANDOFF_TOP_RUN  ?= top_route_18@35ccef1
+  HANDOFF_PAIR_RUN ?= pair_route_11@35ccef1
+endif
 
 # The partition's port budgets, as their own make variable names them
-PAIR_BUDGETS     ?= $(wildcard constraints/ilex_bank_pair_budgets.*)
+PAIR_BUDGETS     ?= $(wildcard constraints/ilex_bank_pair$(GRADE_SUFFIX)_budgets.*)
+HANDOFF_MANIFEST ?= doc/handoff_manifest$(GRADE_SUFFIX).rst
 
 HANDOFF_WORK     := $(HANDOFF)/work
 HANDOFF_LEFS     := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
@@ -73,7 +76,7 @@ handoff-netlists:
 # LEF and one Liberty a corner, each corner in a laypnr session of its own,
 # from the constraints without set_driving_cell: the model would otherwise
 # count a driver into every arc, the clock's included.
-HANDOFF_VIEW_SDC := $(HANDOFF_WORK)/sdc/ilex_l1d_func.sdc
+HANDOFF_VIEW_SDC := $(HANDOFF_WORK)/sdc/ilex_l1d$(GRADE_SUFFIX)_func.sdc
 
 define handoff_view
 	@VIEW_DB=$(HANDOFF_TOP)/6_final.odb VIEW_SPEF=$(HANDOFF_TOP)/6_final.spef \
@@ -86,7 +89,7 @@ endef
 handoff-views:
 	rm -rf $(HANDOFF_WORK)/sdc $(HANDOFF_WORK)/views
 	mkdir -p $(HANDOFF_WORK)/sdc $(HANDOFF_WORK)/views $(HANDOFF)/lef $(HANDOFF)/lib
-	for file in constraints/ilex_l1d_*.sdc; do \
+	for file in $(TOP_SDC_FILES); do \
 	  sed -e '/set_driving_cell/d' -e 's|constraints/|$(HANDOFF_WORK)/sdc/|' $$file \
 	    > $(HANDOFF_WORK)/sdc/$$(basename $$file); \
 	done
@@ -115,7 +118,7 @@ handoff-parasitics:
 # the files they source found beside them
 handoff-sdc:
 	mkdir -p $(HANDOFF)/sdc
-	for file in constraints/ilex_l1d_*.sdc constraints/ilex_bank_pair_*.sdc; do \
+	for file in $(TOP_SDC_FILES) $(PAIR_SDC_FILES); do \
 	  sed -e 's|^source constraints/\(.*\)$$|source [file join [file dirname [info script]] \1]|' $$file \
 	    > $(HANDOFF)/sdc/$$(basename $$file); \
 	done
@@ -235,7 +238,7 @@ handoff-equivalence:
 # The manifest is generated into doc/ and committed; the work folder and
 # the tools' logs stay out of it.
 handoff-manifest:
-	python3 scripts/manifest.py $(HANDOFF) doc/handoff_manifest.rst \
+	python3 scripts/manifest.py $(HANDOFF) $(HANDOFF_MANIFEST) \
 	  --skip 'work/*' --skip 'equivalence/in/*' --skip 'equivalence/eqcheck.work*' --skip '*.log' \
 	  --origin 'gds/*=$(HANDOFF_TOP_RUN)' \
 	  --origin 'netlist/ilex_l1d.v=$(HANDOFF_TOP_RUN)' \
