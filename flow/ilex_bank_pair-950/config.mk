@@ -19,3 +19,7 @@ export FLOW_SDC_FILE = $(SDC_FILE)
 # of an input bus by up to 27 ps, and a closure on the budgets derived after
 # the first closure met setup by 0.3 ps on miss_take (pair950_route_04).
 export SETUP_SLACK_MARGIN = 20
+
+# Repair keeps the port buffers: aiming past zero, it took the input buffer
+# off fill_set[0], which sign-off's electrical check fails (pair950_route_05).
+export SKIP_BUFFER_REMOVAL = 1
