@@ -9,6 +9,8 @@ ifneq ($(GRADE),)
   GRADE_SUFFIX := -$(GRADE)
   BUILD ?= build/$(GRADE)
   PAIR_VIEW_BUDGET_DRIVER := BUFx2_ASAP7_75t_R
+  HANDOFF_TOP_RUN  ?= top950_route_11@dc6b9db
+  HANDOFF_PAIR_RUN ?= pair950_route_06@dc6b9db
 endif
 BUILD   ?= build
 PAIR    := ilex_bank_pair
@@ -19,7 +21,7 @@ SIGNOFF ?= signoff
 FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 FUNCTION_CORES  ?= 4
 
-.PHONY: all ci ci-function-pair ci-function-top ci-flow-all ci-top-early lock model signoff release
+.PHONY: all ci ci-function-pair ci-function-top ci-function-grade ci-flow-all ci-top-early lock model signoff release
 all: ci
 
 include tools/sim.mk
@@ -40,6 +42,11 @@ ci-function-top:
 	$(SIGNOFF) run signoff/$(TOP).toml --only $(FUNCTION_CHECKS) -j $(FUNCTION_CORES) \
 	  --out $(BUILD)/ci/$(TOP)
 
+# The 950 MHz grade's configurations, lock and bench at 1.053 ns
+ci-function-grade:
+	$(SIGNOFF) run signoff/$(PAIR)-950.toml --only lock,design,bench -j 2 --out $(BUILD)/ci/$(PAIR)-950
+	$(SIGNOFF) run signoff/$(TOP)-950.toml --only lock,design,bench -j 2 --out $(BUILD)/ci/$(TOP)-950
+
 # The top is not placed in CI: its early run reads the synthesized netlist,
 # with the partition's views taken from the placed partition.
 ci-top-early: pair-abstract top-synth
@@ -57,7 +64,7 @@ model:
 # ---------------------------------------------------------------- CI
 # The function checks of both levels run beside the partition flow.
 ci:
-	$(MAKE) --no-print-directory -j 3 --output-sync=target ci-function-pair ci-function-top ci-flow-all
+	$(MAKE) --no-print-directory -j 4 --output-sync=target ci-function-pair ci-function-top ci-function-grade ci-flow-all
 
 # ---------------------------------------------------------------- sign-off
 # Both levels from a clean checkout to GDS, each level's whole sign-off run
