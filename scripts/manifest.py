@@ -57,6 +57,7 @@ def main():
     parser.add_argument("out")
     parser.add_argument("--origin", action="append", default=[], metavar="PATTERN=RUN@COMMIT")
     parser.add_argument("--skip", action="append", default=[], metavar="PATTERN")
+    parser.add_argument("--title", default="Ilex-L1D Hand-off Manifest")
     args = parser.parse_args()
 
     head = head_commit()
@@ -87,7 +88,7 @@ def main():
         sys.exit(f"manifest.py: no files under {args.root}")
 
     note = ", with uncommitted changes in the files that build the hand-off" if head.endswith("+") else ""
-    title = "Ilex-L1D Hand-off Manifest"
+    title = args.title
     text = f"""{"=" * len(title)}
 {title}
 {"=" * len(title)}
