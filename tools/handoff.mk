@@ -22,6 +22,7 @@ endif
 # The partition's port budgets, as their own make variable names them
 PAIR_BUDGETS     ?= $(wildcard constraints/ilex_bank_pair$(GRADE_SUFFIX)_budgets.*)
 HANDOFF_MANIFEST ?= doc/handoff_manifest$(GRADE_SUFFIX).rst
+HANDOFF_TITLE    ?= Ilex-L1D Hand-off Manifest$(if $(GRADE),$(comma) $(GRADE) MHz Grade)
 
 HANDOFF_WORK     := $(HANDOFF)/work
 HANDOFF_LEFS     := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
@@ -238,7 +239,7 @@ handoff-equivalence:
 # The manifest is generated into doc/ and committed; the work folder and
 # the tools' logs stay out of it.
 handoff-manifest:
-	python3 scripts/manifest.py $(HANDOFF) $(HANDOFF_MANIFEST) \
+	python3 scripts/manifest.py $(HANDOFF) $(HANDOFF_MANIFEST) --title "$(HANDOFF_TITLE)" \
 	  --skip 'work/*' --skip 'equivalence/in/*' --skip 'equivalence/eqcheck.work*' --skip '*.log' \
 	  --origin 'gds/*=$(HANDOFF_TOP_RUN)' \
 	  --origin 'netlist/ilex_l1d.v=$(HANDOFF_TOP_RUN)' \
