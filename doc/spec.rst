@@ -781,6 +781,14 @@ Setup is closed at SS (0.63 V, 100 C) and hold at SS and FF, with 5% OCV,
 35 ps setup uncertainty and 8 ps hold uncertainty. At most 35% of the cells
 are SLVT.
 
+The 950 MHz speed grade runs ``clk`` at 1.053 ns in func mode and bounds
+the crossings of Section 12.2 to that period. Everything else in this
+specification holds for it unchanged: the modes, the ring and shift clocks,
+the uncertainties and OCV, the external delays, the cycle timing of every
+channel, the latency and throughput in cycles, the SLVT share, the IR-drop
+shares, the outline, the edges and the pin sides. Its partition budgets
+are given in Section 14.9 beside the release's.
+
 12.2 Clock-domain crossings
 ---------------------------
 

@@ -127,10 +127,10 @@ from   = ["u_top_registers.control_q*"]
 reason = "the stale-fill log enable is a quasi-static ring register, sampled by u_control_sync on the core clock"
 
 # Each partition draws its whole power through the top's mesh, memories and
-# cells together: 46.0 mW, above the release's 39.2 mW scaled by 950/850
-# (43.8 mW), to be held against the grade's own whole partition run. Its
-# Liberty views carry no power, so without this entry the top's drop leaves
-# it out.
+# cells together: 46.0 mW, at least the 41.5 mW of the grade's whole
+# partition run (pair950_route_06), and above the release's 39.2 mW scaled
+# by 950/850 (43.8 mW). Its Liberty views carry no power, so without this
+# entry the top's drop leaves it out.
 [power]
 macro_mw.ilex_bank_pair = 46.0
 
