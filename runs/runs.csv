@@ -42,3 +42,24 @@ top_route_17,ilex_l1d,signoff,0.076,0.000,0.014,0,0,5408,,clean make signoff at 
 pair_route_11,ilex_bank_pair,signoff,0.043,0.000,0.013,0,0,3542,,clean make signoff at 35ccef1 after the build folder was lost; repeats pair_route_10 with the same recorded figures; SIGNOFF PASS; release run PASS 28
 top_route_18,ilex_l1d,signoff,0.076,0.000,0.014,0,0,5408,,clean make signoff at 35ccef1 (4100 s); repeats top_route_17 (same recorded figures and picture); SIGNOFF PASS; release run PASS 29; hand-off flat netlist equivalent in 272 s
 top_drc_02,ilex_l1d,drc,,,,,0,,,flow's DRC deck over 80 windows of top_route_18; no rule beyond a stock block's (16609 markers in 14 stock rules; M4.S.2 gone)
+top950_place_01,ilex_l1d-950,3_place,0.027,0.000,,,,,,first placement of both levels at 1.053 ns; flat at placement +27.3 ps at SS; the release's layouts at 1.053 ns miss by 61.3 ps (slot choice in the partition and L2 ready ports)
+pair950_route_01,ilex_bank_pair-950,6_final,0.012,0.000,0.010,0,0,,,partition routed at 1.053 ns on scaled budgets; SS +12.2 ps; 1483 hold buffers; SLVT 4.3%
+top950_route_01,ilex_l1d-950,6_final,0.026,0.000,0.013,0,0,5441,,first routed top at 1.053 ns; flat SS +25.6 ps; 4454 hold buffers (1889 on scan shift paths)
+top950_route_02,ilex_l1d-950,6_final,0.025,0.000,0.013,0,0,5364,,top chains restitched by clock leaf (157 lockup latches); 2889 hold buffers; routed trial of the grade's budgets
+pair950_route_02,ilex_bank_pair-950,6_final,-0.006,-0.039,0.003,0,0,,,closure on the trial's budgets; fill_data min budget 0 ps; setup -6.3 ps at SS on fill slot inputs
+pair950_route_03,ilex_bank_pair-950,6_final,0.012,0.000,0.013,0,0,,,first closure; inputs keep their min budgets; SS +12.3 ps; 1477 hold buffers; SLVT 5.3%
+top950_route_04,ilex_l1d-950,6_final,0.023,0.000,0.013,0,0,,,outputs held by their own hold slack; inputs 4.6 ps early at FF; 5 output buses over their max budget at SS (evict_word -50.1 ps)
+top950_control_04,ilex_l1d-950,6_final,0.056,0.000,0.013,0,0,,,control without min delays; 13 bus copies early at FF (fill_word -32.7 ps)
+top950_route_05,ilex_l1d-950,6_final,0.055,0.000,0.013,0,0,5417,,first closure of the top; measured gaps +20 ps in and -20 ps out; min budget margin +22.0 SS and +24.4 FF; max budget margin +17.4 ps
+top950_route_06,ilex_l1d-950,6_final,0.014,0.000,0.014,0,0,,,budgets derived after first closure; partition met setup by 0.3 ps (pair950_route_04); evict_data out of u_pair3 34.1 ps over its max budget
+pair950_route_04,ilex_bank_pair-950,6_final,0.000,0.000,0.014,0,0,,,re-derived budgets; setup +0.3 ps at SS on miss_take inputs
+pair950_route_05,ilex_bank_pair-950,signoff,0.016,0.000,0.014,0,0,3557,,repair 20 ps past zero; whole run SIGNOFF FAIL on electrical (fill_set[0] without port buffer); 41.4 mW
+top950_route_07,ilex_l1d-950,6_final,0.039,0.000,0.014,0,0,,,max budgets held by max delays; least max margin +20.3 ps; miss_victim_tag +2.2 ps min margin at SS
+top950_route_08,ilex_l1d-950,6_final,0.022,0.000,0.014,0,0,6054,,larger of SS and FF slacks on outputs; 11787 hold buffers; rejected
+top950_route_09,ilex_l1d-950,6_final,0.033,0.000,0.014,0,0,5465,,outputs at FF slack with no gap; max margin +13.2 ps; min margin +23.9 SS and +24.6 FF; 5483 hold buffers
+pair950_route_06,ilex_bank_pair-950,6_final,0.013,0.000,0.014,0,0,,,port buffers kept; SS +12.8 ps; electrical 13 of 13
+top950_route_10,ilex_l1d-950,6_final,0.032,0.000,0.014,0,0,,,on pair950_route_06; req_ld_addr into u_pair3 13.5 ps min margin at FF
+top950_route_11,ilex_l1d-950,6_final,0.039,0.000,0.014,0,0,5552,,inputs' gap 30 ps; min margin +42.4 SS and +22.1 FF; max margin +24.6 ps; 6313 hold buffers
+release_rebuild_01,ilex_l1d,6_final,,,,0,0,,,release flow rebuilt at aa5d899; partition and top DEF and netlists identical to 35ccef1
+pair950_route_06,ilex_bank_pair-950,signoff,0.012,0.000,0.013,0,0,3591,,make signoff GRADE=950 at dc6b9db; SIGNOFF PASS (27); 41.5 mW; IR 0.63/0.69%
+top950_route_11,ilex_l1d-950,signoff,0.034,0.000,0.013,0,0,5552,,make signoff GRADE=950 at dc6b9db (4113 s); SIGNOFF PASS (28); flat SS +39.4 ps; 184 bus copies within max and min budgets (least min +22.1 ps); IR 1.09/1.11%

@@ -17,6 +17,24 @@ ilex_bank_pair,setup_slack_ns,0.042949
 ilex_bank_pair,synth_cells,16572
 ilex_bank_pair,timed_endpoints,24094
 ilex_bank_pair,wire_length_um,175420
+ilex_bank_pair-950,bench_cycles,5681
+ilex_bank_pair-950,bench_gather_issue_cycles,4
+ilex_bank_pair-950,bench_load_hit_latency_cycles,5
+ilex_bank_pair-950,bench_requests_per_100_cycles,300
+ilex_bank_pair-950,bench_requests_per_100_cycles_with_fills,299
+ilex_bank_pair-950,cell_area_um2,3590.95
+ilex_bank_pair-950,core_area_um2,10121.3
+ilex_bank_pair-950,die_area_um2,10566.1
+ilex_bank_pair-950,excepted_endpoints,116
+ilex_bank_pair-950,exceptions,6
+ilex_bank_pair-950,hold_slack_ns,0.013067
+ilex_bank_pair-950,max_delays_ns,1.053
+ilex_bank_pair-950,period_ns,1.053
+ilex_bank_pair-950,power_mw,41.5033
+ilex_bank_pair-950,setup_slack_ns,0.012379
+ilex_bank_pair-950,synth_cells,16447
+ilex_bank_pair-950,timed_endpoints,24088
+ilex_bank_pair-950,wire_length_um,178968
 ilex_l1d,bench_cycles,5526
 ilex_l1d,bench_gather_issue_cycles,4
 ilex_l1d,bench_load_hit_latency_cycles,5
@@ -35,3 +53,21 @@ ilex_l1d,setup_slack_ns,0.075911
 ilex_l1d,synth_cells,26005
 ilex_l1d,timed_endpoints,32159
 ilex_l1d,wire_length_um,498534
+ilex_l1d-950,bench_cycles,5681
+ilex_l1d-950,bench_gather_issue_cycles,4
+ilex_l1d-950,bench_load_hit_latency_cycles,5
+ilex_l1d-950,bench_requests_per_100_cycles,300
+ilex_l1d-950,bench_requests_per_100_cycles_with_fills,299
+ilex_l1d-950,cell_area_um2,5551.61
+ilex_l1d-950,core_area_um2,54600.5
+ilex_l1d-950,die_area_um2,55643.4
+ilex_l1d-950,excepted_endpoints,176
+ilex_l1d-950,exceptions,9
+ilex_l1d-950,hold_slack_ns,0.01293
+ilex_l1d-950,max_delays_ns,1.053
+ilex_l1d-950,period_ns,1.053
+ilex_l1d-950,power_mw,213.474
+ilex_l1d-950,setup_slack_ns,0.03411
+ilex_l1d-950,synth_cells,26170
+ilex_l1d-950,timed_endpoints,32221
+ilex_l1d-950,wire_length_um,513223
