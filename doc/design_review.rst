@@ -146,7 +146,48 @@ M2   With a one-bit set lock, a ``fill_last``      High      The tracker frees a
                                                              arrives, in arrival order.                    (``make assert-cases``)
 ===  ============================================  ========  ============================================  ============================
 
-4. Checked Without Fault
+4. Review of the 950 MHz Speed Grade
+====================================
+
+The plan of the 950 MHz grade (1.053 ns at SS, everything else of the
+specification unchanged) was reviewed before work on it, from the
+requirements, the plan, the locked limits and the release's documents and
+budget table. At 1.053 ns a cycle leaves 1,018 ps after the setup
+uncertainty. Serious means a missed target of the grade, minor one that
+would have surfaced late. The faults are given in the table below.
+
+===  ============================================  ========  ============================================  ============================
+ID   Failing case                                  Severity  Fix                                           Cover
+===  ============================================  ========  ============================================  ============================
+G1   The top's hold target at a partition input    Serious   The input hold slacks are read behind the     Flat reports of the grade at
+     is the budget plus 15 ps as the view sees               budgets' driver, the outputs are held too,    SS and FF (top950_route_11:
+     it, and about 10.6 ps is lost between the               and the measured gap that remained is added   least +42.4 and +22.1 ps),
+     view and the flat netlist, so the release's             to the inputs' targets (30 ps). The max       and the grade's sign-off run
+     least margin was 4.4 ps. A lower budget                 budgets are held too, so the extra hold
+     lowers the target with it.                              delay cannot push a bus past its budget.
+G2   A register stage on ``evict_valid`` (shares   Serious   Only the fill buses may take a register. At   Bench on the grade's
+     of 1,102 ps against 1,018 ps) puts the take             1.053 ns none is needed: every bus keeps at   netlists (gate-level runs of
+     more than two cycles after the offer and                least 37 ps after both shares.                the sign-off run), and the
+     breaks the victim drain.                                                                              flat report
+G3   Budgets derived before the steps that move    Serious   The top's chains were restitched by clock     top950_route_02 (trial),
+     them: a top tree change of X ps moves every             leaf first (hold buffers 4,454 to 2,889)      top950_route_05 (first
+     top share by X, and the release's SLVT                  without a tree change; the budgets came       closure), commits 89087cb
+     re-placement moved early arrivals by 50 ps.             from the routed trial and were derived once   and e9c0126
+                                                             more after the first closure.
+G4   The FF-derived min delays pad SS setup: up    Minor     Exceptions hold per mode, and the flow runs   top950_route_05, section 3
+     to 31 ps more than the budget on                        one mode with two corners, so per-corner      (cost bus by bus against a
+     ``fill_data`` in the release, whose shares              delays are not possible. The setup cost is    control run without min
+     are 29 ps over at 1.053 ns.                             given bus by bus, and max delays at every     delays); top950_route_11
+                                                             partition pin keep each bus within its max    (least max budget margin
+                                                             budget.                                       +24.6 ps at SS)
+G5   The partition's shift SDC would source the    Minor     The grade's shift SDC sources the grade's     The grade's whole sign-off
+     release's budget file.                                  budget file.                                  run, shift mode
+G6   A pending row under the level's plain name    Minor     Rows of the grade are keyed by the variant's  Release runs of the 850 MHz
+     opens every variant, the 850 MHz release's              name (``ilex_l1d-950:``); the grade needs     levels
+     ``--release`` run included.                             none at present.
+===  ============================================  ========  ============================================  ============================
+
+5. Checked Without Fault
 ========================
 
 The first review also recomputed the following figures and found them sound:
@@ -164,3 +205,10 @@ The first review also recomputed the following figures and found them sound:
 The partition pin count has since risen with the port list to 1,107 signal
 pins, which take 39% of the M4 and M6 tracks of the spine-facing edge
 ("Ilex-L1D Specification", Section 14.3).
+
+The review of the grade found these sound: the interface budgets at
+1.053 ns (598 ps inside for ``ls_*`` ports, 378 ps for ``l2_*``), the
+crossings at one grade period within the locked 1.176 ns, the port
+register window (52.7 ps against 25.0 and 10.8 ps measured), the IR drop
+scaled by 950/850 (about 0.72% and 1.12%), the SLVT share, the estimate of
+about 60 ps to find on the worst class, and the lookup stage's margin.

@@ -3,7 +3,8 @@ Ilex-L1D
 ==========================================
 
 Ilex-L1D is the word-granularity banked sector L1 data cache of a vector
-server core, built in ASAP7 for 850 MHz. Its documents are listed below.
+server core, built in ASAP7 for 850 MHz and in a 950 MHz speed grade. Its
+documents are listed below.
 
 .. toctree::
    :maxdepth: 2
@@ -15,3 +16,4 @@ server core, built in ASAP7 for 850 MHz. Its documents are listed below.
    integration
    release_notes
    handoff_manifest
+   handoff_manifest-950

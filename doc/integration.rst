@@ -5,14 +5,19 @@ Ilex-L1D Integration Notes
 Ilex-L1D (top cell ``ilex_l1d``) is delivered as a hard block, placed once
 per core. It contains four placements of the bank-pair partition
 ``ilex_bank_pair`` around a spine of top logic, and 26 memory macros. The
-block is built in ASAP7 and closed for 850 MHz at the SS corner. The views
-named here are built by ``make handoff`` into ``build/handoff`` and listed,
-with their checksums and source runs, in "Ilex-L1D Hand-off Manifest".
+block is built in ASAP7 and closed for 850 MHz at the SS corner (Release
+1.1), and in a 950 MHz speed grade (Release 1.2) that Section 9 describes.
+The views named here are built by ``make handoff`` into ``build/handoff``
+and listed, with their checksums and source runs, in "Ilex-L1D Hand-off
+Manifest"; the grade's by ``make handoff GRADE=950`` into
+``build/950/handoff``.
 
 Every figure in these notes names the run that produced it (records in
-``runs/``). The figures come from the release build of ``make signoff`` at
-commit 35ccef1: the routed partition ``pair_route_11`` and the routed top
-``top_route_18``, each with its whole sign-off run.
+``runs/``). Outside Section 9 the figures come from the release build of
+``make signoff`` at commit 35ccef1: the routed partition ``pair_route_11``
+and the routed top ``top_route_18``, each with its whole sign-off run.
+Section 9 takes the grade's from ``make signoff GRADE=950`` at commit
+dc6b9db: ``pair950_route_06`` and ``top950_route_11``.
 
 1. Hand-off Views
 =================
@@ -285,8 +290,65 @@ Every minimum delay is 0. In shift mode every port has 5 ns at a 10 ns
 clock. The chip's own paths to these ports must fit in the given external
 delays at SS, and meet hold with 0 ps external delay at FF.
 
-9. Status
-=========
+9. The 950 MHz Grade
+====================
+
+The 950 MHz grade (Release 1.2) is the same block at a 1.053 ns core clock
+at SS. It takes the place of Release 1.1 in the chip floorplan: the
+outline, the edge and layer of every pin, the M9 supply straps, the M7
+reservation, the scan ports and chain lengths and the resets are the same,
+and the hand-off set has the same 39 files ("Ilex-L1D Hand-off Manifest,
+950 MHz Grade"). The order of the pins along each edge is not the same:
+the grade's top placed its pins again for its own netlist, so the
+load-store and L2 neighbours must take the grade's pin order files
+(Section 2.2) in place of the release's. The top's own chains take their
+flip-flops in another order, with lockup latches between clock leaves
+(Section 7). What changes for the chip is given below.
+
+9.1 Timing at the edges
+-----------------------
+
+The external delays of Section 8 are unchanged, so the time left inside
+the block shrinks with the cycle, as the table below shows. The chip's own
+paths must still fit in the external delays at SS and meet hold with 0 ps
+at FF.
+
+======================================  ============  ==========  ===============================
+Ports                                   Clock         Max delay   Left inside the block
+======================================  ============  ==========  ===============================
+``ls_*``                                ``clk``       420 ps      598 ps
+``l2_*``                                ``clk``       640 ps      378 ps
+``ring_*``                              ``ring_clk``  5 ns        4.965 ns
+``rst_n``, ``ring_rst_n``               pin clock     420 ps      Bounded to 1.053 ns, no hold
+======================================  ============  ==========  ===============================
+
+The block's Liberty views for the chip's timing are those of the grade's
+hand-off set, written at 1.053 ns.
+
+9.2 Power for the chip's grid
+-----------------------------
+
+The grade's power, as its sign-off power checks give it, is shown in the
+table below.
+
+======================================  ========  =====  ========  ==================
+Part                                    Power     Count  Total     Run
+======================================  ========  =====  ========  ==================
+Top logic and write-back macros         29.5 mW   1      29.5 mW   ``top950_route_11``
+Partition, as its own run gives it      41.5 mW   4      166.0 mW  ``pair950_route_06``
+Block                                                    195.5 mW
+======================================  ========  =====  ========  ==================
+
+At the 0.7 V nominal supply this is about 279 mA on each rail, 16 mA more
+than Release 1.1. The top's IR analysis draws 46.0 mW at each partition's
+pins, above the 41.5 mW of the partition's own run. The drops are 0.63%
+VDD and 0.69% VSS in a partition and 1.09% VDD and 1.11% VSS at the top,
+within the shares of 1% and 2%, so the chip's grid keeps the same 2% or
+more of its own as for Release 1.1. The memory powers inside these
+figures are estimates, as in Section 3.2.
+
+10. Status
+==========
 
 Both levels end their whole sign-off runs with SIGNOFF PASS (partition
 ``pair_route_11``, top ``top_route_18``), and flat timing across both
@@ -311,12 +373,19 @@ Flat netlist against the RTL, ``scan_en`` 0   Equivalent           ``top_route_1
                                                                    ``pair_route_11``
 ============================================  ===================  ===============================
 
+The 950 MHz grade ends both whole sign-off runs with SIGNOFF PASS as well
+(partition ``pair950_route_06``, 27 checks; top ``top950_route_11``, 28
+checks, with the levels check on the grade's partition). Its top has setup
++0.034 ns and hold +0.040 / +0.013 ns at SS and FF, flat timing +0.039 /
++0.032 ns at SS and +0.180 / +0.014 ns at FF, and all 184 bus copies
+within their grade budgets, with at least 22.1 ps of min budget margin.
+
 No item stands open. These limitations are known:
 
-* The least min budget margin is 4.4 ps (``fill_set`` into ``u_pair1`` at
-  FF), and the outputs' min budgets are held by the top's hold paths
-  without a target of their own in the flow (least margin 6.8 ps). The
-  chip sees no effect of this; it matters only to a later change of
-  either level.
+* In Release 1.1 the least min budget margin is 4.4 ps (``fill_set`` into
+  ``u_pair1`` at FF), and the outputs' min budgets are held by the top's
+  hold paths without a target of their own in the flow (least margin
+  6.8 ps). The grade holds both in its flow. The chip sees no effect of
+  this; it matters only to a later change of either level.
 * Three partition mutants survive with no test (release notes,
   Section 5).

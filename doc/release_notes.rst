@@ -2,23 +2,148 @@
 Ilex-L1D Release Notes
 ==========================================
 
-Release 1.1 of Ilex-L1D is the hard block ``ilex_l1d``, the 32 KB
-word-granularity banked sector L1 data cache of one vector server core. It
-holds eight direct-mapped 4 KB banks in four placements of the bank-pair
-partition ``ilex_bank_pair``, a spine of top logic with the crossbars, the
-24-entry miss tracker and the write-back buffer, and 26 memory macros. It
-is built in ASAP7 for 850 MHz (1.176 ns) at the SS corner, on a die of
-298.244 x 186.570 um.
+Ilex-L1D is the hard block ``ilex_l1d``, the 32 KB word-granularity banked
+sector L1 data cache of one vector server core. It holds eight
+direct-mapped 4 KB banks in four placements of the bank-pair partition
+``ilex_bank_pair``, a spine of top logic with the crossbars, the 24-entry
+miss tracker and the write-back buffer, and 26 memory macros, on a die of
+298.244 x 186.570 um in ASAP7. Two releases stand side by side: Release 1.1
+at 850 MHz (1.176 ns) at the SS corner, and Release 1.2, the 950 MHz
+(1.053 ns) speed grade of the same RTL, outline and pin edges, which takes
+the place of Release 1.1 in the chip floorplan.
+
+1. Release 1.2, 950 MHz Grade
+=============================
+
+Release 1.2 is commit dc6b9db. Its layouts were built from a clean
+checkout by one ``make signoff GRADE=950`` at that commit (partition
+``pair950_route_06``, top ``top950_route_11``), and its hand-off views by
+``make handoff GRADE=950`` on those layouts at commit 24fc144. Later
+commits change documents, run records, the hand-off manifest's title, a
+comment of the grade's top configuration and CI, and no input of either
+layout.
+
+1.1 Changes from Release 1.1
+----------------------------
+
+The RTL, the testbench, the outline, the edge and layer of every pin and
+the external delays are unchanged. The order of the pins along each edge
+is the grade's own, so the chip's neighbours take the grade's pin order
+files. The grade has its own constraints at 1.053 ns (crossings
+bounded to one grade period), its own sign-off configurations, which
+include the same locked limits, and its own port budgets, derived from a
+routed trial of its top and once more after its first closure. Its flow
+differs from the release's in these points:
+
+* The top's own scan chains are taken clock leaf by clock leaf after the
+  tree, with lockup latches where a chain moves to a later leaf. This
+  removed 1,598 of the 1,889 scan shift hold buffers of the grade's first
+  routed top.
+* The top's flow holds the partitions' max budgets and their outputs' min
+  budgets as well as their inputs' min budgets, and adds a measured 30 ps
+  gap to the inputs' hold targets, so that every bus copy keeps at least
+  15 ps of min budget margin in the flat report.
+* The partition's repair aims 20 ps past zero and keeps its port buffers;
+  the top's aims 30 ps past zero in place of 60 ps.
+
+The top has 39,209 placed cells (36,922 in Release 1.1), 6,313 hold
+buffers (4,653) and 17.7% SLVT cells (12.6%); the whole block has 10.1% SLVT
+cells of 124,149. The block draws 195.5 mW with each partition at its own
+run's 41.5 mW (184.2 mW in Release 1.1).
+
+1.2 Contents
+------------
+
+The release consists of the hand-off views that ``make handoff GRADE=950``
+builds, listed with checksums in "Ilex-L1D Hand-off Manifest, 950 MHz
+Grade", and of the documents of Section 2.2, which cover both releases.
+
+1.3 Source of Each Figure
+-------------------------
+
+The runs behind this release are given in the table below, with the commit
+at which each was made. The records are in ``runs/``.
+
+======================  ==============  =======  ==============================================
+Run                     Level           Commit   Use in this release
+======================  ==============  =======  ==============================================
+``pair950_route_06``    Partition       dc6b9db  Partition layout, views, whole sign-off run
+``top950_route_11``     Top             dc6b9db  Block layout, GDS, netlists, pins, flat timing,
+                                                 whole sign-off run
+``top950_route_02``     Top             0e96001  Routed trial of the first budgets, hold buffers
+                                                 by class
+``top950_route_05``     Top             68ad316  First closure, from which the budgets were
+                                                 derived once more
+``make handoff``        Both            24fc144  Hand-off views, equivalence of the flat netlist
+======================  ==============  =======  ==============================================
+
+1.4 Signed Off
+--------------
+
+The checks that pass at release are given in the table below.
+
+============================================  ==============================  ====================
+Check                                         Result                          Run
+============================================  ==============================  ====================
+Whole sign-off run, partition                 SIGNOFF PASS, 27 checks         ``pair950_route_06``
+Release run (``--release``), partition        SIGNOFF PASS, 28 checks         ``pair950_route_06``
+Whole sign-off run, top                       SIGNOFF PASS, 28 checks         ``top950_route_11``
+Release run (``--release``), top              SIGNOFF PASS, 29 checks         ``top950_route_11``
+Core clock, both levels (goal)                1.053 ns                        both runs
+Setup at SS / TT / FF, partition              +0.012 / +0.049 / +0.063 ns     ``pair950_route_06``
+Hold at SS / TT / FF, partition               +0.019 / +0.020 / +0.013 ns     ``pair950_route_06``
+Setup at SS / TT / FF, top                    +0.034 / +0.133 / +0.183 ns     ``top950_route_11``
+Hold at SS / TT / FF, top                     +0.040 / +0.025 / +0.013 ns     ``top950_route_11``
+Flat timing, SS (setup / hold)                +0.039 / +0.032 ns              ``top950_route_11``
+Flat timing, FF (setup / hold)                +0.180 / +0.014 ns              ``top950_route_11``
+Port budgets, max side                        184 of 184 bus copies, least    ``top950_route_11``
+                                              +24.6 ps at SS
+Port budgets, min side                        184 of 184 bus copies, least    ``top950_route_11``
+                                              +42.4 ps at SS, +22.1 ps at FF
+Static IR drop, partition (1%)                0.63% VDD, 0.69% VSS            ``pair950_route_06``
+Static IR drop, top (2%)                      1.09% VDD, 1.11% VSS            ``top950_route_11``
+DRC (sampled windows) and LVS                 Pass at both levels             both runs
+Router violations, global route overflow      0 at both levels                both runs
+M7 reservation                                1,554 tracks clear              ``top950_route_11``
+SLVT share                                    10.1% of 124,149 cells          ``top950_route_11``
+Flat netlist against the RTL, ``scan_en`` 0   Equivalent (210 s)              ``make handoff``
+Scan shift, reset check, assertion cases      Pass                            ``make signoff``
+Mutants, partition / top                      28 of 30 / 28 of 30             both runs
+Load hit latency, throughput, gather          5 cycles, 300 per 100, 4 cycles bench at 1.053 ns
+============================================  ==============================  ====================
+
+1.5 Known Limitations
+---------------------
+
+No check fails at release. The limitations below are known.
+
+* The view-to-flat gap of the min budgets is measured (30 ps on the
+  inputs' targets, none on the outputs'), not derived from its causes.
+* A min delay holds at both corners, so the FF hold targets also pad SS
+  setup; the max budgets bound that cost, and ``top950_route_05`` gives it
+  bus by bus.
+* The grade's top holds 6,313 hold buffers, 16.1% of its cells.
+* The pins keep their edges and layers but not their order along each
+  edge, since the grade's top placed them again; Release 1.1's pin order
+  files do not serve the grade.
+* The flow's own DRC deck over every window of the die was not run on the
+  grade's top.
+* Three partition mutants survive with no test, as in Release 1.1.
+
+2. Release 1.1, 850 MHz
+=======================
 
 The release is commit 35ccef1. Its layouts were built from a clean
 checkout by one ``make signoff`` at that commit (partition
 ``pair_route_11``, top ``top_route_18``), and its hand-off views by ``make
 handoff`` on those layouts at commit 0e11ce2, which changes only the run
-names that the hand-off target writes. Later commits change documents and
-run records alone.
+names that the hand-off target writes. Later commits add the 950 MHz grade
+and change files that the release's flow also reads, none of them in its
+result: the release's flow rebuilt at commit aa5d899 gives the same
+layouts and netlists (``release_rebuild_01``).
 
-1. Changes from Release 1.0
-===========================
+2.1 Changes from Release 1.0
+----------------------------
 
 Release 1.0 was commit a979167 (partition ``pair_route_09``, top
 ``top_route_16``). The RTL, the partition's layout, the outline, the pins
@@ -40,8 +165,8 @@ buffers (6,001) and 12.6% SLVT cells (14.2%). The hand-off views are
 rebuilt from the new layout, and the flat block netlist is now proved
 equal to the RTL.
 
-2. Contents
-===========
+2.2 Contents
+------------
 
 The release consists of the hand-off views that ``make handoff`` builds,
 listed with checksums in "Ilex-L1D Hand-off Manifest", and of the documents
@@ -56,8 +181,8 @@ Document                                     Use
 "Ilex-L1D Hand-off Manifest"                 Every hand-off file with its source run
 ===========================================  =========================================
 
-3. Source of Each Figure
-========================
+2.3 Source of Each Figure
+-------------------------
 
 The runs behind this release are given in the table below, with the commit
 at which each was made. The records are in ``runs/``.
@@ -78,8 +203,8 @@ build at 94b0c1d (``pair_route_10``, ``top_route_17``), whose records give
 the causes and the control run; no input of either flow changed between
 the two commits, and the recorded figures are the same.
 
-4. Signed Off
-=============
+2.4 Signed Off
+--------------
 
 The checks that pass at release are given in the table below.
 
@@ -116,8 +241,8 @@ Throughput, distinct banks                    300 per 100 cycles              be
 8-element gather                              4 cycles                        bench
 ============================================  ==============================  ==================
 
-5. Known Limitations
-====================
+2.5 Known Limitations
+---------------------
 
 No check fails at release. The limitations below are known.
 

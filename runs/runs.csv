@@ -63,3 +63,4 @@ top950_route_11,ilex_l1d-950,6_final,0.039,0.000,0.014,0,0,5552,,inputs' gap 30 
 release_rebuild_01,ilex_l1d,6_final,,,,0,0,,,release flow rebuilt at aa5d899; partition and top DEF and netlists identical to 35ccef1
 pair950_route_06,ilex_bank_pair-950,signoff,0.012,0.000,0.013,0,0,3591,,make signoff GRADE=950 at dc6b9db; SIGNOFF PASS (27); 41.5 mW; IR 0.63/0.69%
 top950_route_11,ilex_l1d-950,signoff,0.034,0.000,0.013,0,0,5552,,make signoff GRADE=950 at dc6b9db (4113 s); SIGNOFF PASS (28); flat SS +39.4 ps; 184 bus copies within max and min budgets (least min +22.1 ps); IR 1.09/1.11%
+top950_release_11,ilex_l1d-950,release,0.034,0.000,0.013,0,0,5552,,make release GRADE=950 at dc6b9db (3221 s); partition SIGNOFF PASS (28), top SIGNOFF PASS (29); 20 of 20 recorded figures each

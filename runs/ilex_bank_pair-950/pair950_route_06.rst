@@ -59,3 +59,24 @@ Hold buffers (by class)         1,894: input ports 161,
 ``lock`` is not applicable in the sign-off run, since the run is made in a
 clone without the locked files beside it; ``signoff lock`` passes in the
 project's checkout.
+
+Release run
+===========
+
+The first release run of this layout (``make release GRADE=950``) ended in
+an error of its own making: a DRC window's layout session was stopped by a
+signal sent to the machine's layout sessions while a window DRC of the top
+was cancelled, and the check could not finish:
+
+::
+
+  ERROR drc          2 of 3 items passed, 700 s
+          error run: klayout exited with 1: ERROR: SignalException: SIGTERM in Executable::execute
+
+``make release GRADE=950`` was then run again whole, with nothing else
+changed:
+
+::
+
+  PASS  record       20 of 20 items passed, 0 s
+  SIGNOFF PASS ilex_bank_pair-950: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults

@@ -78,3 +78,16 @@ SLVT share                      top 17.7%, whole block
 
 The top's own chains took 31 lockup latches in this layout (157 in
 top950_route_02, whose tree differed).
+
+Release run
+===========
+
+``make release GRADE=950`` on the layouts and records of that sign-off
+(3,221 s, exit 0), after the partition's first release run had been
+interrupted (record pair950_route_06):
+
+::
+
+  SIGNOFF PASS ilex_bank_pair-950: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+  PASS  record       20 of 20 items passed, 0 s
+  SIGNOFF PASS ilex_l1d-950: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults

@@ -8,78 +8,118 @@ sectors of eight 8-byte words under one 25-bit tag. Three load-store ports
 drain through a two-half write-back buffer. It is built in ASAP7 for
 850 MHz (1.176 ns) at the SS corner as four placements of one hardened
 bank-pair partition (`ilex_bank_pair`) around a spine of top logic
-(`ilex_l1d`), with 26 SRAM macros and about 92,000 cells.
+(`ilex_l1d`), with 26 SRAM macros and about 92,000 cells, and in a 950 MHz
+(1.053 ns) speed grade of the same design, outline and pin edges.
 
-![Routed top level, run top_route_18 (the same layout as top_route_17)](doc/figures/ilex_l1d_layout.png)
+![Top level of the 850 MHz release, run top_route_18: partitions and macros outlined, spine cells as placed](doc/figures/ilex_l1d_layout.png)
 
-Both levels **sign off**: the partition and the top each end a whole
-sign-off run with `SIGNOFF PASS`, recorded in `runs/signoff.csv`, and flat
-timing across both levels closes at SS and FF with every partition bus
-copy within its max and its min budget. Both were built from a clean
-checkout by one `make signoff` at commit `35ccef1` (partition
-`pair_route_11`, top `top_route_18`), which repeats the clean build at
-`94b0c1d` (`pair_route_10`, `top_route_17`) with the same recorded
-figures and layout picture, and both pass again with the release bars. Release 1.1
-is declared at commit `35ccef1`, with its state in the release notes
-("Ilex-L1D Release Notes"); its hand-off views were built at `0e11ce2`,
-which changes only the run names that the hand-off target writes. The
-flow's own DRC deck over every window of the die finds no rule beyond a
-stock block's (`top_drc_02`), and the flat block netlist is proved equal
-to the RTL (`make handoff`). No item is open, so `signoff/pending` is gone. The RTL
-is frozen at commit `e67d305`; assertions, the tag macro model and the
-bench have changed since, and none of these changes alters a synthesized
-netlist. The freeze netlist fixes the partition outline at 120.042 x
-88.020 um and the die at 298.244 x 186.570 um (55,643 um2, 1.6:1, 56 um
-spine), as the specification (Section 14.2.1) derives.
+Both levels of both grades **sign off**: each level ends a whole sign-off
+run with `SIGNOFF PASS`, recorded in `runs/signoff.csv`, and flat timing
+across both levels closes at SS and FF with every partition bus copy within
+its max and its min budget.
+
+* Release 1.1, 850 MHz, is commit `35ccef1` (partition `pair_route_11`,
+  top `top_route_18`), built from a clean checkout by `make signoff`. Its
+  flow rebuilt from the current checkout gives the same layouts
+  (`release_rebuild_01`), so its recorded figures stand.
+* Release 1.2, the 950 MHz grade, is built from a clean checkout by `make
+  signoff GRADE=950` at commit `dc6b9db` (partition `pair950_route_06`,
+  top `top950_route_11`), with the grade's own configurations
+  (`signoff/ilex_bank_pair-950.toml`, `signoff/ilex_l1d-950.toml`), which
+  include the same locked limits, and its own port budgets
+  ("Ilex-L1D Specification", Section 14.9). Its picture is
+  `doc/figures/ilex_l1d-950_layout.png`.
+
+The release notes ("Ilex-L1D Release Notes") give the state of each
+release, and the integration notes ("Ilex-L1D Integration Notes") what
+changes for the chip at 950 MHz. The flow's own DRC deck over every window
+of the release's die finds no rule beyond a stock block's (`top_drc_02`).
+No item is open, so `signoff/pending` does not exist. The RTL is frozen at
+commit `e67d305` and is the same for both grades; assertions, the tag
+macro model and the bench have changed since, and none of these changes
+alters a synthesized netlist. The testbench is locked. The freeze netlist
+fixes the partition outline at 120.042 x 88.020 um and the die at 298.244 x
+186.570 um (55,643 um2, 1.6:1, 56 um spine), as the specification (Section
+14.2.1) derives.
 
 ## Targets and results
 
 Each figure names the run that made it (records in `runs/`, sign-off
-figures in `runs/signoff.csv`) and the commit of that run. The sign-off
-runs are those of `make signoff` at `35ccef1`; `top_drc_02` and the
-hand-off ran on the layouts that it left.
+figures in `runs/signoff.csv`). The release's runs are those of `make
+signoff` at `35ccef1`, the grade's those of `make signoff GRADE=950` at
+`dc6b9db`; `top_drc_02` and the hand-off views ran on the layouts that
+each left. The grade holds every target of the specification except the
+clock, which is its own (1.053 ns).
 
-| Target | Limit | Measured | Run | State |
+| Target | Limit | 850 MHz, Release 1.1 | 950 MHz, Release 1.2 | State |
 |---|---|---|---|---|
-| Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 27 checks | pair_route_11 | met |
-| Sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 28 checks | top_route_18 | met |
-| Setup at SS / TT / FF, partition | slack >= 0 at 1.176 ns | +43 / +81 / +96 ps | pair_route_11 | met |
-| Hold at SS / TT / FF, partition | slack >= 0 | +13 / +15 / +14 ps | pair_route_11 | met |
-| Setup at SS / TT / FF, top (partitions by Liberty) | slack >= 0 | +76 / +214 / +275 ps | top_route_18 | met |
-| Hold at SS / TT / FF, top | slack >= 0 | +33 / +24 / +14 ps | top_route_18 | met |
-| Flat timing, setup and hold (own script) | slack >= 0 | SS +61.7 / +29.3 ps, FF +277.0 / +7.2 ps | top_route_18 | met |
-| Partition port budgets, max side (own script) | every bus copy within its budget | 184 of 184 at SS and FF; worst `evict_data` out of `u_pair1` at SS, 69.5 ps to spare | top_route_18 | met |
-| Partition port budgets, min side (own script) | every bus copy within its budget | 184 of 184 at SS and FF; worst `fill_set` into `u_pair1` at FF, 4.4 ps to spare | top_route_18 | met |
-| Port registers from the mean, partition / top | 5% of the period (58.8 ps) | 25.0 / 10.8 ps | pair_route_11, top_route_18 | met |
-| Clock slew at TT, partition / top | 60 ps | 56.9 / 35.5 ps | pair_route_11, top_route_18 | met |
-| Static IR drop, partition | 1% per rail | 0.43% VDD, 0.64% VSS | pair_route_11 | met |
-| Static IR drop, top, with the partitions' power | 2% per rail | 1.00% VDD, 0.95% VSS (each partition drawing 39.3 mW) | top_route_18 | met |
-| Static IR drop, block | 3% per rail | 1.43% VDD, 1.59% VSS | sum of the two worst points | met |
-| Load hit latency | at most 5 cycles | 5 | bench `+test=workload` | met |
-| Throughput, distinct banks | at least 300 per 100 cycles | 300 (299 with fill responses competing) | bench `+test=workload` | met |
-| 8-element gather | at most 4 cycles | 4 | bench `+test=workload` | met |
-| Bench, RTL and gate level | every run passes | 12 of 12 runs; 96 of 96 gate-level runs at each level | pair_route_11, top_route_18 | met |
-| Coverage, partition / top | 90% of lines and branches | 100 / 98.1%; 99.8 / 98.5% | pair_route_11, top_route_18 | met |
-| Mutants, partition | 85% and 70% | 28 of 30, 19 of 20 | pair_route_11 | met |
-| Mutants, top | 85% and 70% | 28 of 30, 20 of 20 | top_route_18 | met |
-| Cells, partition / top / whole | about 20,000 / 18,000 / 98,000 planned | 16,572 / 26,005 / 92,293 synthesized; 20,735 / 36,922 placed | pair_route_11, top_route_18 | top above its estimate |
-| Partition utilization at RTL freeze | 53% | 53.2% | CI floorplan check, e67d305 | met |
-| Die area (goal) | partition 10,567 um2, top 55,644 um2 | 10,566 / 55,643 um2 | pair_route_11, top_route_18 | met |
-| SLVT share | at most 35% | partition 0.3%, top 12.6%, whole block 4.1% of 119,862 cells | pair_route_11, top_route_18 | met |
-| Scan chains | one domain, at most 600 flops | at most 562; every chain of both routed levels shifts, an opened chain fails alone | make signoff | met |
-| M7 reservation | one track in three free | 62,228 supply and 11,499 signal shapes clear of 1,554 reserved tracks | top_route_18 | met |
-| Global route of the top | no overflow before detailed routing | 0 edges over (1,140 in top_route_07) | top_route_18 | met |
-| Router violations | none | 0 at both levels | pair_route_11, top_route_18 | met |
-| DRC, partition / top (sign-off deck, sampled windows) | no class beyond a stock block's | pass / pass | pair_route_11, top_route_18 | met |
-| DRC, top, flow's deck over every window of the die (own script) | no class beyond a stock block's | every window read; 16,609 markers in 14 stock rules, none beyond a stock block's (24 of M4.S.2 in top_drc_01) | top_drc_02 | met |
-| LVS, partition / top | pass | pass / pass | pair_route_11, top_route_18 | met |
-| Hold buffers, partition / top | fewer, by cause | 1,592 (4,056 in pair_route_02) / 4,653 (6,001 in top_route_16) | pair_route_11, top_route_18 | met |
-| Hand-off views | built from the closure layouts | 39 files; flat netlist against the RTL with `scan_en` at 0 proved equal in 272 s | make handoff at 0e11ce2 | met |
-| Release runs (`--release`) | SIGNOFF PASS at both levels | partition SIGNOFF PASS (28 checks), top SIGNOFF PASS (29 checks), 20 of 20 recorded figures each within the record's bars; `make release` in 3,236 s | pair_route_11, top_route_18 | met |
+| Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 27 checks (pair_route_11) | SIGNOFF PASS, 27 checks (pair950_route_06) | met |
+| Sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 28 checks (top_route_18) | SIGNOFF PASS, 28 checks, levels on the grade's partition (top950_route_11) | met |
+| Core clock | 1.176 ns; grade 1.053 ns | 1.176 ns | 1.053 ns (goal `period_ns` at most 1.053 at both levels) | met |
+| Setup at SS / TT / FF, partition | slack >= 0 | +43 / +81 / +96 ps | +12 / +49 / +63 ps | met |
+| Hold at SS / TT / FF, partition | slack >= 0 | +13 / +15 / +14 ps | +19 / +20 / +13 ps | met |
+| Setup at SS / TT / FF, top (partitions by Liberty) | slack >= 0 | +76 / +214 / +275 ps | +34 / +133 / +183 ps | met |
+| Hold at SS / TT / FF, top | slack >= 0 | +33 / +24 / +14 ps | +40 / +25 / +13 ps | met |
+| Flat timing, setup and hold (own script) | slack >= 0 | SS +61.7 / +29.3 ps, FF +277.0 / +7.2 ps | SS +39.4 / +32.2 ps, FF +179.9 / +14.0 ps | met |
+| Partition port budgets, max side (own script) | every bus copy within its budget | 184 of 184; worst `evict_data` out of `u_pair1`, +69.5 ps | 184 of 184; worst `miss_word` out of `u_pair0` at SS, +24.6 ps | met |
+| Partition port budgets, min side (own script) | every bus copy within its budget; grade: at least 15 ps | 184 of 184; worst `fill_set` into `u_pair1` at FF, +4.4 ps | 184 of 184; worst `req_ld_addr` into `u_pair3` at FF, +22.1 ps (at SS +42.4 ps) | met |
+| Port registers from the mean, partition / top | 5% of the period (58.8 ps; grade 52.7 ps) | 25.0 / 10.8 ps | 22.1 / 6.1 ps | met |
+| Clock slew at TT, partition / top | 60 ps | 56.9 / 35.5 ps | 56.7 / 34.4 ps | met |
+| Static IR drop, partition | 1% per rail | 0.43% VDD, 0.64% VSS | 0.63% VDD, 0.69% VSS | met |
+| Static IR drop, top, with the partitions' power | 2% per rail | 1.00% VDD, 0.95% VSS (39.3 mW a partition) | 1.09% VDD, 1.11% VSS (46.0 mW a partition) | met |
+| Static IR drop, block | 3% per rail | 1.43% VDD, 1.59% VSS | 1.72% VDD, 1.80% VSS | met |
+| Load hit latency | at most 5 cycles | 5 | 5 (bench at 1.053 ns) | met |
+| Throughput, distinct banks | at least 300 per 100 cycles | 300 (299 with fill responses competing) | 300 (299) | met |
+| 8-element gather | at most 4 cycles | 4 | 4 | met |
+| Bench, RTL and gate level | every run passes | 12 of 12 runs; 96 of 96 gate-level runs at each level | 12 of 12; gate-level 96 of 96 at each level | met |
+| Coverage, partition / top | 90% of lines and branches | 100 / 98.1%; 99.8 / 98.5% | 100 / 98.1%; 99.8 / 98.5% | met |
+| Mutants, partition | 85% and 70% | 28 of 30, 19 of 20 | 28 of 30, 19 of 20 | met |
+| Mutants, top | 85% and 70% | 28 of 30, 20 of 20 | 28 of 30, 20 of 20 | met |
+| Cells, partition / top / whole | about 20,000 / 18,000 / 98,000 planned | 16,572 / 26,005 / 92,293 synthesized; 20,735 / 36,922 placed | 16,447 / 26,170 / 91,958 synthesized; 21,235 / 39,209 placed | top above its estimate |
+| Partition utilization at RTL freeze | 53% | 53.2% | 53.1% at placement | met |
+| Die area (goal) | partition 10,567 um2, top 55,644 um2 | 10,566 / 55,643 um2 | 10,566 / 55,643 um2 | met |
+| SLVT share | at most 35% | partition 0.3%, top 12.6%, whole block 4.1% of 119,862 cells | partition 6.6%, top 17.7%, whole block 10.1% of 124,149 cells | met |
+| Scan chains | one domain, at most 600 flops | at most 562; every chain of both routed levels shifts, an opened chain fails alone | at most 562; every chain of both routed levels shifts, an opened chain fails alone | met |
+| M7 reservation | one track in three free | 62,228 supply and 11,499 signal shapes clear of 1,554 reserved tracks | 62,228 supply and 10,491 signal shapes clear of 1,554 reserved tracks | met |
+| Router violations | none | 0 at both levels | 0 at both levels | met |
+| DRC, partition / top (sign-off deck, sampled windows) | no class beyond a stock block's | pass / pass | pass / pass | met |
+| DRC, top, flow's deck over every window of the die (own script) | no class beyond a stock block's | 16,609 markers in 14 stock rules, none beyond a stock block's (top_drc_02) | not run | release only |
+| LVS, partition / top | pass | pass / pass | pass / pass | met |
+| Hold buffers, partition / top | fewer, by cause | 1,592 / 4,653 | 1,894 / 6,313; the top's scan shift class 1,889 to 291 by chains taken leaf by leaf (top950_route_02) | see weaknesses |
+| Hand-off views | built from the closure layouts | 39 files; flat netlist proved equal to the RTL in 272 s | 39 files; flat netlist proved equal to the RTL in 210 s (`make handoff GRADE=950`, 286 s) | met |
+| Release runs (`--release`) | SIGNOFF PASS at both levels | partition 28 checks, top 29 checks, 20 of 20 recorded figures each | partition SIGNOFF PASS (28 checks), top SIGNOFF PASS (29 checks), 20 of 20 recorded figures each; `make release GRADE=950` in 3,221 s | met |
 
 ## Closed items and known weaknesses
 
-Closed, with the run or check that shows it:
+Closed in the 950 MHz grade, with the run that shows it:
+
+* Paths that decide the grade: the release's layouts timed at 1.053 ns
+  miss by 61.3 ps in the partition's slot choice (20 logic levels) and by
+  51.3 ps on the L2 ready inputs; repair at the grade's period closes both
+  without an RTL change or a register move (`top950_place_01`,
+  `pair950_route_01`).
+* Top hold buffers by class (`make top-hold`): scan shift paths were the
+  largest class (1,889 of 4,454), from chains stitched by location across
+  clock-gate subtrees; the grade takes the top's chains leaf by leaf after
+  the tree with 157 lockup latches, and the class falls to 291
+  (`top950_route_02`). The release's top counts 1,912 in that class and is
+  not changed.
+* Budgets from a routed trial of the grade's top with its tree and hold
+  repair done (`top950_route_02`), derived once more after the first
+  closure (`top950_route_05`); one table source generates both grades'
+  tables.
+* Both budget weaknesses of the release: the top's flow holds the
+  partitions' outputs too (a min delay of each output's own hold slack),
+  and every bus copy keeps at least 15 ps of min margin in the flat report
+  (least +22.1 ps at FF), with the measured view-to-flat gap added to the
+  inputs' targets. The grade's flow also holds the max budgets (a max delay
+  of the period less the partition's setup slack on each partition pin),
+  after the top's repair had taken a partition's unused slack for hold
+  buffers (`top950_route_06`).
+* Shift mode of the grade reads the grade's budgets, and the grade's
+  pending rows would be keyed `ilex_l1d-950:` (none is needed).
+
+Closed in Release 1.1, with the run or check that shows it:
 
 * Both levels end a whole sign-off run with `SIGNOFF PASS`, built from a
   clean checkout by one `make signoff` (68 minutes); the runs are
@@ -136,7 +176,28 @@ Closed, with the run or check that shows it:
   a reset free after it (EQUIVALENT in 272 s); the same job without those
   two settings had left the netlist of `top_route_16` undecided.
 
-Weaknesses, each with its figure; none fails a check:
+Weaknesses of the 950 MHz grade, each with its figure; none fails a check:
+
+* The view-to-flat gap of the min budgets is measured, not derived: the
+  inputs' hold targets carry 30 ps more than the partition's slack (20 ps
+  sufficed on one partition layout and not on the next, `top950_route_10`),
+  and the outputs' none. Its causes (terms that the view and the flat
+  netlist count differently) were not separated.
+* A min delay holds at both corners, and the flow runs one mode with two
+  corners, so the FF slacks also pad SS setup; the cost bus by bus is in
+  `top950_route_05` (up to 294 ps on `rst_n`), and the max budgets now
+  bound it.
+* The grade's top holds 6,313 hold buffers (16.1% of its cells; the
+  release 4,653), most of them on paths into and out of the partitions
+  where the min budgets are held; die input ports (1,304) are not reduced.
+* The flow's own DRC deck over every window of the die was not run on the
+  grade's top; the sign-off deck passes on the windows that it samples.
+* The grade keeps every pin's edge and layer but not the pins' order along
+  each edge: the top's pin placement follows its netlist, so the grade has
+  pin order files of its own (`make handoff GRADE=950`), and the chip's
+  neighbours must take them in place of the release's.
+
+Weaknesses of Release 1.1, each with its figure; none fails a check:
 
 * The top's flow holds only the partitions' inputs to their min budgets.
   An output's min budget is held by the top's hold path after the pin,
@@ -170,26 +231,31 @@ The test command is
     make ci
 
 It runs the sign-off command's function checks (lock, design, bench,
-coverage and mutants) for both levels, beside the partition flow through
+coverage and mutants) for both levels, the lock, design and bench checks
+of both levels of the 950 MHz grade, beside the partition flow through
 global placement, the equivalence check of the placed netlist against the
 RTL, the early sign-off runs of both levels, the project's floorplan and
 scan check with the bad inputs it must reject, the assertion bad cases
 (`make assert-cases`), each of which must fire its own assertion, and the
-window DRC case (`make drc-window-case`). It took 12 minutes (736 s) on
-a clean clone at `35ccef1`. `.ci/run` installs what the checks use and
+window DRC case (`make drc-window-case`). It took 12 minutes (710 s) on
+a clean clone at `476bfad`, beside the grade's sign-off run. `.ci/run` installs what the checks use and
 calls it.
 
 The design is rebuilt and signed off from a clean checkout by
 
-    make signoff
+    make signoff              # Release 1.1, 850 MHz, in build/
+    make signoff GRADE=950    # Release 1.2, the 950 MHz grade, in build/950
 
 which builds both levels from synthesis to GDS and views, runs the whole
 sign-off run of each level with `--record`, flat timing across both
 levels with the boundary report, the layout pictures, the SLVT share, the
 scan shift through every chain of both routed levels, the four-state reset
-check and the assertion cases. On this machine it took 68
+check and the assertion cases. On this machine the release took 68
 minutes (4,100 s) from a clean checkout at `35ccef1`, beside the window
-DRC run and the hand-off build for its last 15 minutes. `make
+DRC run and the hand-off build for its last 15 minutes, and the grade
+took 69 minutes (4,113 s) from a clean checkout at `dc6b9db`, beside a rebuild of the
+release's flow and the grade's hand-off build. `make release GRADE=950`
+and `make handoff GRADE=950` serve the grade in the same way. `make
 release` then runs both levels with the release bars, on the layouts and
 records that `make signoff` left, and `make handoff` builds the hand-off
 views (block GDS, LEF and Liberty per corner, netlists, SPEF, SDC, pin
@@ -217,9 +283,9 @@ Python 3 and GNU make.
 | `tb/` | Top-level testbench and reference model |
 | `tests/` | Bad floorplan, pin order, DRC and assertion cases, and the four-state reset benches |
 | `model/` | Murphi models of the L2 protocol and the bank pipeline |
-| `constraints/` | SDC by level, mode, clock and interface; the partition's port budget table |
+| `constraints/` | SDC by level, mode, clock and interface, for the release and the grade (`-950`); the partition's port budget tables |
 | `flow/` | Layout configuration and scripts of both levels, ECO stages included |
-| `signoff/` | Sign-off configurations and locked limits |
+| `signoff/` | Sign-off configurations of both levels and of the 950 MHz grade, and the locked limits |
 | `designs/` | Design descriptions for sign-off |
 | `scripts/` | The project's own checks and reports: floorplan, scan shift, flat timing, budgets, hold buffers, drop by layer, pin orders, DRC rules and windows |
 | `doc/` | Specification, interface, design review, protocol models, integration notes, release notes, hand-off manifest |
