@@ -12,14 +12,14 @@ SIGNOFF      ?= signoff
 
 PAIR_BUILD   := $(BUILD)/ilex_bank_pair
 PAIR_DESIGN  := designs/ilex_bank_pair.json
-PAIR_CONFIG  := flow/ilex_bank_pair$(GRADE_SUFFIX)/config.mk
+PAIR_CONFIG  := flow/ilex_bank_pair$(VARIANT_SUFFIX)/config.mk
 PAIR_SOURCES  = $(shell python3 scripts/design_files.py $(PAIR_DESIGN) files)
-PAIR_SDC     := constraints/ilex_bank_pair$(GRADE_SUFFIX)_flow.sdc
+PAIR_SDC     := constraints/ilex_bank_pair$(SDC_SUFFIX)_flow.sdc
 # A grade's constraints source the release's common file
-PAIR_SDC_FILES := $(wildcard constraints/ilex_bank_pair$(GRADE_SUFFIX)_*.sdc) \
-                  $(if $(GRADE_SUFFIX),constraints/ilex_bank_pair_common.sdc)
-PAIR_SIGNOFF ?= signoff/ilex_bank_pair$(GRADE_SUFFIX).toml
-FLOW_MAKE     = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) GRADE=$(GRADE)
+PAIR_SDC_FILES := $(wildcard constraints/ilex_bank_pair$(SDC_SUFFIX)_*.sdc) \
+                  $(if $(SDC_SUFFIX),constraints/ilex_bank_pair_common.sdc)
+PAIR_SIGNOFF ?= signoff/ilex_bank_pair$(VARIANT_SUFFIX).toml
+FLOW_MAKE     = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) VARIANT=$(VARIANT)
 ,            := ,
 PAIR_SYNTH   := $(PAIR_BUILD)/synth/ilex_bank_pair.v
 PAIR_RESULTS := $(PAIR_BUILD)/results/asap7/ilex_bank_pair/base
@@ -62,10 +62,10 @@ $(PAIR_RESULTS)/1_2_yosys.v: $(PAIR_SYNTH)
 # Dates do not count: a fresh checkout dates every file alike.
 PAIR_FLOW_DIR := flow/ilex_bank_pair
 PAIR_STAGE_INPUTS := \
-  2_1_floorplan:$(PAIR_CONFIG),$(if $(GRADE_SUFFIX),$(PAIR_FLOW_DIR)/config.mk$(,))$(PAIR_FLOW_DIR)/pins.tcl,$(PAIR_FLOW_DIR)/scan_swap.tcl \
+  2_1_floorplan:$(PAIR_CONFIG),$(if $(VARIANT_SUFFIX),$(PAIR_FLOW_DIR)/config.mk$(,))$(PAIR_FLOW_DIR)/pins.tcl,$(PAIR_FLOW_DIR)/scan_swap.tcl \
   2_2_floorplan_macro:$(PAIR_FLOW_DIR)/macros.tcl \
   2_4_floorplan_pdn:$(PAIR_FLOW_DIR)/pdn.tcl \
-  3_1_place_gp_skip_io:$(PAIR_FLOW_DIR)/scan_stitch.tcl \
+  3_1_place_gp_skip_io:$(PAIR_FLOW_DIR)/scan_stitch.tcl$(if $(PAIR_SPARE_INPUTS),$(,)$(PAIR_SPARE_INPUTS)) \
   4_1_cts:$(PAIR_FLOW_DIR)/post_cts.tcl
 
 pair-restart:

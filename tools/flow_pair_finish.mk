@@ -7,13 +7,13 @@
 # stage leaves its database; one flow run at a time on FLOW_THREADS threads.
 
 FULL_BUILD   := $(BUILD)/ilex_bank_pair_full
-FULL_CONFIG  := flow/ilex_bank_pair$(GRADE_SUFFIX)/finish/config.mk
+FULL_CONFIG  := flow/ilex_bank_pair$(VARIANT_SUFFIX)/finish/config.mk
 FULL_DIR     := flow/ilex_bank_pair/finish
 FULL_RESULTS := $(FULL_BUILD)/results/asap7/ilex_bank_pair/full
 FULL_LOGS    := $(FULL_BUILD)/logs/asap7/ilex_bank_pair/full
 FULL_REPORTS := $(FULL_BUILD)/reports/asap7/ilex_bank_pair/full
 FULL_VIEWS   ?= $(BUILD)/ilex_bank_pair_views
-FULL_SDC     := constraints/ilex_bank_pair$(GRADE_SUFFIX)_func.sdc
+FULL_SDC     := constraints/ilex_bank_pair$(SDC_SUFFIX)_func.sdc
 
 FULL_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(FULL_CONFIG) WORK_HOME=$(FULL_BUILD) FLOW_VARIANT=full \
@@ -96,7 +96,7 @@ pair-full-clock: $(FULL_RESULTS)/6_final.def
 # LEF and one Liberty a corner, each corner in a laypnr session of its own,
 # from constraints without set_driving_cell. The kit has one set of
 # extraction rules, so the one SPEF serves every corner.
-FULL_VIEW_SDC := $(FULL_VIEWS)/sdc/ilex_bank_pair$(GRADE_SUFFIX)_func.sdc
+FULL_VIEW_SDC := $(FULL_VIEWS)/sdc/ilex_bank_pair$(SDC_SUFFIX)_func.sdc
 
 # The driver behind which the input hold slacks are read, where a grade sets
 # one; the release reads them at an ideal edge
@@ -132,7 +132,7 @@ pair-full-image: $(FULL_RESULTS)/6_final.def
 	mkdir -p doc/figures
 	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(FULL_RESULTS)/6_final.def \
 	IMAGE_LEFS="$(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef $(wildcard $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_*_1x_220121a.lef) $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef $(FLOW_HOME)/platforms/asap7/lef/fakeram7_64x28.lef" \
-	IMAGE_PNG=doc/figures/ilex_bank_pair$(GRADE_SUFFIX)_layout.png \
+	IMAGE_PNG=doc/figures/ilex_bank_pair$(VARIANT_SUFFIX)_layout.png \
 	  openroad -no_init -no_splash -exit $(FULL_DIR)/layout_image.tcl > $(FULL_BUILD)/image.log 2>&1 \
 	  || { tail -20 $(FULL_BUILD)/image.log; exit 1; }
 

@@ -9,11 +9,11 @@ TOP_THREADS  ?= 4
 MISS_ENTRIES ?= 24
 
 TOP_BUILD    := $(BUILD)/ilex_l1d
-TOP_CONFIG   := flow/ilex_l1d$(GRADE_SUFFIX)/config.mk
-TOP_SDC      := constraints/ilex_l1d$(GRADE_SUFFIX)_flow.sdc
-TOP_SDC_FILES := $(wildcard constraints/ilex_l1d$(GRADE_SUFFIX)_*.sdc) \
-                 $(if $(GRADE_SUFFIX),constraints/ilex_l1d_common.sdc)
-TOP_SIGNOFF  ?= signoff/ilex_l1d$(GRADE_SUFFIX).toml
+TOP_CONFIG   := flow/ilex_l1d$(VARIANT_SUFFIX)/config.mk
+TOP_SDC      := constraints/ilex_l1d$(SDC_SUFFIX)_flow.sdc
+TOP_SDC_FILES := $(wildcard constraints/ilex_l1d$(SDC_SUFFIX)_*.sdc) \
+                 $(if $(SDC_SUFFIX),constraints/ilex_l1d_common.sdc)
+TOP_SIGNOFF  ?= signoff/ilex_l1d$(VARIANT_SUFFIX).toml
 TOP_RESULTS  := $(TOP_BUILD)/results/asap7/ilex_l1d/base
 TOP_LOGS     := $(TOP_BUILD)/logs/asap7/ilex_l1d/base
 TOP_SYNTH    := $(TOP_BUILD)/synth/ilex_l1d.v
@@ -39,13 +39,18 @@ TOP_DESIGN   := designs/ilex_l1d.json
 TOP_SOURCES   = $(shell python3 scripts/design_files.py $(TOP_DESIGN) files)
 TOP_SYNTH_SOURCES = $(filter-out rtl/macros/%,$(TOP_SOURCES))
 
+# Modules that synthesis keeps whole, where a variant asks for fixed nets at
+# their ports, and the instances whose port nets are listed for the layout
+TOP_KEEP_MODULES ?=
+TOP_KEPT_PATHS   ?=
+
 # ---------------------------------------------------------------- partition views
 
 # Views of the placed partition, one laypnr session per corner, from its SDC
 # without set_driving_cell: the model would count the driver into every arc.
 PAIR_VIEW_DB  ?= $(PAIR_RESULTS)/3_place.odb
 PAIR_VIEW_LEF := $(OWN_VIEWS)/ilex_bank_pair.lef
-PAIR_VIEW_SDC := $(OWN_VIEWS)/sdc/ilex_bank_pair$(GRADE_SUFFIX)_func.sdc
+PAIR_VIEW_SDC := $(OWN_VIEWS)/sdc/ilex_bank_pair$(SDC_SUFFIX)_func.sdc
 PAIR_VIEW_LIB := $(OWN_VIEWS)/ilex_bank_pair_slow.lib
 
 ASAP7_LIBS   := $(FLOW_HOME)/platforms/asap7/lib/NLDM
@@ -119,6 +124,9 @@ flow_source $$platform/setRC.tcl
 set_register_policy keep
 set_keep_registers
 read_rtl -top ilex_l1d -blackbox ilex_bank_pair -parameter MISS_ENTRIES=$$::env(MISS_ENTRIES) {*}$$::env(TOP_RTL)
+if {$$::env(TOP_KEEP_MODULES) ne ""} {
+  set_keep_hierarchy {*}$$::env(TOP_KEEP_MODULES)
+}
 link_design ilex_l1d
 read_sdc -read_dir /opt/signoff $$::env(TOP_SDC)
 synthesize -stages $$::env(TOP_OUT)/stages
@@ -126,6 +134,9 @@ report_results
 report_cell_usage
 report_checks -path_count 10 -group_path_count 10 -format end
 write_netlist -flat $$::env(TOP_OUT)/ilex_l1d.v
+if {$$::env(TOP_KEEP_MODULES) ne ""} {
+  write_netlist $$::env(TOP_OUT)/ilex_l1d_hier.v
+}
 endef
 export TOP_SYNTH_SCRIPT
 
@@ -133,10 +144,11 @@ export TOP_SYNTH_SCRIPT
 define synth_top
 	rm -rf $(1)
 	mkdir -p $(1)
-	TOP_OUT=$(1) TOP_THREADS=$(TOP_THREADS) MISS_ENTRIES=$(MISS_ENTRIES) TOP_SDC=$(TOP_SDC) \
+	TOP_OUT=$(1) TOP_THREADS=$(TOP_THREADS) MISS_ENTRIES=$(MISS_ENTRIES) TOP_SDC=$(TOP_SDC) TOP_KEEP_MODULES="$(TOP_KEEP_MODULES)" \
 	TOP_PAIR_LIB=$(wildcard $(TOP_VIEWS)/ilex_bank_pair_slow.lib) TOP_PAIR_LEF=$(TOP_VIEWS)/ilex_bank_pair.lef TOP_RTL="$(TOP_SYNTH_SOURCES)" \
 	  gatesyn -e "$$TOP_SYNTH_SCRIPT" > $(1)/synth.log 2>&1 || (tail -40 $(1)/synth.log; exit 1)
 	grep -E "FLOW-04[0-2]|PROOF-001" $(1)/synth.log || true
+	$(if $(TOP_KEEP_MODULES),python3 scripts/kept_ports.py $(1)/ilex_l1d_hier.v $(TOP_KEPT_PATHS) > $(1)/kept_ports.tsv)
 	sed -n 's/.*FLOW-040\] \([0-9]*\) cells, \([0-9]*\) of them registers.*/MISS_ENTRIES $(MISS_ENTRIES): \1 cells, \2 registers/p' \
 	  $(1)/synth.log
 endef
@@ -160,6 +172,7 @@ top-cells-one:
 TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_BUILD) PAIR_VIEWS=$(abspath $(TOP_VIEWS)) \
   OPENROAD_EXE=$(LAYOUT_EXE) NUM_CORES=$(TOP_THREADS) LAYOUT_SETTINGS=$(abspath tools/layout_settings.tcl) \
+  ILEX_KEPT_PORTS=$(abspath $(TOP_BUILD)/synth/kept_ports.tsv) \
   SYNTH_NETLIST_FILES=$(TOP_SYNTH) DONT_USE_CELLS='$(PAIR_DONT_USE)' \
   -o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc
 
@@ -227,7 +240,7 @@ top-clean-layout:
 top-image: $(TOP_RESULTS)/6_final.def
 	mkdir -p doc/figures
 	QT_QPA_PLATFORM=offscreen IMAGE_PAIR_LEF=$(TOP_VIEWS)/ilex_bank_pair.lef IMAGE_DEF=$(TOP_RESULTS)/6_final.def \
-	IMAGE_PNG=doc/figures/ilex_l1d$(GRADE_SUFFIX)_layout.png \
+	IMAGE_PNG=doc/figures/ilex_l1d$(VARIANT_SUFFIX)_layout.png \
 	  openroad -no_init -no_splash -exit flow/ilex_l1d/layout_image.tcl > $(TOP_BUILD)/image.log 2>&1 \
 	  || { tail -20 $(TOP_BUILD)/image.log; exit 1; }
 
@@ -249,7 +262,7 @@ top-flat: $(FLAT_TOP_NETLIST) $(FLAT_TOP_SPEF) $(FLAT_PAIR_NETLIST) $(FLAT_PAIR_
 	mkdir -p $(FLAT_DIR)
 	for corner in slow fast; do \
 	  libs="$(FLAT_LIBS_slow)"; [ $$corner = fast ] && libs="$(FLAT_LIBS_fast)"; \
-	  FLAT_CORNER=$$corner FLAT_LIBS="$$libs" FLAT_SDC=constraints/ilex_l1d$(GRADE_SUFFIX)_func.sdc \
+	  FLAT_CORNER=$$corner FLAT_LIBS="$$libs" FLAT_SDC=constraints/ilex_l1d$(SDC_SUFFIX)_func.sdc \
 	  FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) \
 	  FLAT_PAIR_NETLIST=$(FLAT_PAIR_NETLIST) FLAT_PAIR_SPEF=$(FLAT_PAIR_SPEF) \
 	  FLAT_BUDGETS=$(PAIR_SIGNOFF) FLAT_REPORT=$(FLAT_DIR)/boundary_$$corner.txt \

@@ -14,15 +14,15 @@ HANDOFF_TIMING   ?= $(FLAT_DIR)
 
 # Run and commit of each source layout, as runs/runs.csv and the README
 # record them. Files that this target writes itself carry HEAD.
-ifeq ($(GRADE),)
+ifeq ($(VARIANT),)
   HANDOFF_TOP_RUN  ?= top_route_18@35ccef1
   HANDOFF_PAIR_RUN ?= pair_route_11@35ccef1
 endif
 
 # The partition's port budgets, as their own make variable names them
-PAIR_BUDGETS     ?= $(wildcard constraints/ilex_bank_pair$(GRADE_SUFFIX)_budgets.*)
-HANDOFF_MANIFEST ?= doc/handoff_manifest$(GRADE_SUFFIX).rst
-HANDOFF_TITLE    ?= Ilex-L1D Hand-off Manifest$(if $(GRADE),$(comma) $(GRADE) MHz Grade)
+PAIR_BUDGETS     ?= $(wildcard constraints/ilex_bank_pair$(SDC_SUFFIX)_budgets.*)
+HANDOFF_MANIFEST ?= doc/handoff_manifest$(VARIANT_SUFFIX).rst
+HANDOFF_TITLE    ?= Ilex-L1D Hand-off Manifest$(VARIANT_TITLE)
 
 HANDOFF_WORK     := $(HANDOFF)/work
 HANDOFF_LEFS     := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
@@ -77,7 +77,7 @@ handoff-netlists:
 # LEF and one Liberty a corner, each corner in a laypnr session of its own,
 # from the constraints without set_driving_cell: the model would otherwise
 # count a driver into every arc, the clock's included.
-HANDOFF_VIEW_SDC := $(HANDOFF_WORK)/sdc/ilex_l1d$(GRADE_SUFFIX)_func.sdc
+HANDOFF_VIEW_SDC := $(HANDOFF_WORK)/sdc/ilex_l1d$(SDC_SUFFIX)_func.sdc
 
 define handoff_view
 	@VIEW_DB=$(HANDOFF_TOP)/6_final.odb VIEW_SPEF=$(HANDOFF_TOP)/6_final.spef \
