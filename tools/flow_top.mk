@@ -167,6 +167,11 @@ top-cells:
 top-cells-one:
 	$(call synth_top,$(TOP_BUILD)/synth_miss$(MISS_ENTRIES))
 
+# The top's synthesis into a folder of its own, from the sources given
+.PHONY: top-synth-into
+top-synth-into:
+	$(call synth_top,$(SYNTH_INTO))
+
 # ---------------------------------------------------------------- layout
 
 TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -237,10 +242,11 @@ top-clean-layout:
 
 # ---------------------------------------------------------------- picture
 .PHONY: top-image
+TOP_IMAGE_NAME ?= ilex_l1d$(VARIANT_SUFFIX)
 top-image: $(TOP_RESULTS)/6_final.def
 	mkdir -p doc/figures
 	QT_QPA_PLATFORM=offscreen IMAGE_PAIR_LEF=$(TOP_VIEWS)/ilex_bank_pair.lef IMAGE_DEF=$(TOP_RESULTS)/6_final.def \
-	IMAGE_PNG=doc/figures/ilex_l1d$(VARIANT_SUFFIX)_layout.png \
+	IMAGE_PNG=doc/figures/$(TOP_IMAGE_NAME)_layout.png \
 	  openroad -no_init -no_splash -exit flow/ilex_l1d/layout_image.tcl > $(TOP_BUILD)/image.log 2>&1 \
 	  || { tail -20 $(TOP_BUILD)/image.log; exit 1; }
 
@@ -249,7 +255,7 @@ top-image: $(TOP_RESULTS)/6_final.def
 # Both levels' final netlists and extracted parasitics, one laypnr session a
 # corner. The kit has one set of extraction rules, so one SPEF a level serves
 # both corners.
-FLAT_DIR          := $(TOP_BUILD)/flat
+FLAT_DIR          ?= $(TOP_BUILD)/flat
 FLAT_TOP_NETLIST  ?= $(TOP_RESULTS)/6_final.v
 FLAT_TOP_SPEF     ?= $(TOP_RESULTS)/6_final.spef
 FLAT_PAIR_NETLIST ?= $(PAIR_FINAL_VIEWS)/ilex_bank_pair.v
@@ -325,9 +331,10 @@ top-drc-cases:
 HOLD_LIBS ?= $(foreach vt,RVT LVT SLVT,$(wildcard $(ASAP7_LIBS)/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*))
 
 .PHONY: top-hold
+HOLD_DIR ?= $(TOP_BUILD)/hold
 top-hold: $(TOP_RESULTS)/6_final.odb
-	mkdir -p $(TOP_BUILD)/hold
+	mkdir -p $(HOLD_DIR)
 	HOLD_ODB=$(TOP_RESULTS)/6_final.odb HOLD_LIBS="$(HOLD_LIBS)" HOLD_LEVEL=top \
-	  $(LAYOUT_EXE) -no_init -exit scripts/hold_buffers.tcl > $(TOP_BUILD)/hold/top.log 2>&1 \
-	  || { tail -5 $(TOP_BUILD)/hold/top.log; exit 1; }
-	grep -v "^\[" $(TOP_BUILD)/hold/top.log
+	  $(LAYOUT_EXE) -no_init -exit scripts/hold_buffers.tcl > $(HOLD_DIR)/top.log 2>&1 \
+	  || { tail -5 $(HOLD_DIR)/top.log; exit 1; }
+	grep -v "^\[" $(HOLD_DIR)/top.log

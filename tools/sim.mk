@@ -49,9 +49,10 @@ endef
 
 sim-reset: sim-reset-rtl sim-reset-pair
 
+RESET_DESIGN ?= designs/ilex_l1d.json
 sim-reset-rtl:
 	mkdir -p $(RESET_BUILD)
-	printf '%s\n' $(shell python3 scripts/design_files.py designs/ilex_l1d.json files) $(KIT_SEQ_MODEL) \
+	printf '%s\n' $(shell python3 scripts/design_files.py $(RESET_DESIGN) files) $(KIT_SEQ_MODEL) \
 	  tests/reset/ilex_reset_check_tb.sv > $(RESET_BUILD)/rtl.f
 	$(call reset_run,rtl,ilex_reset_check_tb)
 

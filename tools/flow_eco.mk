@@ -1,0 +1,70 @@
+# ==========================================================================
+# flow_eco.mk : ECO 1 on the spare-cell base's routed top
+# ==========================================================================
+
+# The ECO's netlist edit and incremental routing run in one laypnr session
+# on a copy of the base's final database; the flow's own report and GDS
+# stages then run on its result as the flow variant eco1. Synthesis of the
+# patched RTL (gatesyn) gives the netlist that equivalence compares with.
+
+ECO1_CONFIG   := flow/ilex_l1d-eco1/config.mk
+ECO1_RESULTS  := $(TOP_BUILD)/results/asap7/ilex_l1d/eco1
+ECO1_LOGS     := $(TOP_BUILD)/logs/asap7/ilex_l1d/eco1
+ECO1_SYNTH    := $(BUILD)/eco1/synth
+ECO1_SIGNOFF  := signoff/ilex_l1d-eco1.toml
+ECO1_SOURCES   = $(filter-out $(ECO1_SRC)/rtl/macros/%, \
+                   $(shell python3 scripts/design_files.py designs/ilex_l1d-eco1.json files))
+
+ECO1_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(ECO1_CONFIG) WORK_HOME=$(TOP_BUILD) FLOW_VARIANT=eco1 PAIR_VIEWS=$(abspath $(TOP_VIEWS)) \
+  OPENROAD_EXE=$(LAYOUT_EXE) NUM_CORES=$(TOP_THREADS) LAYOUT_SETTINGS=$(abspath tools/layout_settings.tcl) \
+  ILEX_KEPT_PORTS=$(abspath $(TOP_BUILD)/synth/kept_ports.tsv) \
+  SYNTH_NETLIST_FILES=$(TOP_SYNTH) DONT_USE_CELLS='$(PAIR_DONT_USE)'
+
+.PHONY: eco1-synth eco1-layout eco1-finish eco1-flat eco1-image eco1-scan eco1-reset eco1-hold eco1-signoff
+
+# ---------------------------------------------------------------- synthesis
+# The patched RTL with the base's settings, for equivalence only
+eco1-synth: eco1-sources
+	$(MAKE) --no-print-directory top-synth-into SYNTH_INTO=$(ECO1_SYNTH) TOP_SYNTH_SOURCES="$(ECO1_SOURCES)"
+
+# ---------------------------------------------------------------- layout
+# The edit on a copy of the base's final database, with its constraints
+eco1-layout: $(TOP_RESULTS)/6_final.odb
+	rm -rf $(ECO1_RESULTS) $(ECO1_LOGS)
+	mkdir -p $(ECO1_RESULTS) $(ECO1_LOGS)
+	cp $(TOP_RESULTS)/6_final.sdc $(ECO1_RESULTS)/6_1_fill.sdc
+	cp $(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_2_yosys.sdc $(ECO1_RESULTS)/
+	ECO_BASE_ODB=$(TOP_RESULTS)/6_final.odb ECO_ODB=$(ECO1_RESULTS)/6_1_fill.odb \
+	ILEX_KEPT_PORTS=$(TOP_BUILD)/synth/kept_ports.tsv TOP_FLOW_DIR=$(abspath flow/ilex_l1d) \
+	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+	  $(LAYOUT_EXE) -threads $(TOP_THREADS) -no_init -exit flow/ilex_l1d-eco1/eco.tcl \
+	  > $(ECO1_LOGS)/6_0_eco.log 2>&1 || { tail -30 $(ECO1_LOGS)/6_0_eco.log; exit 1; }
+	grep -E "^ECO_|DRT-0199|\[ERROR" $(ECO1_LOGS)/6_0_eco.log
+	$(MAKE) --no-print-directory eco1-finish
+
+# The flow's final report (parasitics, the database, DEF and netlist) and
+# the GDS; no repair runs in the ECO variant
+eco1-finish:
+	$(ECO1_ORFS) -o $(ECO1_RESULTS)/6_1_fill.odb -o $(ECO1_RESULTS)/6_1_fill.sdc do-6_final.sdc do-6_report
+	$(ECO1_ORFS) -o $(ECO1_RESULTS)/6_1_fill.odb do-gds
+
+# ---------------------------------------------------------------- checks
+eco1-flat:
+	$(MAKE) --no-print-directory top-flat FLAT_DIR=$(TOP_BUILD)/flat_eco1 \
+	  FLAT_TOP_NETLIST=$(ECO1_RESULTS)/6_final.v FLAT_TOP_SPEF=$(ECO1_RESULTS)/6_final.spef
+
+eco1-image:
+	$(MAKE) --no-print-directory top-image TOP_RESULTS=$(ECO1_RESULTS) TOP_IMAGE_NAME=ilex_l1d-eco1
+
+eco1-hold:
+	$(MAKE) --no-print-directory top-hold TOP_RESULTS=$(ECO1_RESULTS) HOLD_DIR=$(TOP_BUILD)/hold_eco1
+
+eco1-scan:
+	$(MAKE) --no-print-directory scan-shift-top TOP_RESULTS=$(ECO1_RESULTS) SCAN_BUILD=$(BUILD)/verif/scan_eco1
+
+eco1-reset:
+	$(MAKE) --no-print-directory sim-reset RESET_DESIGN=designs/ilex_l1d-eco1.json RESET_BUILD=$(BUILD)/verif/reset_eco1
+
+eco1-signoff:
+	$(SIGNOFF) run $(ECO1_SIGNOFF) -j 8 $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/ilex_l1d-eco1
