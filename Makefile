@@ -2,21 +2,37 @@
 # Makefile : Ilex-L1D checks, flow and hand-off views
 # ==========================================================================
 
-# GRADE=950 builds the 950 MHz speed grade in a build folder of its own,
-# from the grade's constraints and configurations. Without it, the release.
+# VARIANT names a build of its own, from its own settings and sign-off
+# configurations: 950 is the 950 MHz speed grade, sp the spare-cell base of
+# Release 1.3 (with ECO 1 on its top). GRADE=950 still names the grade.
+# Without either, the release.
 GRADE   ?=
-ifneq ($(GRADE),)
-  GRADE_SUFFIX := -$(GRADE)
-  BUILD ?= build/$(GRADE)
+VARIANT ?= $(GRADE)
+ifneq ($(VARIANT),)
+  VARIANT_SUFFIX := -$(VARIANT)
+  BUILD ?= build/$(VARIANT)
+endif
+# The grade has constraints of its own; the spare-cell base keeps the release's.
+SDC_SUFFIX := $(if $(filter 950,$(VARIANT)),-950)
+ifeq ($(VARIANT),950)
   PAIR_VIEW_BUDGET_DRIVER := BUFx2_ASAP7_75t_R
   HANDOFF_TOP_RUN  ?= top950_route_11@dc6b9db
   HANDOFF_PAIR_RUN ?= pair950_route_06@dc6b9db
+  VARIANT_TITLE    := , 950 MHz Grade
+endif
+ifeq ($(VARIANT),sp)
+  PAIR_VIEW_BUDGET_DRIVER := BUFx2_ASAP7_75t_R
+  PAIR_SPARE_INPUTS := scripts/spare_cells.tcl,flow/ilex_bank_pair-sp/spares.tcl
+  TOP_KEEP_MODULES  := ilex_top_registers ilex_ring_station
+  TOP_KEPT_PATHS    := ilex_l1d:ilex_top_registers:u_top_registers \
+                       ilex_l1d:ilex_top_registers:u_top_registers:ilex_ring_station:u_station
+  VARIANT_TITLE    := , Release 1.3
 endif
 BUILD   ?= build
 PAIR    := ilex_bank_pair
 TOP     := ilex_l1d
-PAIR_SIGNOFF := signoff/$(PAIR)$(GRADE_SUFFIX).toml
-TOP_SIGNOFF  := signoff/$(TOP)$(GRADE_SUFFIX).toml
+PAIR_SIGNOFF := signoff/$(PAIR)$(VARIANT_SUFFIX).toml
+TOP_SIGNOFF  := signoff/$(TOP)$(VARIANT_SUFFIX).toml
 SIGNOFF ?= signoff
 FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 FUNCTION_CORES  ?= 4
@@ -29,6 +45,7 @@ include tools/flow.mk
 include tools/flow_top.mk
 -include tools/flow_pair_finish.mk
 include tools/handoff.mk
+include tools/flow_eco.mk
 
 # ---------------------------------------------------------------- checks
 lock:
@@ -81,7 +98,32 @@ signoff:
 	$(MAKE) --no-print-directory -j1 top-flat top-image top-vt
 	$(SIGNOFF) run $(TOP_SIGNOFF) -j 8 $(RELEASE_FLAGS) --out $(BUILD)/signoff/$(TOP) || echo $(TOP) >> $(BUILD)/signoff_failed
 	$(MAKE) --no-print-directory -j1 scan-shift sim-reset assert-cases
+	$(if $(filter sp,$(VARIANT)),$(MAKE) --no-print-directory -j1 signoff-eco1)
 	@if [ -f $(BUILD)/signoff_failed ]; then echo "not signed off: $$(cat $(BUILD)/signoff_failed)"; exit 1; fi
+
+# ECO 1 on the spare-cell base's routed top, as a stage of its own, with the
+# same checks as a level
+.PHONY: signoff-eco1
+signoff-eco1:
+	$(MAKE) --no-print-directory -j1 eco1-synth eco1-layout eco1-flat eco1-image
+	$(MAKE) --no-print-directory -j1 eco1-signoff SIGNOFF_FLAGS="$(RELEASE_FLAGS)" || echo $(TOP)-eco1 >> $(BUILD)/signoff_failed
+	$(MAKE) --no-print-directory -j1 eco1-scan eco1-reset assert-cases
+
+# ---------------------------------------------------------------- ECO 1
+# The ECO's RTL and testbench are patches on copies of rtl/ and tb/, which
+# stay as they are. The copy sits where the ECO's design description names it.
+ECO1_SRC     := build/eco1/src
+ECO1_PATCHES := $(sort $(wildcard eco/eco1/*.patch))
+
+.PHONY: eco1-sources
+eco1-sources:
+	rm -rf $(ECO1_SRC)
+	mkdir -p $(ECO1_SRC)
+	cp -r rtl tb $(ECO1_SRC)/
+	@test -n "$(ECO1_PATCHES)" || { echo "no patches in eco/eco1"; exit 1; }
+	for patch in $(ECO1_PATCHES); do \
+	  patch -d $(ECO1_SRC) -p1 --forward --no-backup-if-mismatch < $$patch || exit 1; \
+	done
 
 # ---------------------------------------------------------------- whole-die DRC
 # The flow's own DRC deck over every window of the top's GDS, partitions and
@@ -121,3 +163,4 @@ drc-window-case:
 release:
 	$(SIGNOFF) run $(PAIR_SIGNOFF) -j 8 --release --out $(BUILD)/signoff/$(PAIR)_release
 	$(SIGNOFF) run $(TOP_SIGNOFF) -j 8 --release --out $(BUILD)/signoff/$(TOP)_release
+	$(if $(filter sp,$(VARIANT)),$(SIGNOFF) run $(ECO1_SIGNOFF) -j 8 --release --out $(BUILD)/signoff/$(TOP)-eco1_release)

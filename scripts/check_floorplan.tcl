@@ -344,9 +344,17 @@ proc clock_root {net} {
   return ""
 }
 
+# Spare flip-flops join no chain and are checked on their own below
+set spare_prefix spare_
 set scan_flops {}
+set spare_flops {}
 foreach inst $cells {
-  if {[string match SDFH* [[$inst getMaster] getName]]} { dict set scan_flops [$inst getName] 0 }
+  if {![string match SDFH* [[$inst getMaster] getName]]} continue
+  if {[string match ${spare_prefix}* [$inst getName]]} {
+    lappend spare_flops $inst
+  } else {
+    dict set scan_flops [$inst getName] 0
+  }
 }
 
 set chain_faults {}
@@ -379,7 +387,7 @@ foreach input $scan_inputs {
     }
     if {$next ne ""} {
       incr length
-      dict set scan_flops [$next getName] 1
+      if {![string match ${spare_prefix}* [$next getName]]} { dict set scan_flops [$next getName] 1 }
       lappend clocks [clock_root [[$next findITerm CLK] getNet]]
       set output [$next findITerm QN]
       if {$output eq "NULL"} { set output [$next findITerm Q] }
@@ -435,6 +443,67 @@ if {![llength $scan_inputs]} { lappend chain_faults "no scan input" }
 set chained [expr {[dict size $scan_flops] - $loose}]
 verdict [expr {![llength $chain_faults]}] scan_chains \
   "$chained of [dict size $scan_flops] scan flip-flops in chains {$lengths}, at most $chain_limit each [lrange $chain_faults 0 5]"
+
+# =============================================================================
+# Spare cells
+# =============================================================================
+
+# The check runs before the clock tree, so a spare flip-flop's clock pin
+# must be on the clock port's own net.
+set spares [lmap inst [$block getInsts] {
+  if {[string match ${spare_prefix}* [$inst getName]]} { set inst } else continue
+}]
+if {[llength $spares]} {
+  set spare_faults {}
+  foreach inst $spares {
+    if {![$inst isFixed]} { lappend spare_faults "spare cell [$inst getName] [$inst getPlacementStatus], not fixed" }
+  }
+
+  foreach inst $spare_flops {
+    set name [$inst getName]
+
+    # Scan pins on a tie cell
+    foreach pin {SI SE} {
+      set net [[$inst findITerm $pin] getNet]
+      if {$net eq "NULL"} {
+        lappend spare_faults "spare flip-flop $name with $pin open"
+        continue
+      }
+      set drivers [lmap bterm [$net getBTerms] {string cat "port " [$bterm getName]}]
+      set tied 0
+      foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set driver [$iterm getInst]
+        lappend drivers "[$driver getName]/[[$iterm getMTerm] getName]"
+        set tied [string match TIE* [[$driver getMaster] getName]]
+      }
+      if {[llength $drivers] != 1 || !$tied} {
+        lappend spare_faults "spare flip-flop $name on a chain, $pin from [join $drivers {, }]"
+      }
+    }
+
+    # Outputs open
+    foreach pin {QN Q} {
+      set iterm [$inst findITerm $pin]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+      set net [$iterm getNet]
+      if {[llength [$net getITerms]] > 1 || [llength [$net getBTerms]]} {
+        lappend spare_faults "spare flip-flop $name on a chain, $pin drives [$net getName]"
+      }
+    }
+
+    # Clock straight from a port
+    set net [[$inst findITerm CLK] getNet]
+    set ports {}
+    if {$net ne "NULL"} { set ports [lmap bterm [$net getBTerms] {$bterm getName}] }
+    if {"clk" ni $ports && "ring_clk" ni $ports} {
+      set clock_net [expr {$net eq "NULL" ? "no net" : [$net getName]}]
+      lappend spare_faults "spare flip-flop $name clocked from $clock_net, not from clk or ring_clk"
+    }
+  }
+  verdict [expr {![llength $spare_faults]}] spare_cells \
+    "[llength $spares] spare cells with [llength $spare_flops] flip-flops, [llength $spare_faults] faults [lrange $spare_faults 0 4]"
+}
 
 # =============================================================================
 # Routing layers and supply

@@ -53,10 +53,12 @@ proc net_of {block iterm} {
   return $net
 }
 
-# Scan flip-flops by clock
+# Scan flip-flops by clock, spare cells aside
+set spare_prefix spare_
 set domains {}
 foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]]} continue
+  if {[string match ${spare_prefix}* [$inst getName]]} continue
   set root [clock_root [[$inst findITerm CLK] getNet]]
   if {$root eq ""} {
     utl::error FLW 930 "no clock port found behind [$inst getName]"

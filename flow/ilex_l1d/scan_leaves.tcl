@@ -48,10 +48,14 @@ proc scan_source {net} {
   return {}
 }
 
-# Each scan input's successor
+# Each scan input's successor, spare cells aside
+set spare_prefix spare_
 set successor [dict create]
 foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]]} {
+    continue
+  }
+  if {[string match ${spare_prefix}* [$inst getName]]} {
     continue
   }
   set source [scan_source [[$inst findITerm SI] getNet]]

@@ -44,9 +44,13 @@ proc clock_port {net} {
 
 # ---- Scan flip-flops by clock ------------------------------------------------
 
+set spare_prefix spare_
 set domains {}
 foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]]} {
+    continue
+  }
+  if {[string match ${spare_prefix}* [$inst getName]]} {
     continue
   }
   set port [clock_port [[$inst findITerm CLK] getNet]]
