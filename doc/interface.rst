@@ -301,14 +301,42 @@ station leaves with its command unchanged.
 Reg    Name            Access  Fields
 =====  ==============  ======  ==================================================================
 0      ``INFO``        RO      [7:0] MISS_ENTRIES, [15:8] write-back slots per half,
-                               [23:16] 8'h01 (version)
-1      ``CONTROL``     RW      [0] log stale fills (reset 1)
+                               [23:16] version: 8'h01, or 8'h02 with ECO 1 of Release 1.3
+1      ``CONTROL``     RW      [0] log stale fills (reset 1). With ECO 1 of Release 1.3:
+                               [1] log fill errors (reset 1)
 2      ``STATUS``      W1C     [0] fill error, [1] stale fill dropped, sticky
 3      ``ERR_INFO``    RO      First logged error since STATUS was clear: [7:0] element
                                ID, [10:8] bank, [16:11] set, [19:17] word, [20] stale
 4      ``ERR_COUNT``   RO      Errors logged, saturating at 16'hFFFF, cleared by a write
                                to STATUS
 =====  ==============  ======  ==================================================================
+
+ECO 1 of Release 1.3 changes the top station alone. In the base design and
+in Releases 1.1 and 1.2, ``INFO[23:16]`` reads 8'h01, ``CONTROL[1]`` reads 0
+and writes to it are ignored. With ECO 1, ``INFO[23:16]`` reads 8'h02 and a
+write to ``CONTROL`` sets ``CONTROL[0]`` from data bit 0 and ``CONTROL[1]``
+from data bit 1. ``CONTROL[1]`` enables the logging of fill errors:
+
+* While ``CONTROL[1]`` is 1, fill errors are logged as in the base.
+* While ``CONTROL[1]`` is 0, an error on a current fill, one that matches a
+  pending word, is not logged: ``STATUS[0]``, ``ERR_INFO`` and
+  ``ERR_COUNT`` keep their values for it. The fill is otherwise unchanged.
+  Its word stays invalid and the waiting load, if any, gets its response
+  with the fill's data.
+* A stale fill is logged under ``CONTROL[0]`` alone, with or without
+  ``l2_fill_error``, whatever ``CONTROL[1]``, as in the base.
+* The ring reset sets ``CONTROL[1]`` to 1, and its copy in the ``clk``
+  domain with it. A core reset alone keeps both.
+* ``CONTROL[1]`` reaches ``clk`` through its own two-flop synchronizer. The
+  top station executes a write at the ``ring_clk`` edge at which it takes
+  the frame from ``ring_in``, and the ``clk`` domain sees the new value
+  within three ``clk`` cycles after that edge. A fill error that reaches
+  the log within that delay may be logged or not. Either way nothing else
+  changes, and a logged error is logged in full.
+* A fill error whose beat is accepted on ``l2_fill_`` after the done frame
+  of the write has left on ``ring_out`` follows the new value. A fill error
+  whose load response has left on ``ls_rsp*_`` before the write frame is
+  taken on ``ring_in`` follows the old value.
 
 4.2 Partition station
 ---------------------
@@ -366,7 +394,18 @@ Fill for a word that is not pending, or of the  Accepted and dropped, and logged
 other epoch
 Fill with ``l2_fill_error``                     The word stays invalid. The load gets a
                                                 response with the fill's data, and the error
-                                                is logged
+                                                is logged (with ECO 1 of Release 1.3, while
+                                                ``CONTROL[1]`` is 1)
+Fill with ``l2_fill_error`` for a pending       ECO 1 of Release 1.3 only. The error is not
+word while ``CONTROL[1]`` is 0                  logged: ``STATUS[0]``, ``ERR_INFO`` and
+                                                ``ERR_COUNT`` keep their values. The word
+                                                stays invalid. The load gets a response with
+                                                the fill's data
+Stale fill, with or without ``l2_fill_error``   ECO 1 of Release 1.3, as in the base. Dropped,
+                                                and logged as stale when ``CONTROL[0]`` is 1,
+                                                whatever ``CONTROL[1]``
+Write to ``CONTROL[1]`` and a fill error        ECO 1 of Release 1.3 only. The error is
+within the synchronizer's delay (section 4.1)   logged or not. Nothing else changes
 Tag parity error at a lookup                    Logged. The sector is taken as invalid: the
                                                 lookup misses with no victim
 Core reset                                      All core-clock state clears. Ready stays low

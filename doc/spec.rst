@@ -733,6 +733,8 @@ fields are given in the table below. The register layout is given in
 Event                Station      STATUS bit   ERR_INFO fields
 ===================  ===========  ===========  =============================================
 Fill error           Top          0            Load ID (0 without a load), bank, set, word
+Fill error, ECO 1    Top          0            As above while ``CONTROL[1]`` is 1. Not
+                                               logged while it is 0 (section 10.5)
 Stale fill           Top          1            ID 0, bank and set of the named entry (0 when
                                                it is invalid), word, stale flag
 Tag parity error     Partition    Bank         Bank, set
@@ -743,6 +745,25 @@ the first error logged since ``STATUS`` was last clear. ``ERR_COUNT``
 counts every logged error up to 16'hFFFF and is cleared by any write to
 ``STATUS``. No error is lost or counted twice, however close together the
 errors come (section 12.2).
+
+10.5 ECO 1 of Release 1.3
+-------------------------
+
+ECO 1 of Release 1.3 changes the top's ring station alone. It adds
+``CONTROL[1]`` of the top station, which enables the logging of fill errors
+and is set to 1 by the ring reset, and ``INFO[23:16]`` then reads 8'h02
+instead of 8'h01. While the bit is 0, an error on a current fill is not
+logged, and ``STATUS[0]``, ``ERR_INFO`` and ``ERR_COUNT`` keep their values
+for it. The fill itself goes on as in section 10.1: the word stays invalid
+and the waiting load gets the fill's data. A stale fill is logged under
+``CONTROL[0]`` alone, with or without an error, as in section 10.3. The bit
+is a ``ring_clk`` register and reaches ``clk`` through its own ``ilex_sync``
+on an ungated ``clk`` branch. That synchronizer is reset by the ring reset,
+as the one of ``CONTROL[0]`` is, so a core reset alone keeps the bit and its
+copy in ``clk`` (section 9.1). A fill error that comes within the
+synchronizer's delay of a write to the bit may be logged or not. The fields,
+the bounds of that delay and the outcome of each case are given in
+"Ilex-L1D Interface Specification", Sections 4.1 and 5.
 
 11. Register Ring
 =================
@@ -804,6 +825,8 @@ Signal              From          To            Crossing
 ``ring_rst_n``      pin           ``ring_clk``  The same, on ``ring_clk``
 ``ring_rst_n``      pin           ``clk``       ``ilex_reset_sync`` on ``clk``, for the epoch
 ``CONTROL`` bits    ``ring_clk``  ``clk``       ``ilex_sync``. The bits are quasi-static
+Top ``CONTROL[1]``  ``ring_clk``  ``clk``       ECO 1 of Release 1.3: its own ``ilex_sync``,
+                                                reset by the ring reset (section 10.5)
 Error events        ``clk``       ``ring_clk``  Toggle with acknowledgement and a held count
 ==================  ============  ============  ===============================================
 
