@@ -29,18 +29,32 @@ eco1-synth: eco1-sources
 	$(MAKE) --no-print-directory top-synth-into SYNTH_INTO=$(ECO1_SYNTH) TOP_SYNTH_SOURCES="$(ECO1_SOURCES)"
 
 # ---------------------------------------------------------------- layout
-# The edit on a copy of the base's final database, with its constraints
+# The edit on the base's final database, written as the ECO variant's clock
+# tree stage with its signal wires removed; the flow's routing stages, with
+# every repair and antenna diode left out, then route it, and its final
+# report and GDS stages follow. ECO1_ROUTE=touched routes the changed nets
+# alone, in the edit's own session.
+ECO1_ROUTE ?= signal
+ECO1_SKIPS  = SKIP_INCREMENTAL_REPAIR=1 SKIP_ANTENNA_REPAIR=1 SKIP_ANTENNA_REPAIR_POST_DRT=1
+
 eco1-layout: $(TOP_RESULTS)/6_final.odb
 	rm -rf $(ECO1_RESULTS) $(ECO1_LOGS)
 	mkdir -p $(ECO1_RESULTS) $(ECO1_LOGS)
-	cp $(TOP_RESULTS)/6_final.sdc $(ECO1_RESULTS)/6_1_fill.sdc
 	cp $(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_2_yosys.sdc $(ECO1_RESULTS)/
-	ECO_BASE_ODB=$(TOP_RESULTS)/6_final.odb ECO_ODB=$(ECO1_RESULTS)/6_1_fill.odb \
-	ILEX_KEPT_PORTS=$(TOP_BUILD)/synth/kept_ports.tsv TOP_FLOW_DIR=$(abspath flow/ilex_l1d) \
+	cp $(TOP_RESULTS)/6_final.sdc $(ECO1_RESULTS)/4_cts.sdc
+	ECO_BASE_ODB=$(TOP_RESULTS)/6_final.odb ECO_ODB=$(ECO1_RESULTS)/$(if $(filter touched,$(ECO1_ROUTE)),6_1_fill,4_cts).odb \
+	ECO_ROUTE=$(ECO1_ROUTE) ILEX_KEPT_PORTS=$(TOP_BUILD)/synth/kept_ports.tsv TOP_FLOW_DIR=$(abspath flow/ilex_l1d) \
 	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
 	  $(LAYOUT_EXE) -threads $(TOP_THREADS) -no_init -exit flow/ilex_l1d-eco1/eco.tcl \
-	  > $(ECO1_LOGS)/6_0_eco.log 2>&1 || { tail -30 $(ECO1_LOGS)/6_0_eco.log; exit 1; }
-	grep -E "^ECO_|DRT-0199|\[ERROR" $(ECO1_LOGS)/6_0_eco.log
+	  > $(ECO1_LOGS)/4_9_eco.log 2>&1 || { tail -30 $(ECO1_LOGS)/4_9_eco.log; exit 1; }
+	grep -E "^ECO_|\[ERROR" $(ECO1_LOGS)/4_9_eco.log
+ifeq ($(ECO1_ROUTE),touched)
+	cp $(ECO1_RESULTS)/4_cts.sdc $(ECO1_RESULTS)/6_1_fill.sdc
+else
+	$(ECO1_ORFS) $(ECO1_SKIPS) -o $(ECO1_RESULTS)/4_cts.odb -o $(ECO1_RESULTS)/4_cts.sdc \
+	  do-5_1_grt do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc do-6_1_fill do-6_1_fill.sdc
+	@grep -E "GRT-0018|Number of violations" $(ECO1_LOGS)/5_1_grt.log $(ECO1_LOGS)/5_2_route.log | tail -3
+endif
 	$(MAKE) --no-print-directory eco1-finish
 
 # The flow's final report (parasitics, the database, DEF and netlist) and
