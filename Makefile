@@ -37,7 +37,7 @@ SIGNOFF ?= signoff
 FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 FUNCTION_CORES  ?= 4
 
-.PHONY: all ci ci-function-pair ci-function-top ci-function-grade ci-flow-all ci-top-early lock model signoff release
+.PHONY: all ci ci-function-pair ci-function-top ci-function-grade ci-function-sp ci-flow-all ci-top-early lock model signoff release
 all: ci
 
 include tools/sim.mk
@@ -64,6 +64,13 @@ ci-function-grade:
 	$(SIGNOFF) run signoff/$(PAIR)-950.toml --only lock,design,bench -j 2 --out $(BUILD)/ci/$(PAIR)-950
 	$(SIGNOFF) run signoff/$(TOP)-950.toml --only lock,design,bench -j 2 --out $(BUILD)/ci/$(TOP)-950
 
+# The spare-cell base's configurations and ECO 1's, whose design reads the
+# patched copy of the RTL and testbench
+ci-function-sp: eco1-sources
+	$(SIGNOFF) run signoff/$(PAIR)-sp.toml --only lock,design,bench -j 2 --out $(BUILD)/ci/$(PAIR)-sp
+	$(SIGNOFF) run signoff/$(TOP)-sp.toml --only lock,design,bench -j 2 --out $(BUILD)/ci/$(TOP)-sp
+	$(SIGNOFF) run signoff/$(TOP)-eco1.toml --only lock,design,bench -j 2 --out $(BUILD)/ci/$(TOP)-eco1
+
 # The top is not placed in CI: its early run reads the synthesized netlist,
 # with the partition's views taken from the placed partition.
 ci-top-early: pair-abstract top-synth
@@ -81,7 +88,7 @@ model:
 # ---------------------------------------------------------------- CI
 # The function checks of both levels run beside the partition flow.
 ci:
-	$(MAKE) --no-print-directory -j 4 --output-sync=target ci-function-pair ci-function-top ci-function-grade ci-flow-all
+	$(MAKE) --no-print-directory -j 5 --output-sync=target ci-function-pair ci-function-top ci-function-grade ci-function-sp ci-flow-all
 
 # ---------------------------------------------------------------- sign-off
 # Both levels from a clean checkout to GDS, each level's whole sign-off run

@@ -577,12 +577,19 @@ if {$design eq "ilex_l1d"} {
 # Threshold voltage mix
 # =============================================================================
 
+# Spare cells are counted apart from the design's.
 set slvt 0
+set design_cells 0
 foreach inst $cells {
+  if {[string match spare_* [$inst getName]]} {
+    continue
+  }
+  incr design_cells
   if {[string match *_SL [[$inst getMaster] getName]]} { incr slvt }
 }
-set share [expr {[llength $cells] ? 100.0 * $slvt / [llength $cells] : 100.0}]
-verdict [expr {$share <= $slvt_share_max}] vt_mix [format "%.1f%% SLVT of %d cells, at most %.0f%%" $share [llength $cells] $slvt_share_max]
+set share [expr {$design_cells ? 100.0 * $slvt / $design_cells : 100.0}]
+verdict [expr {$share <= $slvt_share_max}] vt_mix [format "%.1f%% SLVT of %d cells, at most %.0f%%%s" $share $design_cells $slvt_share_max \
+  [expr {[llength $cells] > $design_cells ? ", [expr {[llength $cells] - $design_cells}] spare cells apart" : ""}]]
 
 if {$failures} {
   puts "CHECK FLOORPLAN FAIL: $failures checks failed"

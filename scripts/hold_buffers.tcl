@@ -330,9 +330,14 @@ foreach class $classes {
 set cells 0
 set cell_area 0.0
 set hold {}
+set spares 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master getType] ni {CORE CORE_TIEHIGH CORE_TIELOW}} {
+    continue
+  }
+  if {[string match spare_* [$inst getName]]} {
+    incr spares
     continue
   }
   incr cells
@@ -390,8 +395,8 @@ if {[llength $missing]} {
 }
 
 set hold_area [tcl::mathop::+ {*}[dict values $area]]
-puts [format "HOLD %d hold buffers of %d cells, %.1f of %.1f um2, fill and taps aside" \
-  [llength $hold] $cells $hold_area $cell_area]
+puts [format "HOLD %d hold buffers of %d cells, %.1f of %.1f um2, fill, taps and %d spare cells aside" \
+  [llength $hold] $cells $hold_area $cell_area $spares]
 puts [format "%-22s %7s %10s %12s" class count area_um2 leakage_nW]
 set total_leakage 0.0
 foreach class $classes {
@@ -490,4 +495,32 @@ if {$level eq "top"} {
     set other [expr {[llength $ends] == 1 ? [lindex $ends 0] : "[llength $ends] pins"}]
     puts [format "%-56s %7d  %-17s %s" $pin $length [dict get $relation $pin] $other]
   }
+}
+
+# ---- Spare cells -------------------------------------------------------------
+
+if {$spares} {
+  set spare_masters [dict create]
+  set spare_clusters [dict create]
+  set spare_area 0.0
+  foreach inst [$block getInsts] {
+    if {![regexp {^(spare_c\d+)_} [$inst getName] -> cluster]} {
+      continue
+    }
+    set master [$inst getMaster]
+    dict incr spare_masters [$master getName]
+    dict set spare_clusters $cluster 1
+    set spare_area [expr {$spare_area + double([$master getWidth]) * [$master getHeight] / $micron / $micron}]
+  }
+  set spare_power [leakage [dict keys $spare_masters]]
+  set spare_leakage 0.0
+  dict for {name number} $spare_masters {
+    if {![dict exists $spare_power $name]} {
+      utl::error FLW 1020 "no leakage found for $name"
+    }
+    set spare_leakage [expr {$spare_leakage + $number * [dict get $spare_power $name]}]
+  }
+  puts ""
+  puts [format "SPARES %d clusters, %d cells (%.2f%% of the %d design cells), %.2f um2, leakage %.1f nW" \
+    [dict size $spare_clusters] $spares [expr {100.0 * $spares / $cells}] $cells $spare_area $spare_leakage]
 }

@@ -26,6 +26,34 @@ def   = "$top_run/6_final.def"
 gds   = "$top_run/6_final.gds"
 
 # =============================================================================
+# ECO
+# =============================================================================
+
+# The ECO starts from the base's routed top and changes metal alone: every
+# cell of the base stands where it stood, and the clock tree, pins, pin
+# order, outline and ports are the base's.
+[frozen]
+start  = "build/sp/ilex_l1d/results/asap7/ilex_l1d/base/6_final.def"
+keep   = ["base_layers", "placement", "clock_tree", "pins", "pin_order", "outline", "ports"]
+layers = ["M8", "M9"]
+reason = "ECO 1 is made from spare cells in the base's metal layers; the supply mesh on M8 and M9 stays as it is"
+
+[[goal]]
+figure = "cells_added"
+max    = 0
+
+[[goal]]
+figure = "cells_removed"
+max    = 0
+
+[[goal]]
+figure = "cells_moved"
+max    = 0
+
+[[goal]]
+figure = "nets_rerouted"
+
+# =============================================================================
 # Modes
 # =============================================================================
 
@@ -112,17 +140,25 @@ scheme = "synchroniser"
 from   = ["u_top_registers.ack_toggle_q*"]
 reason = "the acknowledge toggle returns to the core through u_ack_sync"
 
+# ECO 1's CONTROL[1] is a spare flip-flop on ring_clk by the ring station;
+# its two synchronizer stages are spare flip-flops on an ungated clk branch.
+[[crossing]]
+scheme = "synchroniser"
+from   = ["spare_c00_dff0"]
+reason = "ECO 1's fill-error log enable (CONTROL[1]) is a quasi-static ring register, sampled by two spare flip-flops on the core clock"
+
 [[crossing]]
 scheme = "synchroniser"
 from   = ["u_top_registers.control_q*"]
 reason = "the stale-fill log enable is a quasi-static ring register, sampled by u_control_sync on the core clock"
 
 # Each partition draws its whole power through the top's mesh, memories and
-# cells together: 39.3 mW, the release's figure (pair_route_08), until the
-# base's own partition run gives its figure. Its Liberty views carry no
-# power, so without this entry the top's drop leaves it out.
+# cells together: 40.0 mW, above the release's 39.2 mW (pair_route_08) by
+# room for the spare cells and the kept port buffers, and at least the
+# base's own partition run. Its Liberty views carry no power, so without
+# this entry the top's drop leaves it out.
 [power]
-macro_mw.ilex_bank_pair = 39.3
+macro_mw.ilex_bank_pair = 40.0
 
 # =============================================================================
 # Mutants

@@ -118,11 +118,12 @@ from   = ["u_top_registers.control_q*"]
 reason = "the stale-fill log enable is a quasi-static ring register, sampled by u_control_sync on the core clock"
 
 # Each partition draws its whole power through the top's mesh, memories and
-# cells together: 39.3 mW, the release's figure (pair_route_08), until the
-# base's own partition run gives its figure. Its Liberty views carry no
-# power, so without this entry the top's drop leaves it out.
+# cells together: 40.0 mW, above the release's 39.2 mW (pair_route_08) by
+# room for the spare cells and the kept port buffers, and at least the
+# base's own partition run. Its Liberty views carry no power, so without
+# this entry the top's drop leaves it out.
 [power]
-macro_mw.ilex_bank_pair = 39.3
+macro_mw.ilex_bank_pair = 40.0
 
 # =============================================================================
 # Mutants

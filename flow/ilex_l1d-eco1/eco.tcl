@@ -5,7 +5,7 @@
 # CONTROL[1] (log fill errors) and the INFO version 8'h02 are built from
 # spare cells by the ring station and the error batch registers. No cell is
 # added, removed or moved: spare pins leave their tie nets for the new nets,
-# and only the nets whose pins changed are routed again.
+# and the wiring is redone in metal alone.
 read_db $::env(ECO_BASE_ODB)
 source $::env(PLATFORM_DIR)/setRC.tcl
 source $::env(TOP_FLOW_DIR)/route_layers.tcl
@@ -190,11 +190,22 @@ set used_spares {}
 
 # ---- Netlist edits -----------------------------------------------------------
 
+# Nets that lose a pin keep wire to it, so theirs goes and they are routed
+# anew. Nets that only gain a pin keep their wire, and the router joins the
+# new pin to it: routing whole the large nets that gain a pin (the scan
+# enable's, the ring reset's) moved hundreds of other nets to make way.
 set touched {}
+set cut {}
 
-proc touch {net} {
-  if {$net ne "NULL" && [lsearch -exact $::touched $net] < 0} {
+proc touch {net {lost 0}} {
+  if {$net eq "NULL"} {
+    return
+  }
+  if {[lsearch -exact $::touched $net] < 0} {
     lappend ::touched $net
+  }
+  if {$lost && [lsearch -exact $::cut $net] < 0} {
+    lappend ::cut $net
   }
 }
 
@@ -206,7 +217,7 @@ proc hook {inst pin net} {
   if {$old ne "NULL"} {
     $old setDoNotTouch 0
   }
-  touch $old
+  touch $old 1
   $iterm disconnect
   $iterm connect $net
   touch $net
@@ -229,7 +240,7 @@ proc move_loads {from to keep} {
     $iterm disconnect
     $iterm connect $to
   }
-  touch $from
+  touch $from 1
   touch $to
 }
 
@@ -237,7 +248,15 @@ foreach net [list $log_valid $read_data1 $read_data16 $read_data17] {
   $net setDoNotTouch 0
 }
 
-global_route -start_incremental
+# ECO_ROUTE=touched routes only the nets whose pins changed, in the global
+# router's incremental session. On this base that left 1,000 to 2,600
+# violations among the neighbours' wires in every form tried (eco1_route_01),
+# so the default, signal, hands the edited design to the flow's own routing
+# stages with every signal net's wire removed; the clock nets keep theirs.
+set route_mode [expr {[info exists ::env(ECO_ROUTE)] ? $::env(ECO_ROUTE) : "signal"}]
+if {$route_mode eq "touched"} {
+  global_route -start_incremental
+}
 
 # ---- Ring side: CONTROL[1], INFO version, read-back --------------------------
 
@@ -314,12 +333,42 @@ hook $stage1 D $stage1_d
 hook $stage2 D $stage2_d
 
 # The kept log event: a fill error is logged only with CONTROL[1] set, a
-# stale fill whatever it holds
-lassign [gate inv $log_place eco1_log_stale_n [list A $log_stale]] h3 log_stale_n
-lassign [gate inv $log_place eco1_log_valid_n [list A $log_valid]] h4 log_valid_n
-lassign [gate aoi $log_place eco1_log_kept \
-  [list A1 $stage2_qn A2 $log_stale_n B1 $log_valid_n B2 $log_valid_n]] h5 log_kept
-move_loads $log_valid $log_kept [list [$h4 findITerm A]]
+# stale fill whatever it holds. Where the event's driver is an AND-OR whose
+# one pair holds the stale flag, the other pair is the error term, and one
+# of its pins takes the enable; its net has a few pins, where the event's
+# own net has some thirty. Else the event's net is cut at its driver.
+set log_driver ""
+foreach iterm [$log_valid getITerms] {
+  if {[$iterm isOutputSignal]} {
+    set log_driver [$iterm getInst]
+  }
+}
+set error_pin ""
+if {$log_driver ne "" && [string match AO22* [[$log_driver getMaster] getName]]} {
+  foreach {stale_pair error_pair} {{A1 A2} {B1 B2} {B1 B2} {A1 A2}} {
+    set pair_nets [lmap pin $stale_pair {[$log_driver findITerm $pin] getNet}]
+    if {[lsearch -exact $pair_nets $log_stale] >= 0} {
+      set error_pin [$log_driver findITerm [lindex $error_pair 0]]
+      break
+    }
+  }
+}
+if {$error_pin ne ""} {
+  set error_term [$error_pin getNet]
+  lassign [gate inv $log_place eco1_error_term_n [list A $error_term]] h3 error_term_n
+  lassign [gate nor $log_place eco1_error_kept [list A $error_term_n B $stage2_qn]] h4 error_kept
+  $error_pin disconnect
+  $error_pin connect $error_kept
+  touch $error_term 1
+  puts "ECO_LOG gate at [$log_driver getName]/[[$error_pin getMTerm] getName]"
+} else {
+  lassign [gate inv $log_place eco1_log_stale_n [list A $log_stale]] h3 log_stale_n
+  lassign [gate inv $log_place eco1_log_valid_n [list A $log_valid]] h4 log_valid_n
+  lassign [gate aoi $log_place eco1_log_kept \
+    [list A1 $stage2_qn A2 $log_stale_n B1 $log_valid_n B2 $log_valid_n]] h5 log_kept
+  move_loads $log_valid $log_kept [list [$h4 findITerm A]]
+  puts "ECO_LOG cut at [$log_valid getName]"
+}
 
 # ---- Scan --------------------------------------------------------------------
 
@@ -371,7 +420,7 @@ proc splice {flop} {
   hook $flop SI $chain_net
   hook $flop SE $enable
   $next_si connect [[$flop findITerm QN] getNet]
-  touch $chain_net
+  touch $chain_net 1
   puts [format "ECO_SCAN %s before %s on %s" [$flop getName] [$best getName] [$clock_net getName]]
 }
 splice $control
@@ -380,13 +429,29 @@ splice $stage2
 # ---- Routing -----------------------------------------------------------------
 
 foreach net $touched {
+  puts [format "ECO_NET %-36s pins %4d %s" [$net getName] [llength [$net getITerms]] \
+    [expr {[lsearch -exact $cut $net] >= 0 ? "cut" : "kept"}]]
+}
+
+set reroute $cut
+if {$route_mode eq "signal"} {
+  set reroute {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] eq "SIGNAL" && ![$net isSpecial]} {
+      lappend reroute $net
+    }
+  }
+}
+foreach net $reroute {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
 }
-global_route -end_incremental
-detailed_route -droute_end_iter 64 -verbose 1
+if {$route_mode eq "touched"} {
+  global_route -end_incremental
+  detailed_route -droute_end_iter 64 -verbose 1
+}
 
 # ---- Record ------------------------------------------------------------------
 
@@ -398,6 +463,6 @@ foreach inst $used_spares {
 puts [format "ECO_PLACES station %.3f %.3f log %.3f %.3f" \
   [expr {[lindex $station_place 0] / $dbu}] [expr {[lindex $station_place 1] / $dbu}] \
   [expr {[lindex $log_place 0] / $dbu}] [expr {[lindex $log_place 1] / $dbu}]]
-puts "ECO_SUMMARY spares [llength $used_spares] nets_rerouted [llength $touched]"
+puts "ECO_SUMMARY spares [llength $used_spares] nets_touched [llength $touched] nets_cut [llength $cut] nets_unrouted [llength $reroute] route $route_mode"
 
 write_db $::env(ECO_ODB)

@@ -7,8 +7,9 @@
 # at the spine's west side just north of the channel (x 128, y 110 on
 # average), the error batch registers beside it (x 131, y 102) and the miss
 # tracker's fill logic further north and east (x 151, y 139). The port
-# buffers stand along the south and north edges of the spine and at the
-# channel's west end. The grid covers the spine and the channel at 25 um.
+# buffers stand along the south and north edges of the spine. The floorplan
+# blocks placement in the channels, so the grid covers the spine alone, at
+# 25 um.
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 foreach inst [$block getInsts] {
@@ -21,30 +22,23 @@ foreach inst [$block getInsts] {
       set spine_x0   [expr {double([$box xMax]) / $dbu}]
       set channel_y1 [expr {double([$box yMin]) / $dbu}]
     }
-    {u_pair1$} {
-      set channel_y0 [expr {double([$box yMax]) / $dbu}]
-    }
     {u_pair2$} {
       set spine_x1 [expr {double([$box xMin]) / $dbu}]
     }
   }
 }
 set core    [$block getCoreArea]
-set core_x0 [expr {double([$core xMin]) / $dbu}]
 set core_y0 [expr {double([$core yMin]) / $dbu}]
-set core_x1 [expr {double([$core xMax]) / $dbu}]
 set core_y1 [expr {double([$core yMax]) / $dbu}]
 
 # name  x0 y0 x1 y1  pitch  clock
 set spare_regions [list \
-  [list ring  [expr {$spine_x0 + 1.0}] [expr {$channel_y1 + 2.0}] [expr {$spine_x0 + 21.0}] [expr {$channel_y1 + 22.0}] 10.0 ring_clk] \
-  [list log   [expr {$spine_x0 + 1.0}] [expr {$channel_y1 + 22.0}] [expr {$spine_x0 + 26.0}] [expr {$channel_y1 + 47.0}] 12.5 clk] \
+  [list ring  [expr {$spine_x0 + 1.0}]  [expr {$channel_y1 + 7.0}]  [expr {$spine_x0 + 21.0}] [expr {$channel_y1 + 17.0}] 10.0 ring_clk] \
+  [list log   [expr {$spine_x0 + 1.0}]  [expr {$channel_y1 - 4.0}]  [expr {$spine_x0 + 31.0}] [expr {$channel_y1 + 26.0}] 10.0 clk] \
   [list fill  [expr {$spine_x0 + 21.0}] [expr {$channel_y1 + 27.0}] [expr {$spine_x0 + 51.0}] [expr {$channel_y1 + 57.0}] 15.0 clk] \
   [list south $spine_x0 $core_y0 $spine_x1 [expr {$core_y0 + 10.0}] 14.0 clk] \
   [list north $spine_x0 [expr {$core_y1 - 10.0}] $spine_x1 $core_y1 14.0 clk] \
-  [list west  $core_x0 $channel_y0 [expr {$core_x0 + 24.0}] $channel_y1 12.0 clk] \
-  [list spine $spine_x0 $core_y0 $spine_x1 $core_y1 25.0 clk] \
-  [list channel $core_x0 $channel_y0 $core_x1 $channel_y1 25.0 clk]]
+  [list spine $spine_x0 $core_y0 $spine_x1 $core_y1 25.0 clk]]
 
 source $::env(PROJECT_ROOT)/scripts/spare_cells.tcl
 

@@ -75,9 +75,14 @@ dict for {clock pins} $port_arrivals {
 
 # Logic cells only: taps, fill and the memories are left out.
 set counts [dict create R 0 L 0 SL 0]
+set spares 0
 foreach inst [[ord::get_db_block] getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock] || [$master isFiller] || [$master getType] eq "CORE_WELLTAP"} {
+    continue
+  }
+  if {[string match spare_* [$inst getName]]} {
+    incr spares
     continue
   }
   if {[regexp {_ASAP7_75t_(R|L|SL)$} [$master getName] -> flavour]} {
@@ -86,5 +91,6 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 set total [tcl::mathop::+ {*}[dict values $counts]]
 set slvt [expr {100.0 * [dict get $counts SL] / $total}]
-puts [format "VT %s cells %d  RVT %d  LVT %d  SLVT %d (%.1f%%, limit 35%%) %s" $corner $total \
-  [dict get $counts R] [dict get $counts L] [dict get $counts SL] $slvt [expr {$slvt <= 35.0 ? "PASS" : "FAIL"}]]
+puts [format "VT %s cells %d  RVT %d  LVT %d  SLVT %d (%.1f%%, limit 35%%) %s%s" $corner $total \
+  [dict get $counts R] [dict get $counts L] [dict get $counts SL] $slvt [expr {$slvt <= 35.0 ? "PASS" : "FAIL"}] \
+  [expr {$spares ? "  spares $spares apart" : ""}]]
