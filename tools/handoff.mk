@@ -11,6 +11,10 @@ HANDOFF_THREADS  ?= 2
 HANDOFF_TOP      ?= $(TOP_RESULTS)
 HANDOFF_PAIR     ?= $(TOP_VIEWS)
 HANDOFF_TIMING   ?= $(FLAT_DIR)
+# The RTL that the flat netlist is proved against, and a committed pin
+# order that the pin files must equal, where a variant keeps one
+HANDOFF_RTL      ?= $(TOP_SOURCES)
+HANDOFF_PIN_ORDER ?=
 
 # Run and commit of each source layout, as runs/runs.csv and the README
 # record them. Files that this target writes itself carry HEAD.
@@ -134,6 +138,11 @@ handoff-pins: handoff-views
 	grep "^PINS" $(HANDOFF_WORK)/pins.log
 	python3 scripts/check_pin_order.py $(HANDOFF)/lef/ilex_l1d.lef \
 	  $(foreach edge,south north west,$(HANDOFF)/pins/ilex_l1d_pins_$(edge).csv)
+	$(if $(HANDOFF_PIN_ORDER),python3 scripts/compare_pin_order.py --order $(HANDOFF_PIN_ORDER) $(HANDOFF)/pins)
+	$(if $(HANDOFF_PIN_ORDER),! python3 scripts/compare_pin_order.py --order tests/cases/pin_order_file/swapped.csv \
+	  $(HANDOFF)/pins > $(HANDOFF_WORK)/pin_order_case.log)
+	$(if $(HANDOFF_PIN_ORDER),grep -qF "$$(sed -n 's/^# expect: //p' tests/cases/pin_order_file/swapped.csv)" \
+	  $(HANDOFF_WORK)/pin_order_case.log && echo "pin order case swapped: fails as expected")
 
 # Each bad case must fail the pin check, on the fault that it carries
 handoff-pin-cases:
@@ -219,7 +228,7 @@ handoff-equivalence:
 	rm -rf $$work; mkdir -p $$work/in; \
 	gatesyn ref --top ilex_l1d $(foreach lib,$(HANDOFF_EQ_LIBS),--lib $(lib)) \
 	  --blackbox fakeram_256x64 --blackbox fakeram7_64x28 --blackbox fakeregfile_128x64 --remove-port scan_out --findings $$work/in/ref.found \
-	  -o $$work/in/ref.v $(TOP_SOURCES) > $$work/ref.log 2>&1 || { tail -30 $$work/ref.log; exit 1; }; \
+	  -o $$work/in/ref.v $(HANDOFF_RTL) > $$work/ref.log 2>&1 || { tail -30 $$work/ref.log; exit 1; }; \
 	python3 scripts/strip_scan_out.py $(HANDOFF)/netlist/ilex_l1d_flat.v $$work/in/net.v || exit 1; \
 	echo "$$HANDOFF_EQ_JOB" > $$work/job.yaml; \
 	start=$$(date +%s); \
