@@ -27,6 +27,11 @@ ifeq ($(VARIANT),sp)
   TOP_KEPT_PATHS    := ilex_l1d:ilex_top_registers:u_top_registers \
                        ilex_l1d:ilex_top_registers:u_top_registers:ilex_ring_station:u_station
   VARIANT_TITLE    := , Release 1.3
+  # The hand-off is the block with ECO 1 made, on the base's partition
+  HANDOFF_TOP       = $(TOP_BUILD)/results/asap7/ilex_l1d/eco1
+  HANDOFF_TIMING    = $(TOP_BUILD)/flat_eco1
+  HANDOFF_RTL       = $(shell python3 scripts/design_files.py designs/ilex_l1d-eco1.json files)
+  HANDOFF_PIN_ORDER = flow/ilex_l1d-sp/pin_order.csv
 endif
 BUILD   ?= build
 PAIR    := ilex_bank_pair
