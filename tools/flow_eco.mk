@@ -74,8 +74,17 @@ eco1-image:
 eco1-hold:
 	$(MAKE) --no-print-directory top-hold TOP_RESULTS=$(ECO1_RESULTS) HOLD_DIR=$(TOP_BUILD)/hold_eco1
 
+# Every chain of the ECO's top shifts, and exactly the two chains that took
+# the new flip-flops are one longer than the base's; the base against
+# itself must fail that comparison.
 eco1-scan:
-	$(MAKE) --no-print-directory scan-shift-top TOP_RESULTS=$(ECO1_RESULTS) SCAN_BUILD=$(BUILD)/verif/scan_eco1
+	mkdir -p $(BUILD)/verif
+	$(MAKE) --no-print-directory scan-shift-top SCAN_BUILD=$(BUILD)/verif/scan_base > $(BUILD)/verif/scan_base.txt
+	$(MAKE) --no-print-directory scan-shift-top TOP_RESULTS=$(ECO1_RESULTS) SCAN_BUILD=$(BUILD)/verif/scan_eco1 \
+	  > $(BUILD)/verif/scan_eco1.txt
+	grep -h "SCAN PASS\|self test" $(BUILD)/verif/scan_eco1.txt
+	python3 scripts/compare_chains.py $(BUILD)/verif/scan_base.txt $(BUILD)/verif/scan_eco1.txt --longer 2
+	! python3 scripts/compare_chains.py $(BUILD)/verif/scan_base.txt $(BUILD)/verif/scan_base.txt --longer 2 > /dev/null
 
 eco1-reset:
 	$(MAKE) --no-print-directory sim-reset RESET_DESIGN=designs/ilex_l1d-eco1.json RESET_BUILD=$(BUILD)/verif/reset_eco1
