@@ -1312,6 +1312,75 @@ top_route_07) to its own 5 ns outside delay. In shift mode each core bus
 keeps its minimum delay from the table, because the same top registers
 launch it, and takes 5.0 ns, half the shift period, as its maximum.
 
+14.10 Spare cells
+-----------------
+
+The spare-cell base of Release 1.3 carries spare cells at both levels, so
+that a late change of function can be made in the metal layers alone
+(section 10.5). A cluster holds the mix in the table below, of the base's
+main threshold flavour (RVT), in one row 6.64 um long (1.79 um2). One
+tie-low and one tie-high cell of the cluster hold every input, and every
+output is open.
+
+==================  =====  ==============================================
+Cell                Count  Inputs
+==================  =====  ==============================================
+``SDFHx1``          2      D, SI and SE low; CLK on an ungated clock branch
+``NAND2x1``         2      high
+``NOR2x1``          2      low
+``INVx1``           2      high
+``AOI22x1``         1      high
+``OAI22x1``         1      high
+``XOR2x1``          1      low
+``BUFx2``           1      low
+``TIELOx1``         1
+``TIEHIx1``         1
+==================  =====  ==============================================
+
+The pitch follows from the reach of a change. At 25 um every point of the
+standard-cell area lies within 12.5 um in x and in y of a cluster, so a
+gate that a change takes adds at most about 25 um of wire, some 10 ps at
+SS on M2 and M3 besides the gate itself; the paths near the ring station
+and the error log keep 40 ps or more of setup slack. A change of about
+fifteen gates and three flip-flops, such as ECO 1, needs two clusters, so
+the regions where late changes are most likely (the ring stations, the
+miss tracker's fill and log logic and the port buffers) take clusters at
+10 to 20 um. The grid alone would give one cluster per 625 um2 of
+standard-cell area, 10 in a partition (6,230 um2) and 16 in the top's
+spine (about 9,770 um2), some 0.6% of the cells; the dense regions raise
+that to about 1%.
+
+The clusters are placed and fixed before the design's cells are placed,
+each point of a region's grid moving to the nearest free span of a row
+within half a pitch, and a point left out where no span is free or where a
+cluster of a denser region lies within half a pitch. Every spare flip-flop
+is clocked before the tree is built from the clock port's own net, which
+the tree builder makes an ungated branch: the clusters by a ring station
+from ``ring_clk``, the others from ``clk``. Spare flip-flops join no scan
+chain. Spare cells carry the name prefix ``spare_`` and are counted apart
+from the design's cells in every count that the flow and the project's
+scripts report. The figures of the base are given in the table below.
+
+==========  ========  =====  ==========  ================  ==============
+Level       Clusters  Cells  Area (um2)  Leakage at SS     Share of cells
+==========  ========  =====  ==========  ================  ==============
+Partition   16        224    28.7        373 nW            1.06%
+Top         26        364    46.6        606 nW            0.93%
+==========  ========  =====  ==========  ================  ==============
+
+In the partition two ``ring_clk`` clusters stand by the ring pins at the
+south end of its east edge, four more along that edge by the port buffers,
+and ten on the grid. In the top two ``ring_clk`` clusters stand by the ring
+station at the spine's west side, seven by the error log just north of the
+channel, three by the miss tracker's fill logic, four along each of the
+spine's south and north edges, and six on the grid. The floorplan blocks
+placement in the channels, so they hold no spares.
+
+The nets at the ports of the top registers and the ring station, which
+synthesis of the base keeps whole, keep their names through the flow, and
+the nets that a change at the ring station cuts (the log event and bits 1,
+16 and 17 of the read data) are left out of repair.
+
 15. Protocol Models
 ===================
 
