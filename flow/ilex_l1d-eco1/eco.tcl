@@ -41,7 +41,9 @@ proc port_net {instance port} {
   return $net
 }
 
-# A die input's net behind its port buffer, where the flow put one
+# A die input's value behind the cells that the flow put after its port:
+# along a chain of single buffers and inverters, the last net of the
+# port's own polarity. The port's own net must not take logic.
 proc input_net {port} {
   set block [ord::get_db_block]
   set bterm [$block findBTerm $port]
@@ -49,18 +51,39 @@ proc input_net {port} {
     utl::error FLW 1103 "no port $port"
   }
   set net [$bterm getNet]
-  set loads [$net getITerms]
-  if {[llength $loads] == 1} {
-    set inst [[lindex $loads 0] getInst]
-    if {[string match BUF* [[$inst getMaster] getName]]} {
-      foreach iterm [$inst getITerms] {
-        if {[$iterm isOutputSignal]} {
-          return [$iterm getNet]
-        }
+  set found ""
+  set inverted 0
+  for {set depth 0} {$depth < 8} {incr depth} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads $iterm
       }
     }
+    if {[llength $loads] != 1} {
+      break
+    }
+    set inst [[lindex $loads 0] getInst]
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(BUF|HB|INV)} $master]} {
+      break
+    }
+    if {[string match INV* $master]} {
+      set inverted [expr {!$inverted}]
+    }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set net [$iterm getNet]
+      }
+    }
+    if {!$inverted} {
+      set found $net
+    }
   }
-  return $net
+  if {$found eq ""} {
+    utl::error FLW 1109 "no net of the polarity of port $port behind its port cells"
+  }
+  return $found
 }
 
 set station    u_top_registers.u_station
