@@ -32,6 +32,8 @@ ifeq ($(VARIANT),sp)
   HANDOFF_TIMING    = $(TOP_BUILD)/flat_eco1
   HANDOFF_RTL       = $(shell python3 scripts/design_files.py designs/ilex_l1d-eco1.json files)
   HANDOFF_PIN_ORDER = flow/ilex_l1d-sp/pin_order.csv
+  HANDOFF_TOP_RUN  ?= eco1_route_04@4a97d25
+  HANDOFF_PAIR_RUN ?= pair_sp_route_02@4e54855
 endif
 BUILD   ?= build
 PAIR    := ilex_bank_pair
