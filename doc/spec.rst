@@ -1340,15 +1340,16 @@ Cell                Count  Inputs
 The pitch follows from the reach of a change. At 25 um every point of the
 standard-cell area lies within 12.5 um in x and in y of a cluster, so a
 gate that a change takes adds at most about 25 um of wire, some 10 ps at
-SS on M2 and M3 besides the gate itself; the paths near the ring station
-and the error log keep 40 ps or more of setup slack. A change of about
+SS on M2 and M3 besides the gate itself, where every path of the base
+keeps at least 37.6 ps of setup slack in flat timing (top_sp_route_04). A change of about
 fifteen gates and three flip-flops, such as ECO 1, needs two clusters, so
 the regions where late changes are most likely (the ring stations, the
 miss tracker's fill and log logic and the port buffers) take clusters at
 10 to 20 um. The grid alone would give one cluster per 625 um2 of
 standard-cell area, 10 in a partition (6,230 um2) and 16 in the top's
 spine (about 9,770 um2), some 0.6% of the cells; the dense regions raise
-that to about 1%.
+that to about 1%. The leakage is the Liberty figure at SS, the mean over
+input states.
 
 The clusters are placed and fixed before the design's cells are placed,
 each point of a region's grid moving to the nearest free span of a row
@@ -1359,13 +1360,14 @@ the tree builder makes an ungated branch: the clusters by a ring station
 from ``ring_clk``, the others from ``clk``. Spare flip-flops join no scan
 chain. Spare cells carry the name prefix ``spare_`` and are counted apart
 from the design's cells in every count that the flow and the project's
-scripts report. The figures of the base are given in the table below.
+scripts report. The figures of the base (runs pair_sp_route_02 and
+top_sp_route_04) are given in the table below.
 
 ==========  ========  =====  ==========  ================  ==============
 Level       Clusters  Cells  Area (um2)  Leakage at SS     Share of cells
 ==========  ========  =====  ==========  ================  ==============
-Partition   16        224    28.7        373 nW            1.06%
-Top         26        364    46.6        606 nW            0.93%
+Partition   16        224    28.7        373 nW            1.05%
+Top         26        364    46.6        606 nW            0.98%
 ==========  ========  =====  ==========  ================  ==============
 
 In the partition two ``ring_clk`` clusters stand by the ring pins at the

@@ -64,3 +64,13 @@ release_rebuild_01,ilex_l1d,6_final,,,,0,0,,,release flow rebuilt at aa5d899; pa
 pair950_route_06,ilex_bank_pair-950,signoff,0.012,0.000,0.013,0,0,3591,,make signoff GRADE=950 at dc6b9db; SIGNOFF PASS (27); 41.5 mW; IR 0.63/0.69%
 top950_route_11,ilex_l1d-950,signoff,0.034,0.000,0.013,0,0,5552,,make signoff GRADE=950 at dc6b9db (4113 s); SIGNOFF PASS (28); flat SS +39.4 ps; 184 bus copies within max and min budgets (least min +22.1 ps); IR 1.09/1.11%
 top950_release_11,ilex_l1d-950,release,0.034,0.000,0.013,0,0,5552,,make release GRADE=950 at dc6b9db (3221 s); partition SIGNOFF PASS (28), top SIGNOFF PASS (29); 20 of 20 recorded figures each
+pair_sp_route_01,ilex_bank_pair-sp,6_final,0.011,0.000,0.012,0,0,,53.5,first partition of the spare-cell base: 16 spare clusters (224 cells) placed and fixed before placement; sign-off electrical failed (5 fill port buffers removed by repair)
+top_sp_route_01,ilex_l1d-sp,6_final,0.052,0.000,0.013,0,0,,,first top of the base: pins at Release 1.1's places; 24 spare clusters; flat SS +51.6 ps FF hold +12.8 ps; 4596 hold buffers; log spares 23 um from the log logic
+top_sp_route_02,ilex_l1d-sp,6_final,0.052,0.000,0.007,0,0,,,spare regions moved by the ring station and the error log (26 clusters, 364 cells); flat FF hold +7.0 ps; 5235 hold buffers
+top_sp_route_03,ilex_l1d-sp,6_final,0.052,0.000,0.006,0,0,,,routing room kept over the spare clusters (taken out again: no help to the ECO's routing); sign-off slack and electrical pass
+eco1_route_01,ilex_l1d-eco1,route,,,,,2133,,,ECO 1 with the touched nets alone routed incrementally: 1038 to 2585 router violations in seven forms on three bases; not closed
+eco1_route_02,ilex_l1d-eco1,6_final,0.052,0.000,0.006,0,0,,,ECO 1 routed by the flow's stages (every signal net in metal) on top_sp_route_03: 0 violations; equiv and rtl pass; flat FF hold +6.0 ps
+pair_sp_route_02,ilex_bank_pair-sp,signoff,0.045,0.000,0.013,0,0,3629,53.5,make signoff VARIANT=sp at 4e54855; SIGNOFF PASS (27); release run SIGNOFF PASS (28); 16 spare clusters (224 cells); 39.2 mW; IR 0.43/0.64%
+top_sp_route_04,ilex_l1d-sp,signoff,0.067,0.000,0.012,0,0,5492,,make signoff VARIANT=sp at 4e54855 (7803 s with ECO 1 and beside release runs); SIGNOFF PASS (28); release run SIGNOFF PASS (29); pins at Release 1.1's places; flat SS +37.6 ps; least min budget margin +31.5 ps; 3675 hold buffers
+eco1_route_03,ilex_l1d-eco1,signoff,0.067,0.000,0.012,0,0,,,ECO 1 on top_sp_route_04 at 4e54855; SIGNOFF FAIL: electrical port_buffers (three ring input port nets took spare inputs); frozen passed
+eco1_route_04,ilex_l1d-eco1,signoff,0.067,0.000,0.012,0,0,5492,,ECO 1 at 4a97d25 by make signoff-eco1 VARIANT=sp (3117 s); SIGNOFF PASS (29); 24 spares, 0 cells added removed or moved; 18252 nets rerouted; flat SS +37.6 ps FF hold +10.0 ps; two chains one longer
