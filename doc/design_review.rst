@@ -207,21 +207,21 @@ E1   Spare scan flip-flops break the stitching     Serious   Spares carry the pr
      and the check counts every scan flip-flop               the check fails a spare on a chain, off its   flip-flop off its chain);
      on no chain.                                            clock port or not fixed.                      scan shift of the base
 E2   No spare flip-flop on ``ring_clk``: a clk     Serious   The clusters by each ring station take        The ECO's sign-off run
-     spare for CONTROL[1] puts a ring-to-core                their flip-flops from ``ring_clk``, the       (eco1_route_03: slack,
+     spare for CONTROL[1] puts a ring-to-core                their flip-flops from ``ring_clk``, the       (eco1_route_04: slack,
      path at one core period and two unlisted                others from ``clk``, each from the clock      crossings with the new
      crossings; a synchronizer stage on a gated              port's own net, an ungated branch.            synchronizer listed, equiv)
      leaf follows the bit only while its entry
      is free.
 E3   The ECO's new flip-flops would be outside     Serious   The ECO splices the register bit into the     Scan shift run of the ECO's
-     full scan, so the write decode, read-back               top's ``ring_clk`` chain and the second       top (eco1_route_03): two
+     full scan, so the write decode, read-back               top's ``ring_clk`` chain and the second       top (eco1_route_04): two
      and log gate are unobservable.                          synchronizer stage into the nearest ``clk``   chains one flip-flop longer
                                                              chain on its own clock leaf.
 E4   With CONTROL at 2'b01 a stale fill with an    Minor     CONTROL[1] covers errors on fills that match  Bench run
      error is dropped and logged under bit 0,                a pending word; a dropped fill is logged      ``+test=eco1_log`` on the
      against "an error is not logged".                       under CONTROL[0] alone.                       patched bench
 E5   "Under ten gates" is too few: three resets,   Minor     About fifteen gates and at least two          The ECO's cell counts
-     the write select, read-back, version field              clusters in reach of the top station; the     (eco1_route_03: 21 gates and
-     and log gate need 13 or more.                           base has two ``ring_clk`` clusters and seven  3 flip-flops from 5
+     the write select, read-back, version field              clusters in reach of the top station; the     (eco1_route_04: 21 gates and
+     and log gate need 13 or more.                           base has two ``ring_clk`` clusters and seven  3 flip-flops from 4
                                                              more by the station and the log.              clusters, 0 cells added)
 ===  ============================================  ========  ============================================  ============================
 

@@ -6,7 +6,9 @@ Ilex-L1D (top cell ``ilex_l1d``) is delivered as a hard block, placed once
 per core. It contains four placements of the bank-pair partition
 ``ilex_bank_pair`` around a spine of top logic, and 26 memory macros. The
 block is built in ASAP7 and closed for 850 MHz at the SS corner (Release
-1.1), and in a 950 MHz speed grade (Release 1.2) that Section 9 describes.
+1.1), in a 950 MHz speed grade (Release 1.2) that Section 9 describes, and
+as a spare-cell base with one metal-only ECO (Release 1.3) that Section 10
+describes.
 The views named here are built by ``make handoff`` into ``build/handoff``
 and listed, with their checksums and source runs, in "Ilex-L1D Hand-off
 Manifest"; the grade's by ``make handoff GRADE=950`` into
@@ -17,7 +19,9 @@ Every figure in these notes names the run that produced it (records in
 ``make signoff`` at commit 35ccef1: the routed partition ``pair_route_11``
 and the routed top ``top_route_18``, each with its whole sign-off run.
 Section 9 takes the grade's from ``make signoff GRADE=950`` at commit
-dc6b9db: ``pair950_route_06`` and ``top950_route_11``.
+dc6b9db: ``pair950_route_06`` and ``top950_route_11``. Section 10 takes
+Release 1.3's from ``make signoff VARIANT=sp`` at commit 4e54855:
+``pair_sp_route_02``, ``top_sp_route_04`` and ``eco1_route_04``.
 
 1. Hand-off Views
 =================
@@ -347,7 +351,93 @@ within the shares of 1% and 2%, so the chip's grid keeps the same 2% or
 more of its own as for Release 1.1. The memory powers inside these
 figures are estimates, as in Section 3.2.
 
-10. Status
+10. Release 1.3: Spare Cells and ECO 1
+=======================================
+
+Release 1.3 is a new 850 MHz base of the same RTL, outline, pin edges and
+pin order as Release 1.1, with spare cells in both levels, and on it one
+metal-only change of function, ECO 1, at the top's ring station. The
+hand-off set is that of the block with ECO 1 made ("Ilex-L1D Hand-off
+Manifest, Release 1.3", built by ``make handoff VARIANT=sp`` into
+``build/sp/handoff``). It takes the place of Release 1.1 in the chip
+floorplan. What changes for the chip is given below.
+
+10.1 What stays the same
+------------------------
+
+The outline, the edge, layer, place and order of every pin, the M9 supply
+straps, the M7 reservation, the external delays, the resets and the
+partition port budgets are those of Release 1.1. The top's pins take their
+places from a committed order file that holds Release 1.1's hand-off pin
+order files, so the load-store and L2 neighbours keep Release 1.1's pin
+order files and the block's abstract keeps its pins; the hand-off checks
+that its pin order files equal that file. The scan chains keep their ports
+and clocks; ECO 1 makes two top chains one flip-flop longer (Section
+10.4).
+
+10.2 Register map
+-----------------
+
+ECO 1 changes two fields of the top station ("Ilex-L1D Interface
+Specification", Section 4.1), as the table below shows. The partitions'
+stations are unchanged.
+
+===================  ==================  ===============================================
+Register             Release 1.1 / 1.2   Release 1.3 with ECO 1
+===================  ==================  ===============================================
+``INFO`` [23:16]     8'h01               8'h02
+``CONTROL`` [1]      reads 0             RW, reset 1 by the ring reset: log fill errors
+===================  ==================  ===============================================
+
+Software that writes ``CONTROL`` must now write bit 1 as well: a write of 1
+turns the logging of fill errors off. A core reset alone keeps the bit.
+
+10.3 Power and spare cells
+--------------------------
+
+The spare cells add about 2.1 uW to the block's power, their leakage at SS
+with inputs tied (four partitions of 373 nW and the top's 606 nW), and
+ECO 1's cells switch only with ring writes and fill errors; the block's
+power with ECO 1 is 187.0 mW in the workload at TT (``eco1_route_04``),
+of which the top's analysis gives 40.0 mW to each partition. The base's partition draws 39.2 mW in its own run
+(``pair_sp_route_02``), the release's figure, and the top's analysis gives
+each partition 40.0 mW. The drops stay within their shares, as given in
+Section 11.
+
+Each level keeps spare clusters for later metal-only changes, as the table
+below shows ("Ilex-L1D Specification", Section 14.10). ECO 1 took 24 of
+the top's spare cells from four clusters by the ring station and the error
+log, so the top keeps 22 clusters untouched, five of them by the station
+and the log, and the partitions keep all of theirs.
+
+==========  ========  =====  ======================  ====================================
+Level       Clusters  Cells  Flip-flops (clock)      Dense by
+==========  ========  =====  ======================  ====================================
+Partition   16        224    4 ring_clk, 28 clk      ring pins, east-edge port buffers
+Top         26        364    4 ring_clk, 48 clk      ring station, error log, fill logic,
+                                                     south and north port buffers
+==========  ========  =====  ======================  ====================================
+
+10.4 The ECO procedure
+----------------------
+
+A metal-only ECO of this base is made on its routed top database by a
+script (``flow/ilex_l1d-eco1/eco.tcl`` for ECO 1) and signed off as a
+configuration of its own (``signoff/ilex_l1d-eco1.toml``). The script finds
+the nets at the ports of the top registers and the ring station, which the
+base's synthesis keeps whole, takes the nearest free spares by query,
+moves their pins from the tie nets to the new nets, and splices any new
+scan flip-flop into the nearest chain on its own clock leaf. The RTL and
+testbench changes are patches in ``eco/``, which make applies to a copy.
+Sign-off's frozen check then shows the base's cells in their places, and
+the base's clock tree, pins, pin order, outline and ports unchanged, with
+no cell added, removed or moved. Routing the touched nets alone did not
+close on this base (``eco1_route_01``), so the ECO's script hands the
+design to the flow's routing stages, which route every signal net again
+in metal: an ECO of this base changes every metal and via mask from M1's
+vias to M7, but no base layer and not the supply mesh on M8 and M9.
+
+11. Status
 ==========
 
 Both levels end their whole sign-off runs with SIGNOFF PASS (partition
@@ -380,7 +470,18 @@ checks, with the levels check on the grade's partition). Its top has setup
 +0.032 ns at SS and +0.180 / +0.014 ns at FF, and all 184 bus copies
 within their grade budgets, with at least 22.1 ps of min budget margin.
 
-No item stands open. These limitations are known:
+Release 1.3 ends every whole sign-off run with SIGNOFF PASS as well
+(partition ``pair_sp_route_02``, 27 checks; base top ``top_sp_route_04``,
+28 checks; ECO 1 ``eco1_route_04``, 29 checks, the frozen check among
+them), and its release runs pass. Its block with ECO 1 has setup +0.067 ns
+and hold +0.030 / +0.012 ns at SS and FF, flat timing +0.038 / +0.032 ns
+at SS and +0.258 / +0.010 ns at FF, and all 184 bus copies within their
+budgets, with at least 31.3 ps of min budget margin.
+
+One item stands open, for Release 1.3: the hand-off's equivalence proof of
+the flat block netlist against the patched RTL was not decided (release
+notes, Section 1.5); sign-off's own equivalence checks pass on both levels.
+These limitations are known:
 
 * In Release 1.1 the least min budget margin is 4.4 ps (``fill_set`` into
   ``u_pair1`` at FF), and the outputs' min budgets are held by the top's
@@ -388,4 +489,4 @@ No item stands open. These limitations are known:
   6.8 ps). The grade holds both in its flow. The chip sees no effect of
   this; it matters only to a later change of either level.
 * Three partition mutants survive with no test (release notes,
-  Section 5).
+  Section 3.5).

@@ -41,4 +41,4 @@ Flat timing of the ECO's top with the base's partition:
 The spare cells that the edit took (24: the register came with its
 cluster's gates, the second cluster's flip-flops stayed free) are listed
 by the edit's log. The run on the base of the whole sign-off run is
-eco1_route_03.
+eco1_route_03 and, after a fix of the edit, eco1_route_04.
