@@ -372,8 +372,9 @@ places from a committed order file that holds Release 1.1's hand-off pin
 order files, so the load-store and L2 neighbours keep Release 1.1's pin
 order files and the block's abstract keeps its pins; the hand-off checks
 that its pin order files equal that file. The scan chains keep their ports
-and clocks; ECO 1 makes two top chains one flip-flop longer (Section
-10.4).
+and clocks; ECO 1 makes two top chains one flip-flop longer, chain 50
+(``clk``, 562 flip-flops) and chain 59 (``ring_clk``, 88), and the scan
+shift run of ``eco1_route_04`` shifts through every chain.
 
 10.2 Register map
 -----------------

@@ -7,12 +7,165 @@ sector L1 data cache of one vector server core. It holds eight
 direct-mapped 4 KB banks in four placements of the bank-pair partition
 ``ilex_bank_pair``, a spine of top logic with the crossbars, the 24-entry
 miss tracker and the write-back buffer, and 26 memory macros, on a die of
-298.244 x 186.570 um in ASAP7. Two releases stand side by side: Release 1.1
-at 850 MHz (1.176 ns) at the SS corner, and Release 1.2, the 950 MHz
-(1.053 ns) speed grade of the same RTL, outline and pin edges, which takes
-the place of Release 1.1 in the chip floorplan.
+298.244 x 186.570 um in ASAP7. Three releases stand side by side: Release
+1.1 at 850 MHz (1.176 ns) at the SS corner; Release 1.2, the 950 MHz
+(1.053 ns) speed grade of the same RTL, outline and pin edges; and Release
+1.3, a new 850 MHz base with spare cells in both levels and the same pin
+order as Release 1.1, with one metal-only change of function, ECO 1, made
+on it. Release 1.3 takes the place of Release 1.1 in the chip floorplan.
 
-1. Release 1.2, 950 MHz Grade
+1. Release 1.3, Spare-Cell Base and ECO 1
+=========================================
+
+Release 1.3 is commit 8c65a54. Its base was built from a clean checkout by
+one ``make signoff VARIANT=sp`` at commit 4e54855 (partition
+``pair_sp_route_02``, base top ``top_sp_route_04``), in 7,803 s beside the
+release runs of the base's levels. ECO 1 in that run
+(``eco1_route_03``) failed sign-off's electrical check, because its edit
+had tied spare inputs to three ring input port nets; after the fix of the
+edit (commit 4a97d25) its stage ran again on the same base by ``make
+signoff-eco1 VARIANT=sp`` (``eco1_route_04``, 3,117 s). The release runs,
+with the commands of ``make release VARIANT=sp`` started side by side, and
+the hand-off views (``make handoff VARIANT=sp``) were made on those
+layouts. Later commits change documents, run records and the tools' notes,
+and no input of a layout.
+
+1.1 Changes from Release 1.1
+----------------------------
+
+The RTL of the base, its constraints, outline, floorplan, pins and pin
+order and its port budgets are Release 1.1's. The base differs in these
+points:
+
+* Spare clusters in both levels, placed and fixed before the design's
+  cells, 16 in the partition and 26 in the top, denser by the ring
+  stations, the error log, the fill logic and the port buffers
+  ("Ilex-L1D Specification", Section 14.10). The chains, the floorplan and
+  scan check and every cell count take them apart.
+* The top's pins stand where Release 1.1 put them, from a committed order
+  file generated from Release 1.1's hand-off pin order files, so the
+  neighbours' pin order files and the block's abstract stay the same.
+* The top's synthesis keeps the top registers and the ring station whole,
+  so that an ECO finds the nets at their ports by name, and the nets that
+  a change at the station cuts are left out of repair.
+* The 950 MHz grade's flow improvements: the top's chains taken clock leaf
+  by clock leaf after the tree, the partitions' outputs held to their min
+  budgets, the measured view-to-flat gap (30 ps) in the inputs' hold
+  targets, and the max budgets held by the top's repair. The budgets are
+  Release 1.1's table; no bus of the base's routed trials or of its final
+  layout came outside them.
+* The partition keeps its port buffers through repair.
+
+ECO 1 then changes the top's ring station alone ("Ilex-L1D Interface
+Specification", Sections 4.1 and 5): ``INFO`` [23:16] reads 8'h02, and
+``CONTROL`` [1], new, enables the logging of fill errors. It is built from
+24 spare cells of four clusters (3 flip-flops, 21 gates), with no cell
+added, removed or moved. The register bit and the second synchronizer
+stage join the top's ``ring_clk`` chain and a ``clk`` chain, so those two
+chains are one flip-flop longer.
+
+1.2 Contents
+------------
+
+The release consists of the hand-off views of the block with ECO 1 made,
+listed with checksums in "Ilex-L1D Hand-off Manifest, Release 1.3", and of
+the documents of Section 3.2, which cover every release. The ECO's RTL and
+testbench are the patches in ``eco/eco1/`` on the RTL and testbench of the
+checkout.
+
+1.3 Source of Each Figure
+-------------------------
+
+The runs behind this release are given in the table below. The records are
+in ``runs/``.
+
+======================  ==============  =======  ==============================================
+Run                     Level           Commit   Use in this release
+======================  ==============  =======  ==============================================
+``pair_sp_route_02``    Partition       4e54855  Partition layout, views, whole sign-off run
+``top_sp_route_04``     Top (base)      4e54855  Base layout, flat timing, whole sign-off run
+``eco1_route_04``       Top (ECO 1)     4a97d25  Block layout, GDS, netlists, pins, flat timing,
+                                                 whole sign-off run
+``eco1_route_03``       Top (ECO 1)     4e54855  First ECO on the base, electrical check failed
+``eco1_route_01``       Top (ECO 1)     d6ecb33  Incremental routing of the touched nets, not
+                                                 closed
+``make handoff``        Both            8c65a54  Hand-off views, equivalence of the flat netlist
+======================  ==============  =======  ==============================================
+
+1.4 Signed Off
+--------------
+
+The checks that pass at release are given in the table below.
+
+============================================  ==============================  ====================
+Check                                         Result                          Run
+============================================  ==============================  ====================
+Whole sign-off run, partition                 SIGNOFF PASS, 27 checks         ``pair_sp_route_02``
+Release run (``--release``), partition        SIGNOFF PASS, 28 checks         ``pair_sp_route_02``
+Whole sign-off run, base top                  SIGNOFF PASS, 28 checks         ``top_sp_route_04``
+Release run (``--release``), base top         SIGNOFF PASS, 29 checks         ``top_sp_route_04``
+Whole sign-off run, ECO 1                     SIGNOFF PASS, 29 checks         ``eco1_route_04``
+Release run (``--release``), ECO 1            SIGNOFF PASS, 30 checks         ``eco1_route_04``
+Frozen base, ECO 1                            9 of 9 items; 0 cells added,    ``eco1_route_04``
+                                              removed or moved
+Equivalence with the patched RTL, ECO 1       Pass (equiv and rtl)            ``eco1_route_04``
+Setup at SS / TT / FF, partition              +0.045 / +0.083 / +0.099 ns     ``pair_sp_route_02``
+Hold at SS / TT / FF, partition               +0.021 / +0.021 / +0.013 ns     ``pair_sp_route_02``
+Setup at SS / TT / FF, ECO 1                  +0.067 / +0.200 / +0.265 ns     ``eco1_route_04``
+Hold at SS / TT / FF, ECO 1                   +0.030 / +0.020 / +0.012 ns     ``eco1_route_04``
+Flat timing, SS (setup / hold), ECO 1         +0.038 / +0.032 ns              ``eco1_route_04``
+Flat timing, FF (setup / hold), ECO 1         +0.258 / +0.010 ns              ``eco1_route_04``
+Port budgets, max side, ECO 1                 184 of 184 bus copies, least    ``eco1_route_04``
+                                              +24.5 ps
+Port budgets, min side, ECO 1                 184 of 184 bus copies, least    ``eco1_route_04``
+                                              +31.3 ps at FF, +59.8 ps at SS
+Static IR drop, partition (1%)                0.43% VDD, 0.64% VSS            ``pair_sp_route_02``
+Static IR drop, top (2%), ECO 1               1.00% VDD, 0.96% VSS            ``eco1_route_04``
+DRC (sampled windows) and LVS                 Pass at both levels and ECO 1   all three runs
+Router violations, global route overflow      0 at both levels and ECO 1      all three runs
+M7 reservation, ECO 1                         1,554 tracks clear              ``eco1_route_04``
+SLVT share, base                              1.2% of 122,266 cells           ``top_sp_route_04``
+Pin order against Release 1.1                 941 of 941 pins equal           ``make handoff``
+Scan shift, reset check, assertion cases      Pass; two ECO chains one        both stages
+                                              flip-flop longer
+Load hit latency, throughput, gather          5, 300 per 100, 4 cycles        bench
+============================================  ==============================  ====================
+
+1.5 Known Limitations
+---------------------
+
+No sign-off check fails at release. One item of the project's own is
+open, and the limitations below are known.
+
+* The hand-off's equivalence proof of the flat block netlist against the
+  patched RTL was not decided: exit 2 after 2,816 s, no relation found
+  between the registers, and again in two trials on copies of the netlist,
+  with the ECO's three flip-flops given their registers' names, and with
+  the unused spare cells also left out. The same job proved Release
+  1.1's flat netlist in 272 s. Sign-off's own equiv and rtl checks prove
+  the ECO's top netlist equal to the patched RTL and the base's partition
+  to its RTL (``signoff/pending``, row ``handoff_equivalence_sp``).
+* Routing ECO 1's touched nets alone, with the base's other wires in
+  place, left 1,038 to 2,585 router violations in every form tried
+  (``eco1_route_01``), so the ECO routes every signal net again in metal.
+  Its base layers, clock tree and supply mesh are the base's, but every
+  metal and via mask from M1's vias to M7 changes.
+* ECO 1 takes 21 gates, more than the plan's estimate of about fifteen,
+  because the version field, the write select and the read-back are built
+  from NAND, NOR and inverter spares and the address decode takes five.
+* After a ring reset alone, the batch of errors that the core side sent
+  last before it can be logged a second time: the core side's send toggle
+  keeps its value while the ring side's acknowledge is reset. This holds
+  in Releases 1.1 and 1.2 too and is not changed by ECO 1; the ECO's
+  bench clears the log after its ring reset.
+* No mutant of the three mutant draws on the patched RTL fell in ECO 1's
+  new logic; the draws' mutants in the top registers were all caught.
+* The spare regions follow the release's placement of the ring station,
+  the error log and the fill logic, not the base's own.
+* The flow's own DRC deck over every window of the die was not run on the
+  base or on ECO 1; the sign-off deck passes on the windows it samples.
+
+2. Release 1.2, 950 MHz Grade
 =============================
 
 Release 1.2 is commit dc6b9db. Its layouts were built from a clean
@@ -23,7 +176,7 @@ commits change documents, run records, the hand-off manifest's title, a
 comment of the grade's top configuration and CI, and no input of either
 layout.
 
-1.1 Changes from Release 1.1
+2.1 Changes from Release 1.1
 ----------------------------
 
 The RTL, the testbench, the outline, the edge and layer of every pin and
@@ -51,14 +204,14 @@ buffers (4,653) and 17.7% SLVT cells (12.6%); the whole block has 10.1% SLVT
 cells of 124,149. The block draws 195.5 mW with each partition at its own
 run's 41.5 mW (184.2 mW in Release 1.1).
 
-1.2 Contents
+2.2 Contents
 ------------
 
 The release consists of the hand-off views that ``make handoff GRADE=950``
 builds, listed with checksums in "Ilex-L1D Hand-off Manifest, 950 MHz
-Grade", and of the documents of Section 2.2, which cover both releases.
+Grade", and of the documents of Section 3.2, which cover every release.
 
-1.3 Source of Each Figure
+2.3 Source of Each Figure
 -------------------------
 
 The runs behind this release are given in the table below, with the commit
@@ -77,7 +230,7 @@ Run                     Level           Commit   Use in this release
 ``make handoff``        Both            24fc144  Hand-off views, equivalence of the flat netlist
 ======================  ==============  =======  ==============================================
 
-1.4 Signed Off
+2.4 Signed Off
 --------------
 
 The checks that pass at release are given in the table below.
@@ -109,10 +262,10 @@ SLVT share                                    10.1% of 124,149 cells          ``
 Flat netlist against the RTL, ``scan_en`` 0   Equivalent (210 s)              ``make handoff``
 Scan shift, reset check, assertion cases      Pass                            ``make signoff``
 Mutants, partition / top                      28 of 30 / 28 of 30             both runs
-Load hit latency, throughput, gather          5 cycles, 300 per 100, 4 cycles bench at 1.053 ns
+Load hit latency, throughput, gather          5, 300 per 100, 4 cycles        bench at 1.053 ns
 ============================================  ==============================  ====================
 
-1.5 Known Limitations
+2.5 Known Limitations
 ---------------------
 
 No check fails at release. The limitations below are known.
@@ -130,7 +283,7 @@ No check fails at release. The limitations below are known.
   grade's top.
 * Three partition mutants survive with no test, as in Release 1.1.
 
-2. Release 1.1, 850 MHz
+3. Release 1.1, 850 MHz
 =======================
 
 The release is commit 35ccef1. Its layouts were built from a clean
@@ -142,7 +295,7 @@ and change files that the release's flow also reads, none of them in its
 result: the release's flow rebuilt at commit aa5d899 gives the same
 layouts and netlists (``release_rebuild_01``).
 
-2.1 Changes from Release 1.0
+3.1 Changes from Release 1.0
 ----------------------------
 
 Release 1.0 was commit a979167 (partition ``pair_route_09``, top
@@ -165,7 +318,7 @@ buffers (6,001) and 12.6% SLVT cells (14.2%). The hand-off views are
 rebuilt from the new layout, and the flat block netlist is now proved
 equal to the RTL.
 
-2.2 Contents
+3.2 Contents
 ------------
 
 The release consists of the hand-off views that ``make handoff`` builds,
@@ -181,7 +334,7 @@ Document                                     Use
 "Ilex-L1D Hand-off Manifest"                 Every hand-off file with its source run
 ===========================================  =========================================
 
-2.3 Source of Each Figure
+3.3 Source of Each Figure
 -------------------------
 
 The runs behind this release are given in the table below, with the commit
@@ -203,7 +356,7 @@ build at 94b0c1d (``pair_route_10``, ``top_route_17``), whose records give
 the causes and the control run; no input of either flow changed between
 the two commits, and the recorded figures are the same.
 
-2.4 Signed Off
+3.4 Signed Off
 --------------
 
 The checks that pass at release are given in the table below.
@@ -241,7 +394,7 @@ Throughput, distinct banks                    300 per 100 cycles              be
 8-element gather                              4 cycles                        bench
 ============================================  ==============================  ==================
 
-2.5 Known Limitations
+3.5 Known Limitations
 ---------------------
 
 No check fails at release. The limitations below are known.

@@ -8,15 +8,17 @@ sectors of eight 8-byte words under one 25-bit tag. Three load-store ports
 drain through a two-half write-back buffer. It is built in ASAP7 for
 850 MHz (1.176 ns) at the SS corner as four placements of one hardened
 bank-pair partition (`ilex_bank_pair`) around a spine of top logic
-(`ilex_l1d`), with 26 SRAM macros and about 92,000 cells, and in a 950 MHz
-(1.053 ns) speed grade of the same design, outline and pin edges.
+(`ilex_l1d`), with 26 SRAM macros and about 92,000 cells, in a 950 MHz
+(1.053 ns) speed grade of the same design, outline and pin edges, and in a
+new 850 MHz base with spare cells in both levels, on which one change of
+function (ECO 1, at the top's ring station) is made in metal alone.
 
 ![Top level of the 850 MHz release, run top_route_18: partitions and macros outlined, spine cells as placed](doc/figures/ilex_l1d_layout.png)
 
-Both levels of both grades **sign off**: each level ends a whole sign-off
-run with `SIGNOFF PASS`, recorded in `runs/signoff.csv`, and flat timing
-across both levels closes at SS and FF with every partition bus copy within
-its max and its min budget.
+Both levels of every release **sign off**, and so does ECO 1: each ends a
+whole sign-off run with `SIGNOFF PASS`, recorded in `runs/signoff.csv`,
+and flat timing across both levels closes at SS and FF with every
+partition bus copy within its max and its min budget.
 
 * Release 1.1, 850 MHz, is commit `35ccef1` (partition `pair_route_11`,
   top `top_route_18`), built from a clean checkout by `make signoff`. Its
@@ -29,15 +31,33 @@ its max and its min budget.
   include the same locked limits, and its own port budgets
   ("Ilex-L1D Specification", Section 14.9). Its picture is
   `doc/figures/ilex_l1d-950_layout.png`.
+* Release 1.3, 850 MHz, is the spare-cell base and ECO 1 on it, built from
+  a clean checkout by `make signoff VARIANT=sp` at commit `4e54855`
+  (partition `pair_sp_route_02`, base top `top_sp_route_04`, ECO 1
+  `eco1_route_04`, made again after a fix of the edit, since
+  `eco1_route_03` failed sign-off's electrical check), with configurations
+  of their own
+  (`signoff/ilex_bank_pair-sp.toml`, `signoff/ilex_l1d-sp.toml`,
+  `signoff/ilex_l1d-eco1.toml`), which include the same locked limits.
+  The base keeps Release 1.1's RTL, constraints, budgets, outline and pin
+  order; ECO 1 is a script on the base's routed top
+  (`flow/ilex_l1d-eco1/eco.tcl`) with its RTL and testbench changes as
+  patches in `eco/eco1/`. The pictures of its levels are
+  `doc/figures/ilex_bank_pair-sp_layout.png` and
+  `doc/figures/ilex_l1d-eco1_layout.png`.
 
 The release notes ("Ilex-L1D Release Notes") give the state of each
 release, and the integration notes ("Ilex-L1D Integration Notes") what
-changes for the chip at 950 MHz. The flow's own DRC deck over every window
+changes for the chip at 950 MHz and with Release 1.3. The flow's own DRC deck over every window
 of the release's die finds no rule beyond a stock block's (`top_drc_02`).
-No item is open, so `signoff/pending` does not exist. The RTL is frozen at
+One item is open, the project's own: the hand-off's equivalence proof of
+Release 1.3's flat block netlist against the patched RTL was not decided
+(`signoff/pending`, row `handoff_equivalence_sp`); every sign-off check
+passes. The RTL is frozen at
 commit `e67d305` and is the same for both grades; assertions, the tag
 macro model and the bench have changed since, and none of these changes
-alters a synthesized netlist. The testbench is locked. The freeze netlist
+alters a synthesized netlist. The testbench is locked; ECO 1's changes to
+the RTL and the testbench are patches on copies of them. The freeze netlist
 fixes the partition outline at 120.042 x 88.020 um and the die at 298.244 x
 186.570 um (55,643 um2, 1.6:1, 56 um spine), as the specification (Section
 14.2.1) derives.
@@ -47,49 +67,123 @@ fixes the partition outline at 120.042 x 88.020 um and the die at 298.244 x
 Each figure names the run that made it (records in `runs/`, sign-off
 figures in `runs/signoff.csv`). The release's runs are those of `make
 signoff` at `35ccef1`, the grade's those of `make signoff GRADE=950` at
-`dc6b9db`; `top_drc_02` and the hand-off views ran on the layouts that
+`dc6b9db`, Release 1.3's those of `make signoff VARIANT=sp` at `4e54855`
+(base; ECO 1 after the semicolon where the two differ); `top_drc_02` and the hand-off views ran on the layouts that
 each left. The grade holds every target of the specification except the
 clock, which is its own (1.053 ns).
 
-| Target | Limit | 850 MHz, Release 1.1 | 950 MHz, Release 1.2 | State |
-|---|---|---|---|---|
-| Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 27 checks (pair_route_11) | SIGNOFF PASS, 27 checks (pair950_route_06) | met |
-| Sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 28 checks (top_route_18) | SIGNOFF PASS, 28 checks, levels on the grade's partition (top950_route_11) | met |
-| Core clock | 1.176 ns; grade 1.053 ns | 1.176 ns | 1.053 ns (goal `period_ns` at most 1.053 at both levels) | met |
-| Setup at SS / TT / FF, partition | slack >= 0 | +43 / +81 / +96 ps | +12 / +49 / +63 ps | met |
-| Hold at SS / TT / FF, partition | slack >= 0 | +13 / +15 / +14 ps | +19 / +20 / +13 ps | met |
-| Setup at SS / TT / FF, top (partitions by Liberty) | slack >= 0 | +76 / +214 / +275 ps | +34 / +133 / +183 ps | met |
-| Hold at SS / TT / FF, top | slack >= 0 | +33 / +24 / +14 ps | +40 / +25 / +13 ps | met |
-| Flat timing, setup and hold (own script) | slack >= 0 | SS +61.7 / +29.3 ps, FF +277.0 / +7.2 ps | SS +39.4 / +32.2 ps, FF +179.9 / +14.0 ps | met |
-| Partition port budgets, max side (own script) | every bus copy within its budget | 184 of 184; worst `evict_data` out of `u_pair1`, +69.5 ps | 184 of 184; worst `miss_word` out of `u_pair0` at SS, +24.6 ps | met |
-| Partition port budgets, min side (own script) | every bus copy within its budget; grade: at least 15 ps | 184 of 184; worst `fill_set` into `u_pair1` at FF, +4.4 ps | 184 of 184; worst `req_ld_addr` into `u_pair3` at FF, +22.1 ps (at SS +42.4 ps) | met |
-| Port registers from the mean, partition / top | 5% of the period (58.8 ps; grade 52.7 ps) | 25.0 / 10.8 ps | 22.1 / 6.1 ps | met |
-| Clock slew at TT, partition / top | 60 ps | 56.9 / 35.5 ps | 56.7 / 34.4 ps | met |
-| Static IR drop, partition | 1% per rail | 0.43% VDD, 0.64% VSS | 0.63% VDD, 0.69% VSS | met |
-| Static IR drop, top, with the partitions' power | 2% per rail | 1.00% VDD, 0.95% VSS (39.3 mW a partition) | 1.09% VDD, 1.11% VSS (46.0 mW a partition) | met |
-| Static IR drop, block | 3% per rail | 1.43% VDD, 1.59% VSS | 1.72% VDD, 1.80% VSS | met |
-| Load hit latency | at most 5 cycles | 5 | 5 (bench at 1.053 ns) | met |
-| Throughput, distinct banks | at least 300 per 100 cycles | 300 (299 with fill responses competing) | 300 (299) | met |
-| 8-element gather | at most 4 cycles | 4 | 4 | met |
-| Bench, RTL and gate level | every run passes | 12 of 12 runs; 96 of 96 gate-level runs at each level | 12 of 12; gate-level 96 of 96 at each level | met |
-| Coverage, partition / top | 90% of lines and branches | 100 / 98.1%; 99.8 / 98.5% | 100 / 98.1%; 99.8 / 98.5% | met |
-| Mutants, partition | 85% and 70% | 28 of 30, 19 of 20 | 28 of 30, 19 of 20 | met |
-| Mutants, top | 85% and 70% | 28 of 30, 20 of 20 | 28 of 30, 20 of 20 | met |
-| Cells, partition / top / whole | about 20,000 / 18,000 / 98,000 planned | 16,572 / 26,005 / 92,293 synthesized; 20,735 / 36,922 placed | 16,447 / 26,170 / 91,958 synthesized; 21,235 / 39,209 placed | top above its estimate |
-| Partition utilization at RTL freeze | 53% | 53.2% | 53.1% at placement | met |
-| Die area (goal) | partition 10,567 um2, top 55,644 um2 | 10,566 / 55,643 um2 | 10,566 / 55,643 um2 | met |
-| SLVT share | at most 35% | partition 0.3%, top 12.6%, whole block 4.1% of 119,862 cells | partition 6.6%, top 17.7%, whole block 10.1% of 124,149 cells | met |
-| Scan chains | one domain, at most 600 flops | at most 562; every chain of both routed levels shifts, an opened chain fails alone | at most 562; every chain of both routed levels shifts, an opened chain fails alone | met |
-| M7 reservation | one track in three free | 62,228 supply and 11,499 signal shapes clear of 1,554 reserved tracks | 62,228 supply and 10,491 signal shapes clear of 1,554 reserved tracks | met |
-| Router violations | none | 0 at both levels | 0 at both levels | met |
-| DRC, partition / top (sign-off deck, sampled windows) | no class beyond a stock block's | pass / pass | pass / pass | met |
-| DRC, top, flow's deck over every window of the die (own script) | no class beyond a stock block's | 16,609 markers in 14 stock rules, none beyond a stock block's (top_drc_02) | not run | release only |
-| LVS, partition / top | pass | pass / pass | pass / pass | met |
-| Hold buffers, partition / top | fewer, by cause | 1,592 / 4,653 | 1,894 / 6,313; the top's scan shift class 1,889 to 291 by chains taken leaf by leaf (top950_route_02) | see weaknesses |
-| Hand-off views | built from the closure layouts | 39 files; flat netlist proved equal to the RTL in 272 s | 39 files; flat netlist proved equal to the RTL in 210 s (`make handoff GRADE=950`, 286 s) | met |
-| Release runs (`--release`) | SIGNOFF PASS at both levels | partition 28 checks, top 29 checks, 20 of 20 recorded figures each | partition SIGNOFF PASS (28 checks), top SIGNOFF PASS (29 checks), 20 of 20 recorded figures each; `make release GRADE=950` in 3,221 s | met |
+| Target | Limit | 850 MHz, Release 1.1 | 950 MHz, Release 1.2 | 850 MHz, Release 1.3: spare-cell base; ECO 1 | State |
+|---|---|---|---|---|---|
+| Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 27 checks (pair_route_11) | SIGNOFF PASS, 27 checks (pair950_route_06) | SIGNOFF PASS, 27 checks (pair_sp_route_02) | met |
+| Sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 28 checks (top_route_18) | SIGNOFF PASS, 28 checks, levels on the grade's partition (top950_route_11) | base SIGNOFF PASS, 28 checks (top_sp_route_04); ECO 1 SIGNOFF PASS, 29 checks, levels on the base's partition (eco1_route_04) | met |
+| Core clock | 1.176 ns; grade 1.053 ns | 1.176 ns | 1.053 ns (goal `period_ns` at most 1.053 at both levels) | 1.176 ns | met |
+| Setup at SS / TT / FF, partition | slack >= 0 | +43 / +81 / +96 ps | +12 / +49 / +63 ps | +45 / +83 / +99 ps | met |
+| Hold at SS / TT / FF, partition | slack >= 0 | +13 / +15 / +14 ps | +19 / +20 / +13 ps | +21 / +21 / +13 ps | met |
+| Setup at SS / TT / FF, top (partitions by Liberty) | slack >= 0 | +76 / +214 / +275 ps | +34 / +133 / +183 ps | +67 / +200 / +265 ps; +67 / +200 / +265 ps | met |
+| Hold at SS / TT / FF, top | slack >= 0 | +33 / +24 / +14 ps | +40 / +25 / +13 ps | +31 / +20 / +12 ps; +30 / +20 / +12 ps | met |
+| Flat timing, setup and hold (own script) | slack >= 0 | SS +61.7 / +29.3 ps, FF +277.0 / +7.2 ps | SS +39.4 / +32.2 ps, FF +179.9 / +14.0 ps | SS +37.6 / +32.8 ps, FF +258.2 / +9.9 ps; SS +37.6 / +32.2 ps, FF +258.4 / +10.0 ps | met |
+| Partition port budgets, max side (own script) | every bus copy within its budget | 184 of 184; worst `evict_data` out of `u_pair1`, +69.5 ps | 184 of 184; worst `miss_word` out of `u_pair0` at SS, +24.6 ps | 184 of 184; least +35.1 ps; 184 of 184; least +24.5 ps | met |
+| Partition port budgets, min side (own script) | every bus copy within its budget; grade: at least 15 ps | 184 of 184; worst `fill_set` into `u_pair1` at FF, +4.4 ps | 184 of 184; worst `req_ld_addr` into `u_pair3` at FF, +22.1 ps (at SS +42.4 ps) | 184 of 184; least +31.5 ps at FF; 184 of 184; least +31.3 ps at FF (at SS +59.8 ps) | met |
+| Port registers from the mean, partition / top | 5% of the period (58.8 ps; grade 52.7 ps) | 25.0 / 10.8 ps | 22.1 / 6.1 ps | 21.2 / 23.8 ps; 23.3 ps | met |
+| Clock slew at TT, partition / top | 60 ps | 56.9 / 35.5 ps | 56.7 / 34.4 ps | 53.1 / 30.2 ps; 34.7 ps | met |
+| Static IR drop, partition | 1% per rail | 0.43% VDD, 0.64% VSS | 0.63% VDD, 0.69% VSS | 0.43% VDD, 0.64% VSS | met |
+| Static IR drop, top, with the partitions' power | 2% per rail | 1.00% VDD, 0.95% VSS (39.3 mW a partition) | 1.09% VDD, 1.11% VSS (46.0 mW a partition) | 1.00% VDD, 0.96% VSS (40.0 mW a partition); 1.00% VDD, 0.96% VSS | met |
+| Static IR drop, block | 3% per rail | 1.43% VDD, 1.59% VSS | 1.72% VDD, 1.80% VSS | 1.43% VDD, 1.60% VSS | met |
+| Load hit latency | at most 5 cycles | 5 | 5 (bench at 1.053 ns) | 5 | met |
+| Throughput, distinct banks | at least 300 per 100 cycles | 300 (299 with fill responses competing) | 300 (299) | 300 (299) | met |
+| 8-element gather | at most 4 cycles | 4 | 4 | 4 | met |
+| Bench, RTL and gate level | every run passes | 12 of 12 runs; 96 of 96 gate-level runs at each level | 12 of 12; gate-level 96 of 96 at each level | 12 of 12; gate-level 96 of 96 at each level; ECO 1 12 of 12 on the patched bench, 96 of 96 gate-level | met |
+| Coverage, partition / top | 90% of lines and branches | 100 / 98.1%; 99.8 / 98.5% | 100 / 98.1%; 99.8 / 98.5% | 100 / 98.1%; 99.8 / 98.5%; 99.8 / 98.5% | met |
+| Mutants, partition | 85% and 70% | 28 of 30, 19 of 20 | 28 of 30, 19 of 20 | 28 of 30, 19 of 20 | met |
+| Mutants, top | 85% and 70% | 28 of 30, 20 of 20 | 28 of 30, 20 of 20 | 28 of 30, 20 of 20; 28 of 30, 20 of 20 | met |
+| Cells, partition / top / whole | about 20,000 / 18,000 / 98,000 planned | 16,572 / 26,005 / 92,293 synthesized; 20,735 / 36,922 placed | 16,447 / 26,170 / 91,958 synthesized; 21,235 / 39,209 placed | 16,572 / 26,694 / 92,982 synthesized; 21,238 / 37,314 placed, spares apart (224 / 364) | top above its estimate |
+| Partition utilization at RTL freeze | 53% | 53.2% | 53.1% at placement | 53.5% at placement, spares included | met |
+| Die area (goal) | partition 10,567 um2, top 55,644 um2 | 10,566 / 55,643 um2 | 10,566 / 55,643 um2 | 10,566 / 55,643 um2 | met |
+| SLVT share | at most 35% | partition 0.3%, top 12.6%, whole block 4.1% of 119,862 cells | partition 6.6%, top 17.7%, whole block 10.1% of 124,149 cells | partition 0.2%, top 3.4%, whole block 1.2% of 122,266 cells, spares apart | met |
+| Scan chains | one domain, at most 600 flops | at most 562; every chain of both routed levels shifts, an opened chain fails alone | at most 562; every chain of both routed levels shifts, an opened chain fails alone | at most 562; every chain of both routed levels shifts; ECO 1: scan_out[50] and scan_out[59] one flip-flop longer (562, 88), every chain shifts (CHAINS PASS) | met |
+| M7 reservation | one track in three free | 62,228 supply and 11,499 signal shapes clear of 1,554 reserved tracks | 62,228 supply and 10,491 signal shapes clear of 1,554 reserved tracks | 62,228 supply and 11,204 signal shapes clear of 1,554 reserved tracks; ECO 1 10,950 signal shapes | met |
+| Router violations | none | 0 at both levels | 0 at both levels | 0 at both levels and in ECO 1 | met |
+| DRC, partition / top (sign-off deck, sampled windows) | no class beyond a stock block's | pass / pass | pass / pass | pass / pass; ECO 1 pass | met |
+| DRC, top, flow's deck over every window of the die (own script) | no class beyond a stock block's | 16,609 markers in 14 stock rules, none beyond a stock block's (top_drc_02) | not run | not run | release only |
+| LVS, partition / top | pass | pass / pass | pass / pass | pass / pass; ECO 1 pass | met |
+| Hold buffers, partition / top | fewer, by cause | 1,592 / 4,653 | 1,894 / 6,313; the top's scan shift class 1,889 to 291 by chains taken leaf by leaf (top950_route_02) | 1,877 / 3,675; the top's scan shift class 1,912 to 262 against Release 1.1 (top_sp_route_04) | see weaknesses |
+| Hand-off views | built from the closure layouts | 39 files; flat netlist proved equal to the RTL in 272 s | 39 files; flat netlist proved equal to the RTL in 210 s (`make handoff GRADE=950`, 286 s) | 39 files; pin order files and block LEF byte-identical to Release 1.1's; flat netlist against the patched RTL not decided (exit 2 after 2,816 s), sign-off's equiv and rtl pass (`make handoff VARIANT=sp`, 2,938 s) | met; Release 1.3 open |
+| Release runs (`--release`) | SIGNOFF PASS at both levels | partition 28 checks, top 29 checks, 20 of 20 recorded figures each | partition SIGNOFF PASS (28 checks), top SIGNOFF PASS (29 checks), 20 of 20 recorded figures each; `make release GRADE=950` in 3,221 s | partition SIGNOFF PASS (28 checks), base top SIGNOFF PASS (29), ECO 1 SIGNOFF PASS (30, frozen included), 20 of 20 recorded figures each; run side by side with the commands of `make release VARIANT=sp` | met |
+| Spare cells, partition / top | about 1% of placed cells; a cluster per 25 um square, denser by the ring stations, error log, fill logic and port buffers | none | none | 16 clusters, 224 cells (1.05%) / 26 clusters, 364 cells (0.98%); 28.7 / 46.6 um2; 373 / 606 nW at SS (pair_sp_route_02, top_sp_route_04) | met |
+| ECO 1, frozen base | base layers, placement, clock tree, pins, pin order, outline and ports unchanged; cells added, removed, moved 0 | | | 9 of 9 frozen items; 0 / 0 / 0, resized 0; 18,252 nets with other wiring (eco1_route_04) | met |
+| ECO 1, equivalence with the patched RTL | pass | | | equiv and rtl pass (eco1_route_04) | met |
+| Pin order against Release 1.1 | hand-off pin order files equal Release 1.1's | | the grade's own order | 941 of 941 pins; the three edge files and the block LEF byte-identical to Release 1.1's | met |
+| ECO 1, routing of the touched nets alone | incremental | | | not closed: 1,038 to 2,585 router violations in seven forms (eco1_route_01); every signal net routed again in metal, 0 violations | missed, see weaknesses |
 
 ## Closed items and known weaknesses
+
+Closed in Release 1.3, with the run or check that shows it:
+
+* Spare cells at both levels: 16 clusters (224 cells, 1.05% of the
+  partition's 21,238 design cells) and 26 (364 cells, 0.98% of the top's
+  37,314), each of two scan flip-flops, two NAND2, two NOR2, two
+  inverters, an AOI22, an OAI22, an XOR2 and a buffer (RVT) held by a
+  tie-low and a tie-high cell, on a 25 um grid and denser by the ring
+  stations, the error log, the fill logic and the port buffers; placed and
+  fixed by `scripts/spare_cells.tcl` before the first global placement
+  and clocked from the clock port's own net (`pair_sp_route_02`,
+  `top_sp_route_04`; "Ilex-L1D Specification", Section 14.10).
+* Spare flip-flops join no chain; the stitching and the floorplan and
+  scan check skip the prefix `spare_`, and the check fails a spare put on
+  a chain and a design flip-flop left off its chain (bad cases in CI).
+* Every cell count that the project's scripts report (Vt mix, hold
+  buffers, the floorplan check, the partition's clock report) counts the
+  spares apart.
+* The top's pins stand at Release 1.1's places, from
+  `flow/ilex_l1d-sp/pin_order.csv`, which `scripts/pin_order_file.py`
+  generated from Release 1.1's hand-off pin order files; the hand-off of
+  Release 1.3 checks that its pin order files equal it (941 pins), and a
+  copy with two pins swapped must fail that check.
+* The grade's flow improvements in the 850 MHz base: every bus copy keeps
+  at least 15 ps of min margin (least +32.5 ps at FF with ECO 1, against
+  4.4 ps in Release 1.1), and the top's hold buffers fall from 4,653 to
+  3,675, scan shift paths from 1,912 to 262 (`make top-hold`,
+  `top_sp_route_04`).
+* ECO 1 made in metal alone on the base's routed top, from 24 spare cells
+  by query, signed off with its own configuration: frozen base layers,
+  placement, clock tree, pins, pin order, outline and ports, no cell
+  added, removed or moved, equivalence with the patched RTL, the new
+  synchronizer listed among the crossings, and the scan shift run with the
+  two longer chains (`eco1_route_04`).
+* Releases 1.1 and 1.2 still build unchanged: their flows rebuilt at
+  `8e0c766` give the same DEFs and netlists (`release_rebuild_02`).
+
+Weaknesses of Release 1.3, each with its figure; none fails a check:
+
+* ECO 1's touched nets alone did not route clean with the base's other
+  wires in place: 1,038 to 2,585 router violations in seven forms on three
+  bases (`eco1_route_01`). The ECO therefore routes every signal net of the
+  top again in metal; its base layers, clock tree and supply mesh stay the
+  base's, but every metal and via mask up to M7 changes. The routing room
+  kept over the spares in one trial did not help and was taken out.
+* ECO 1 takes 21 gates and three flip-flops, against the plan's estimate of
+  about fifteen gates.
+* After a ring reset alone, the last error batch that the core side sent
+  before it can be logged again, because the core side's send toggle
+  keeps its value while the ring side's acknowledge is reset. This is so
+  in every release; a probe of the ECO's testbench found it, and ECO 1's
+  bench clears the log after its ring reset instead of failing on it.
+* The hand-off's equivalence proof of Release 1.3's flat block netlist
+  (the ECO's top with four base partitions) against the patched RTL ended
+  undecided (exit 2 after 2,816 s, no relation found between the
+  registers), and again in two trials on copies of the netlist, one with
+  the ECO's three flip-flops given their registers' names and one with the
+  unused spare cells also left out (exit 2 after 1,259 and 1,254 s); the same job proved Release 1.1's flat netlist in
+  272 s. Sign-off's own equiv and rtl checks prove the ECO's top netlist
+  equal to the patched RTL and the base's partition to its RTL. The item
+  stands in `signoff/pending`.
+* No mutant of three draws on the patched RTL fell in ECO 1's new logic.
+* The spare regions follow the release's placement of the ring station,
+  the error log and the fill logic, not the base's own.
+* The base's partition has 1,877 hold buffers, against Release 1.1's
+  1,592.
+* The flow's own DRC deck over every window of the die was not run on the
+  base or on ECO 1.
 
 Closed in the 950 MHz grade, with the run that shows it:
 
@@ -232,19 +326,22 @@ The test command is
 
 It runs the sign-off command's function checks (lock, design, bench,
 coverage and mutants) for both levels, the lock, design and bench checks
-of both levels of the 950 MHz grade, beside the partition flow through
+of both levels of the 950 MHz grade, of both levels of the spare-cell base
+and of ECO 1 (after `make eco1-sources` has applied its patches to copies
+of `rtl/` and `tb/`), beside the partition flow through
 global placement, the equivalence check of the placed netlist against the
 RTL, the early sign-off runs of both levels, the project's floorplan and
 scan check with the bad inputs it must reject, the assertion bad cases
 (`make assert-cases`), each of which must fire its own assertion, and the
-window DRC case (`make drc-window-case`). It took 12 minutes (710 s) on
-a clean clone at `476bfad`, beside the grade's sign-off run. `.ci/run` installs what the checks use and
+window DRC case (`make drc-window-case`). It took 14 minutes (822 s) on
+a clean clone at `8c65a54`, beside the release runs of Release 1.3. `.ci/run` installs what the checks use and
 calls it.
 
 The design is rebuilt and signed off from a clean checkout by
 
     make signoff              # Release 1.1, 850 MHz, in build/
     make signoff GRADE=950    # Release 1.2, the 950 MHz grade, in build/950
+    make signoff VARIANT=sp   # Release 1.3, the spare-cell base and ECO 1, in build/sp
 
 which builds both levels from synthesis to GDS and views, runs the whole
 sign-off run of each level with `--record`, flat timing across both
@@ -254,7 +351,15 @@ check and the assertion cases. On this machine the release took 68
 minutes (4,100 s) from a clean checkout at `35ccef1`, beside the window
 DRC run and the hand-off build for its last 15 minutes, and the grade
 took 69 minutes (4,113 s) from a clean checkout at `dc6b9db`, beside a rebuild of the
-release's flow and the grade's hand-off build. `make release GRADE=950`
+release's flow and the grade's hand-off build. For Release 1.3 the same
+command also synthesizes the patched RTL, makes ECO 1 on the base's routed
+top (`make signoff-eco1`: the edit, the flow's routing and final stages,
+flat timing, the picture, the ECO's whole sign-off run, its scan shift run
+with the chain comparison against the base, the reset check and the
+assertion cases); it took 130 minutes (7,803 s) from a clean checkout at
+`4e54855`, beside the release runs of both base levels, and the ECO's
+stage alone, run again after its fix by `make signoff-eco1 VARIANT=sp`,
+took 52 minutes (3,117 s) at `4a97d25`, beside the base top's release run. `make release GRADE=950`
 and `make handoff GRADE=950` serve the grade in the same way. `make
 release` then runs both levels with the release bars, on the layouts and
 records that `make signoff` left, and `make handoff` builds the hand-off
@@ -284,8 +389,9 @@ Python 3 and GNU make.
 | `tests/` | Bad floorplan, pin order, DRC and assertion cases, and the four-state reset benches |
 | `model/` | Murphi models of the L2 protocol and the bank pipeline |
 | `constraints/` | SDC by level, mode, clock and interface, for the release and the grade (`-950`); the partition's port budget tables |
-| `flow/` | Layout configuration and scripts of both levels, ECO stages included |
-| `signoff/` | Sign-off configurations of both levels and of the 950 MHz grade, and the locked limits |
+| `flow/` | Layout configuration and scripts of both levels and of their variants, ECO 1's edit included |
+| `signoff/` | Sign-off configurations of both levels, of the 950 MHz grade, of the spare-cell base and of ECO 1, and the locked limits |
+| `eco/` | ECO 1's patches to the RTL and the testbench, which make applies to copies |
 | `designs/` | Design descriptions for sign-off |
 | `scripts/` | The project's own checks and reports: floorplan, scan shift, flat timing, budgets, hold buffers, drop by layer, pin orders, DRC rules and windows |
 | `doc/` | Specification, interface, design review, protocol models, integration notes, release notes, hand-off manifest |
