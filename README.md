@@ -333,8 +333,8 @@ global placement, the equivalence check of the placed netlist against the
 RTL, the early sign-off runs of both levels, the project's floorplan and
 scan check with the bad inputs it must reject, the assertion bad cases
 (`make assert-cases`), each of which must fire its own assertion, and the
-window DRC case (`make drc-window-case`). It took 14 minutes (822 s) on
-a clean clone at `8c65a54`, beside the release runs of Release 1.3. `.ci/run` installs what the checks use and
+window DRC case (`make drc-window-case`). It took 12 minutes (711 s) on
+a clean clone at `b4f4f68`. `.ci/run` installs what the checks use and
 calls it.
 
 The design is rebuilt and signed off from a clean checkout by
