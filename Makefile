@@ -123,20 +123,26 @@ signoff-eco1:
 	$(MAKE) --no-print-directory -j1 eco1-signoff SIGNOFF_FLAGS="$(RELEASE_FLAGS)" || echo $(TOP)-eco1 >> $(BUILD)/signoff_failed
 	$(MAKE) --no-print-directory -j1 eco1-scan eco1-reset assert-cases
 
-# ---------------------------------------------------------------- ECO 1
-# The ECO's RTL and testbench are patches on copies of rtl/ and tb/, which
-# stay as they are. The copy sits where the ECO's design description names it.
-ECO1_SRC     := build/eco1/src
-ECO1_PATCHES := $(sort $(wildcard eco/eco1/*.patch))
+# ---------------------------------------------------------------- ECO sources
+# An ECO's RTL and testbench are patches on copies of rtl/ and tb/, which
+# stay as they are. ECO 2's copy takes ECO 1's patches first. Each copy
+# sits where its ECO's design description names it.
+ECO1_SRC      := build/eco1/src
+ECO2_SRC      := build/eco2/src
+ECO_CHAIN_1   := eco1
+ECO_CHAIN_2   := eco1 eco2
 
-.PHONY: eco1-sources
-eco1-sources:
-	rm -rf $(ECO1_SRC)
-	mkdir -p $(ECO1_SRC)
-	cp -r rtl tb $(ECO1_SRC)/
-	@test -n "$(ECO1_PATCHES)" || { echo "no patches in eco/eco1"; exit 1; }
-	for patch in $(ECO1_PATCHES); do \
-	  patch -d $(ECO1_SRC) -p1 --forward --no-backup-if-mismatch < $$patch || exit 1; \
+.PHONY: eco1-sources eco2-sources
+eco1-sources eco2-sources: eco%-sources:
+	rm -rf build/eco$*/src
+	mkdir -p build/eco$*/src
+	cp -r rtl tb build/eco$*/src/
+	for stage in $(ECO_CHAIN_$*); do \
+	  patches=$$(ls eco/$$stage/*.patch 2>/dev/null | sort); \
+	  test -n "$$patches" || { echo "no patches in eco/$$stage"; exit 1; }; \
+	  for patch in $$patches; do \
+	    patch -d build/eco$*/src -p1 --forward --no-backup-if-mismatch < $$patch || exit 1; \
+	  done; \
 	done
 
 # ---------------------------------------------------------------- whole-die DRC
