@@ -3,8 +3,9 @@
 # ==========================================================================
 
 # VARIANT names a build of its own, from its own settings and sign-off
-# configurations: 950 is the 950 MHz speed grade, sp the spare-cell base of
-# Release 1.3 (with ECO 1 on its top). GRADE=950 still names the grade.
+# configurations: 950 is the 950 MHz speed grade, sp the spare-cell base
+# with ECO 1 (Release 1.3) and ECO 2 (Release 1.4) on its top. GRADE=950
+# still names the grade.
 # Without either, the release.
 GRADE   ?=
 VARIANT ?= $(GRADE)
@@ -26,14 +27,22 @@ ifeq ($(VARIANT),sp)
   TOP_KEEP_MODULES  := ilex_top_registers ilex_ring_station
   TOP_KEPT_PATHS    := ilex_l1d:ilex_top_registers:u_top_registers \
                        ilex_l1d:ilex_top_registers:u_top_registers:ilex_ring_station:u_station
-  VARIANT_TITLE    := , Release 1.3
-  # The hand-off is the block with ECO 1 made, on the base's partition
-  HANDOFF_TOP       = $(TOP_BUILD)/results/asap7/ilex_l1d/eco1
-  HANDOFF_TIMING    = $(TOP_BUILD)/flat_eco1
-  HANDOFF_RTL       = $(shell python3 scripts/design_files.py designs/ilex_l1d-eco1.json files)
+  # The hand-off is the block with its last ECO made, on the base's
+  # partition: Release 1.4 (ECO 2) unless HANDOFF_ECO=eco1 names Release 1.3.
+  HANDOFF_ECO      ?= eco2
+  HANDOFF_TOP       = $(TOP_BUILD)/results/asap7/ilex_l1d/$(HANDOFF_ECO)
+  HANDOFF_TIMING    = $(TOP_BUILD)/flat_$(HANDOFF_ECO)
+  HANDOFF_RTL       = $(shell python3 scripts/design_files.py designs/ilex_l1d-$(HANDOFF_ECO).json files)
   HANDOFF_PIN_ORDER = flow/ilex_l1d-sp/pin_order.csv
-  HANDOFF_TOP_RUN  ?= eco1_route_04@4a97d25
   HANDOFF_PAIR_RUN ?= pair_sp_route_02@4e54855
+  ifeq ($(HANDOFF_ECO),eco1)
+    VARIANT_TITLE    := , Release 1.3
+    HANDOFF_TOP_RUN  ?= eco1_route_04@4a97d25
+  else
+    VARIANT_TITLE    := , Release 1.4
+    HANDOFF_MANIFEST ?= doc/handoff_manifest-sp-$(HANDOFF_ECO).rst
+    HANDOFF_TOP_RUN  ?= eco2_route_01@HEAD
+  endif
 endif
 BUILD   ?= build
 PAIR    := ilex_bank_pair
@@ -71,12 +80,13 @@ ci-function-grade:
 	$(SIGNOFF) run signoff/$(PAIR)-950.toml --only lock,design,bench -j 2 --out $(BUILD)/ci/$(PAIR)-950
 	$(SIGNOFF) run signoff/$(TOP)-950.toml --only lock,design,bench -j 2 --out $(BUILD)/ci/$(TOP)-950
 
-# The spare-cell base's configurations and ECO 1's, whose design reads the
-# patched copy of the RTL and testbench
-ci-function-sp: eco1-sources
+# The spare-cell base's configurations and the ECOs', whose designs read the
+# patched copies of the RTL and testbench
+ci-function-sp: eco1-sources eco2-sources
 	$(SIGNOFF) run signoff/$(PAIR)-sp.toml --only lock,design,bench -j 2 --out $(BUILD)/ci/$(PAIR)-sp
 	$(SIGNOFF) run signoff/$(TOP)-sp.toml --only lock,design,bench -j 2 --out $(BUILD)/ci/$(TOP)-sp
 	$(SIGNOFF) run signoff/$(TOP)-eco1.toml --only lock,design,bench -j 2 --out $(BUILD)/ci/$(TOP)-eco1
+	$(SIGNOFF) run signoff/$(TOP)-eco2.toml --only lock,design,bench -j 2 --out $(BUILD)/ci/$(TOP)-eco2
 
 # The top is not placed in CI: its early run reads the synthesized netlist,
 # with the partition's views taken from the placed partition.
@@ -113,6 +123,7 @@ signoff:
 	$(SIGNOFF) run $(TOP_SIGNOFF) -j 8 $(RELEASE_FLAGS) --out $(BUILD)/signoff/$(TOP) || echo $(TOP) >> $(BUILD)/signoff_failed
 	$(MAKE) --no-print-directory -j1 scan-shift sim-reset assert-cases
 	$(if $(filter sp,$(VARIANT)),$(MAKE) --no-print-directory -j1 signoff-eco1)
+	$(if $(filter sp,$(VARIANT)),$(MAKE) --no-print-directory -j1 signoff-eco2)
 	@if [ -f $(BUILD)/signoff_failed ]; then echo "not signed off: $$(cat $(BUILD)/signoff_failed)"; exit 1; fi
 
 # ECO 1 on the spare-cell base's routed top, as a stage of its own, with the
@@ -122,6 +133,13 @@ signoff-eco1:
 	$(MAKE) --no-print-directory -j1 eco1-synth eco1-layout eco1-flat eco1-image
 	$(MAKE) --no-print-directory -j1 eco1-signoff SIGNOFF_FLAGS="$(RELEASE_FLAGS)" || echo $(TOP)-eco1 >> $(BUILD)/signoff_failed
 	$(MAKE) --no-print-directory -j1 eco1-scan eco1-reset assert-cases
+
+# ECO 2 on ECO 1's routed top, the same way
+.PHONY: signoff-eco2
+signoff-eco2:
+	$(MAKE) --no-print-directory -j1 eco2-synth eco2-layout eco2-flat eco2-image
+	$(MAKE) --no-print-directory -j1 eco2-signoff SIGNOFF_FLAGS="$(RELEASE_FLAGS)" || echo $(TOP)-eco2 >> $(BUILD)/signoff_failed
+	$(MAKE) --no-print-directory -j1 eco2-scan eco2-reset
 
 # ---------------------------------------------------------------- ECO sources
 # An ECO's RTL and testbench are patches on copies of rtl/ and tb/, which
@@ -165,6 +183,13 @@ top-drc-windows: $(TOP_RESULTS)/6_final.gds
 	cat $(DRC_WINDOWS)/run.log
 	python3 scripts/drc_classes.py $(DRC_WINDOWS)/drc_windows.lyrdb $(TOP_SIGNOFF_DIR)
 
+# ECO 2's die, whose every metal mask has changed since Release 1.1, against
+# the stock rules of ECO 2's own sign-off run
+.PHONY: eco2-drc-windows
+eco2-drc-windows:
+	$(MAKE) --no-print-directory top-drc-windows TOP_RESULTS=$(ECO2_RESULTS) DRC_WINDOWS=$(BUILD)/drc_windows_eco2 \
+	  TOP_SIGNOFF_DIR=$(BUILD)/signoff/ilex_l1d-eco2
+
 # A V7 enclosure fault on a window boundary counts once, and a cut sliver in
 # a halo not at all.
 drc-window-case:
@@ -184,3 +209,4 @@ release:
 	$(SIGNOFF) run $(PAIR_SIGNOFF) -j 8 --release --out $(BUILD)/signoff/$(PAIR)_release
 	$(SIGNOFF) run $(TOP_SIGNOFF) -j 8 --release --out $(BUILD)/signoff/$(TOP)_release
 	$(if $(filter sp,$(VARIANT)),$(SIGNOFF) run $(ECO1_SIGNOFF) -j 8 --release --out $(BUILD)/signoff/$(TOP)-eco1_release)
+	$(if $(filter sp,$(VARIANT)),$(SIGNOFF) run $(ECO2_SIGNOFF) -j 8 --release --out $(BUILD)/signoff/$(TOP)-eco2_release)

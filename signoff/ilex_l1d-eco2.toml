@@ -19,6 +19,7 @@ pair_views = "build/sp/ilex_bank_pair_views"
 pair_gds   = "build/sp/ilex_bank_pair_views/ilex_bank_pair.gds"
 top_synth  = "build/sp/eco2/synth"
 top_run    = "build/sp/ilex_l1d/results/asap7/ilex_l1d/eco2"
+frozen_start = "build/sp/ilex_l1d/results/asap7/ilex_l1d/base/6_final.def"
 
 [files]
 synth = "$top_synth/ilex_l1d.v"
@@ -29,14 +30,16 @@ gds   = "$top_run/6_final.gds"
 # ECO
 # =============================================================================
 
-# The ECO starts from the base's routed top and changes metal alone: every
-# cell of the base stands where it stood, and the clock tree, pins, pin
-# order, outline and ports are the base's.
+# ECO 2 is made on ECO 1's routed top and changes metal alone: against the
+# base's routed top, every cell stands where it stood, and the clock tree,
+# pins, pin order, outline and ports are the base's. With
+# -D frozen_start=build/sp/ilex_l1d/results/asap7/ilex_l1d/eco1/6_final.def
+# the same check counts ECO 2's own changes against ECO 1.
 [frozen]
-start  = "build/sp/ilex_l1d/results/asap7/ilex_l1d/base/6_final.def"
+start  = "$frozen_start"
 keep   = ["base_layers", "placement", "clock_tree", "pins", "pin_order", "outline", "ports"]
 layers = ["M8", "M9"]
-reason = "ECO 1 is made from spare cells in the base's metal layers; the supply mesh on M8 and M9 stays as it is"
+reason = "ECO 1 and ECO 2 are made from spare cells in the base's metal layers; the supply mesh on M8 and M9 stays as it is"
 
 [[goal]]
 figure = "cells_added"
