@@ -69,7 +69,7 @@ eco1-flat:
 	  FLAT_TOP_NETLIST=$(ECO1_RESULTS)/6_final.v FLAT_TOP_SPEF=$(ECO1_RESULTS)/6_final.spef
 
 eco1-image:
-	$(MAKE) --no-print-directory top-image TOP_RESULTS=$(ECO1_RESULTS) TOP_IMAGE_NAME=ilex_l1d-eco1
+	$(MAKE) --no-print-directory top-image TOP_RESULTS=$(ECO1_RESULTS) TOP_IMAGE_NAME=ilex_l1d-eco1 IMAGE_ECO=eco1
 
 eco1-hold:
 	$(MAKE) --no-print-directory top-hold TOP_RESULTS=$(ECO1_RESULTS) HOLD_DIR=$(TOP_BUILD)/hold_eco1
@@ -155,7 +155,7 @@ eco2-flat:
 	  FLAT_TOP_NETLIST=$(ECO2_RESULTS)/6_final.v FLAT_TOP_SPEF=$(ECO2_RESULTS)/6_final.spef
 
 eco2-image:
-	$(MAKE) --no-print-directory top-image TOP_RESULTS=$(ECO2_RESULTS) TOP_IMAGE_NAME=ilex_l1d-eco2
+	$(MAKE) --no-print-directory top-image TOP_RESULTS=$(ECO2_RESULTS) TOP_IMAGE_NAME=ilex_l1d-eco2 IMAGE_ECO=eco2 IMAGE_EARLIER_ECOS=eco1
 
 eco2-hold:
 	$(MAKE) --no-print-directory top-hold TOP_RESULTS=$(ECO2_RESULTS) HOLD_DIR=$(TOP_BUILD)/hold_eco2

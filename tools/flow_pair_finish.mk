@@ -128,13 +128,16 @@ pair-full-views: $(FULL_RESULTS)/6_final.def $(FULL_VIEW_SDC)
 	grep -h "^VIEW" $(FULL_VIEWS)/views_*.log
 
 # ---------------------------------------------------------------- picture
+# Spare clusters are marked where the layout has them
+IMAGE_DIR ?= doc/figures
 pair-full-image: $(FULL_RESULTS)/6_final.def
-	mkdir -p doc/figures
+	mkdir -p $(IMAGE_DIR)
 	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(FULL_RESULTS)/6_final.def \
 	IMAGE_LEFS="$(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef $(wildcard $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_*_1x_220121a.lef) $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef $(FLOW_HOME)/platforms/asap7/lef/fakeram7_64x28.lef" \
-	IMAGE_PNG=doc/figures/ilex_bank_pair$(VARIANT_SUFFIX)_layout.png \
+	IMAGE_PNG=$(IMAGE_DIR)/ilex_bank_pair$(VARIANT_SUFFIX)_layout.png \
 	  openroad -no_init -no_splash -exit $(FULL_DIR)/layout_image.tcl > $(FULL_BUILD)/image.log 2>&1 \
 	  || { tail -20 $(FULL_BUILD)/image.log; exit 1; }
+	grep -h "^IMAGE_MARKS" $(FULL_BUILD)/image.log
 
 # ---------------------------------------------------------------- sign-off
 # One whole sign-off run at a time on the machine. SIGNOFF_FLAGS=--record

@@ -241,14 +241,21 @@ top-clean-layout:
 	rm -rf $(TOP_BUILD)/results $(TOP_BUILD)/logs $(TOP_BUILD)/reports $(TOP_BUILD)/objects
 
 # ---------------------------------------------------------------- picture
+# Spare clusters are marked where the layout has them. IMAGE_ECO names the
+# prefix of an ECO's nets, whose cells and nets are then drawn, and
+# IMAGE_EARLIER_ECOS the prefixes of the ECOs before it.
 .PHONY: top-image
-TOP_IMAGE_NAME ?= ilex_l1d$(VARIANT_SUFFIX)
+TOP_IMAGE_NAME     ?= ilex_l1d$(VARIANT_SUFFIX)
+IMAGE_DIR          ?= doc/figures
+IMAGE_ECO          ?=
+IMAGE_EARLIER_ECOS ?=
 top-image: $(TOP_RESULTS)/6_final.def
-	mkdir -p doc/figures
+	mkdir -p $(IMAGE_DIR)
 	QT_QPA_PLATFORM=offscreen IMAGE_PAIR_LEF=$(TOP_VIEWS)/ilex_bank_pair.lef IMAGE_DEF=$(TOP_RESULTS)/6_final.def \
-	IMAGE_PNG=doc/figures/$(TOP_IMAGE_NAME)_layout.png \
-	  openroad -no_init -no_splash -exit flow/ilex_l1d/layout_image.tcl > $(TOP_BUILD)/image.log 2>&1 \
-	  || { tail -20 $(TOP_BUILD)/image.log; exit 1; }
+	IMAGE_PNG=$(IMAGE_DIR)/$(TOP_IMAGE_NAME)_layout.png IMAGE_ECO=$(IMAGE_ECO) IMAGE_EARLIER_ECOS="$(IMAGE_EARLIER_ECOS)" \
+	  openroad -no_init -no_splash -exit flow/ilex_l1d/layout_image.tcl > $(TOP_BUILD)/$(TOP_IMAGE_NAME)_image.log 2>&1 \
+	  || { tail -20 $(TOP_BUILD)/$(TOP_IMAGE_NAME)_image.log; exit 1; }
+	grep -h "^IMAGE_MARKS" $(TOP_BUILD)/$(TOP_IMAGE_NAME)_image.log
 
 # ---------------------------------------------------------------- flat timing
 
