@@ -6,9 +6,10 @@ Ilex-L1D (top cell ``ilex_l1d``) is delivered as a hard block, placed once
 per core. It contains four placements of the bank-pair partition
 ``ilex_bank_pair`` around a spine of top logic, and 26 memory macros. The
 block is built in ASAP7 and closed for 850 MHz at the SS corner (Release
-1.1), in a 950 MHz speed grade (Release 1.2) that Section 9 describes, and
-as a spare-cell base with one metal-only ECO (Release 1.3) that Section 10
-describes.
+1.1), in a 950 MHz speed grade (Release 1.2) that Section 9 describes, as
+a spare-cell base with one metal-only ECO (Release 1.3) that Section 10
+describes, and with a second metal-only ECO on that base (Release 1.4)
+that Section 11 describes.
 The views named here are built by ``make handoff`` into ``build/handoff``
 and listed, with their checksums and source runs, in "Ilex-L1D Hand-off
 Manifest"; the grade's by ``make handoff GRADE=950`` into
@@ -232,6 +233,9 @@ ring reset alone returns the ring registers to their reset values and holds
 ``ring_in_ready`` low until every station has left reset, and core traffic
 goes on.
 
+Section 11.3 gives the minimum width of a ring reset alone in Release
+1.4, and Section 11.4 the longer core reset that Releases 1.1 to 1.3 need.
+
 6. L2 Ordering Rule
 ===================
 
@@ -403,7 +407,7 @@ power with ECO 1 is 187.0 mW in the workload at TT (``eco1_route_04``),
 of which the top's analysis gives 40.0 mW to each partition. The base's partition draws 39.2 mW in its own run
 (``pair_sp_route_02``), the release's figure, and the top's analysis gives
 each partition 40.0 mW. The drops stay within their shares, as given in
-Section 11.
+"Ilex-L1D Release Notes", Section 1.4.
 
 Each level keeps spare clusters for later metal-only changes, as the table
 below shows ("Ilex-L1D Specification", Section 14.10). ECO 1 took 24 of
@@ -438,7 +442,110 @@ design to the flow's routing stages, which route every signal net again
 in metal: an ECO of this base changes every metal and via mask from M1's
 vias to M7, but no base layer and not the supply mesh on M8 and M9.
 
-11. Status
+11. Release 1.4: ECO 2
+======================
+
+Release 1.4 is Release 1.3's base partition and top with ECO 1 and a
+second metal-only change, ECO 2, made on them. ECO 2 changes the reset of
+the top's error crossing, from spare cells and with no flip-flop added,
+and corrects an erratum of the error log in Releases 1.1 to 1.3 (Section
+11.4). What changes for the chip is given below.
+
+11.1 What stays the same
+------------------------
+
+The ports, the outline, the edge, layer, place and order of every pin, the
+M9 supply straps, the M7 reservation, the external delays, the partition
+port budgets and the partition itself are those of Release 1.3 (Section
+10.1). The hand-off set holds the same views, built from the top with ECO 2
+made. ECO 2 adds no flip-flop, so every scan chain keeps its Release 1.3
+length.
+
+11.2 Register map
+-----------------
+
+ECO 2 changes one field of the top station ("Ilex-L1D Interface
+Specification", Section 4.1), by which software can tell the releases
+apart, as the table below shows. The partitions' stations are unchanged.
+
+===================  ==================  =====================  =====================
+Register             Release 1.1 / 1.2   Release 1.3 (ECO 1)    Release 1.4 (ECO 2)
+===================  ==================  =====================  =====================
+``INFO`` [23:16]     8'h01               8'h02                  8'h03
+``CONTROL`` [1]      reads 0             RW, log fill errors    As in Release 1.3
+===================  ==================  =====================  =====================
+
+11.3 Resets
+-----------
+
+In Release 1.4 the whole error crossing of the top follows the ring reset
+("Ilex-L1D Specification", Section 12.2). For the chip this changes the
+points below. The other rules of Section 5.2 stand.
+
+* A ring reset alone must be held for at least four ring cycles (40 ns),
+  as at power-up. A shorter pulse can leave the two halves of the crossing
+  out of step, and a batch of errors can then be logged twice or lost.
+* A core reset alone no longer disturbs the error log. A batch of errors
+  already sent is logged once. Errors still being gathered in the core
+  domain are lost, as in every release.
+* A ring reset clears the log, and no error logged before it appears again
+  after it. Errors that the core detects during the ring reset are logged
+  after it.
+
+11.4 Erratum of Releases 1.1 to 1.3
+-----------------------------------
+
+In Releases 1.1, 1.2 and 1.3 a reset of one domain alone, or of both at
+their minimum widths, can log a batch of errors in the top station twice
+("Ilex-L1D Release Notes", Section 4).
+After a ring reset alone, the last batch logged before it can be logged
+again a few ring cycles after the release. After a core reset alone
+shorter than four ring cycles, or both resets at their minimum widths, a
+batch sent just after the release can be logged twice, and while stale
+fills keep coming a later batch can be logged up to three times or be
+lost. The chip's reset controller and software avoid both cases with the
+steps below.
+
+#. Hold the core reset asserted for at least four ring cycles (40 ns)
+   every time it is asserted, alone or with the ring reset. That is at
+   least 35 core cycles at 850 MHz and 38 at 950 MHz. At power-up both
+   resets are held together for at least that long.
+#. After a ring reset alone, have the ring master write 3 to the top
+   station's ``STATUS`` (hop 0, register 2), clearing both bits, no earlier
+   than eight ring cycles after the ring reset is released. If a core reset ends within
+   that time, count the eight cycles from its release instead. Read the
+   top station's log only after that write has returned done.
+
+Step 1 removes the second case. The core reset returns the send toggle to
+0 at the third core edge after the pin falls, and the ring side has taken
+and acknowledged that value within three ring cycles more, 34 ns after the
+pin falls at most. A core reset of 40 ns keeps the core half in reset until
+then, so it starts again with both toggles at 0 and takes no stale
+acknowledge as that of a new batch. With both resets held together for
+40 ns, both halves are in reset at the same time and start in step.
+
+Step 2 deals with the first case, which no reset width avoids, because
+the core half keeps its toggle through a ring reset alone. The repeated
+batch is logged at most five ring cycles after the release (two for the
+reset synchronizer, two for the toggle synchronizer, one for the
+acknowledge), so a write taken eight ring cycles after the release comes
+after it and clears ``STATUS`` and ``ERR_COUNT`` of it. ``ERR_INFO`` keeps
+the fields of the repeated batch until the next error, which is harmless,
+since its contents count only while ``STATUS`` is set. A ring reset
+asserted together with the core reset under step 1 needs no write, since
+both halves are then reset at the same time.
+
+Step 1 costs about 35 core cycles at each core reset, beside the 70 cycles
+or more that the block already takes before ``ready`` rises, and loses
+nothing from the log. Step 2 loses the errors logged between the ring
+reset and the write, about twelve ring cycles with the shortest ring
+reset, from ``STATUS`` and ``ERR_COUNT``. A ring reset clears the log in
+every release, so software reads the log before it in any case. Resetting
+the core with every ring reset, as in step 1, would also avoid the first
+case, but it costs the cache's contents, which is why the write is used
+instead.
+
+12. Status
 ==========
 
 Both levels end their whole sign-off runs with SIGNOFF PASS (partition

@@ -301,7 +301,8 @@ station leaves with its command unchanged.
 Reg    Name            Access  Fields
 =====  ==============  ======  ==================================================================
 0      ``INFO``        RO      [7:0] MISS_ENTRIES, [15:8] write-back slots per half,
-                               [23:16] version: 8'h01, or 8'h02 with ECO 1 of Release 1.3
+                               [23:16] version: 8'h01, 8'h02 with ECO 1 of Release 1.3, or
+                               8'h03 with ECO 2 of Release 1.4
 1      ``CONTROL``     RW      [0] log stale fills (reset 1). With ECO 1 of Release 1.3:
                                [1] log fill errors (reset 1)
 2      ``STATUS``      W1C     [0] fill error, [1] stale fill dropped, sticky
@@ -310,6 +311,11 @@ Reg    Name            Access  Fields
 4      ``ERR_COUNT``   RO      Errors logged, saturating at 16'hFFFF, cleared by a write
                                to STATUS
 =====  ==============  ======  ==================================================================
+
+A write to ``STATUS`` clears ``ERR_COUNT`` whatever its data, also in the
+ring cycle in which a batch of errors arrives. That batch is counted after
+the clear, so ``ERR_COUNT`` then holds its count and ``STATUS`` its flags,
+and ``ERR_INFO`` takes its fields when the write left ``STATUS`` clear.
 
 ECO 1 of Release 1.3 changes the top station alone. In the base design and
 in Releases 1.1 and 1.2, ``INFO[23:16]`` reads 8'h01, ``CONTROL[1]`` reads 0
@@ -338,6 +344,12 @@ from data bit 1. ``CONTROL[1]`` enables the logging of fill errors:
   whose load response has left on ``ls_rsp*_`` before the write frame is
   taken on ``ring_in`` follows the old value.
 
+ECO 2 of Release 1.4 is made on ECO 1 and changes the error crossing of
+the top station alone. ``INFO[23:16]`` reads 8'h03, ``CONTROL[1]`` behaves
+as with ECO 1, and the crossing's ``clk`` half follows the ring reset in
+place of the core reset ("Ilex-L1D Specification", Section 10.6). The
+outcome of each reset for the error log is given in Section 5.
+
 4.2 Partition station
 ---------------------
 
@@ -358,9 +370,9 @@ Unlisted registers read as zero and ignore writes.
 =====================
 
 The table gives the outcome wherever two requests meet on one word, set,
-bank or resource. "Order" means acceptance order at the ports. Requests
-accepted in the same cycle on different ports have no defined order among
-them.
+bank or resource, and at each reset. "Order" means acceptance order at the
+ports. Requests accepted in the same cycle on different ports have no
+defined order among them.
 
 ==============================================  ===============================================
 Case                                            Outcome
@@ -408,12 +420,45 @@ Write to ``CONTROL[1]`` and a fill error        ECO 1 of Release 1.3 only. The e
 within the synchronizer's delay (section 4.1)   logged or not. Nothing else changes
 Tag parity error at a lookup                    Logged. The sector is taken as invalid: the
                                                 lookup misses with no victim
-Core reset                                      All core-clock state clears. Ready stays low
-                                                through the tag sweep and until
-                                                ``l2_req_idle`` is high. Fills are accepted and
-                                                dropped during that time. Ring registers keep
-                                                their values
+Core reset                                      Core-clock state clears, except the copies of
+                                                ``CONTROL`` and, with ECO 2 of Release 1.4, the
+                                                batch sent and the toggles of the top's error
+                                                crossing. Ready stays low through the tag sweep
+                                                and until ``l2_req_idle`` is high. Fills are
+                                                accepted and dropped during that time. Ring
+                                                registers keep their values
 Ring reset                                      Ring registers return to reset values,
                                                 ``ring_in_ready`` falls. Core traffic is not
-                                                affected
+                                                affected. With ECO 2 of Release 1.4 the
+                                                ``clk`` half of the top's error crossing
+                                                clears as well
+Core reset alone while a batch of errors is     Errors not yet sent are lost. Releases 1.1 to
+on its way (sent, not yet acknowledged in       1.3: the batch is logged once or not at all.
+``clk``)                                        ECO 2 of Release 1.4: the batch is logged once
+Core reset alone shorter than four ring         Releases 1.1 to 1.3, erratum: the first batch
+cycles, with the send toggle in the ring        after the release can be logged twice. While
+side's synchronizer, and errors after the       errors keep coming about once per ring cycle, a
+release                                         later batch can be logged up to three times or
+                                                be lost. ECO 2 of Release 1.4: every batch is
+                                                logged once
+Both resets falling together, the core reset    Releases 1.1 to 1.3, erratum: as for a short
+shorter than four ring cycles                   core reset alone. ECO 2 of Release 1.4: the
+                                                log is cleared, and the errors of the core's
+                                                restart are logged once after the ring reset
+Ring reset alone after an odd number of         Releases 1.1 to 1.3, erratum: a few ring
+batches since the last reset of the ``clk``     cycles after the reset the last batch, already
+half                                            logged before it, is added to ``STATUS``,
+                                                ``ERR_INFO`` and ``ERR_COUNT`` again. ECO 2 of
+                                                Release 1.4: no batch logged before the reset
+                                                is logged again
+Ring reset alone while a batch of errors is     Every release: the batch is logged once after
+on its way                                      the reset or not at all
+Errors detected during a ring reset alone       Every release: gathered and logged once after
+                                                the reset
+Ring reset alone shorter than four ring         ECO 2 of Release 1.4: not allowed. The halves
+cycles                                          of the top's error crossing can be left out of
+                                                step, and a batch logged twice or lost
+Write to ``STATUS`` in the ring cycle in        The write takes effect first, and the batch
+which a batch of errors arrives                 is then logged. ``ERR_COUNT`` holds the
+                                                batch's count (section 4.1)
 ==============================================  ===============================================

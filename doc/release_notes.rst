@@ -7,12 +7,19 @@ sector L1 data cache of one vector server core. It holds eight
 direct-mapped 4 KB banks in four placements of the bank-pair partition
 ``ilex_bank_pair``, a spine of top logic with the crossbars, the 24-entry
 miss tracker and the write-back buffer, and 26 memory macros, on a die of
-298.244 x 186.570 um in ASAP7. Three releases stand side by side: Release
+298.244 x 186.570 um in ASAP7. Four releases stand side by side: Release
 1.1 at 850 MHz (1.176 ns) at the SS corner; Release 1.2, the 950 MHz
-(1.053 ns) speed grade of the same RTL, outline and pin edges; and Release
+(1.053 ns) speed grade of the same RTL, outline and pin edges; Release
 1.3, a new 850 MHz base with spare cells in both levels and the same pin
 order as Release 1.1, with one metal-only change of function, ECO 1, made
-on it. Release 1.3 takes the place of Release 1.1 in the chip floorplan.
+on it; and Release 1.4. Release 1.3 takes the place of Release 1.1 in the
+chip floorplan.
+
+Release 1.4 is Release 1.3's base partition and top with ECO 1 and a
+second metal-only change, ECO 2, made on them. ECO 2 puts the whole error
+crossing of the top on the ring reset, which corrects the erratum of
+Section 4, and ``INFO`` [23:16] then reads 8'h03. The partition, the ports
+and the pins are those of Release 1.3.
 
 1. Release 1.3, Spare-Cell Base and ECO 1
 =========================================
@@ -157,7 +164,7 @@ open, and the limitations below are known.
   last before it can be logged a second time: the core side's send toggle
   keeps its value while the ring side's acknowledge is reset. This holds
   in Releases 1.1 and 1.2 too and is not changed by ECO 1; the ECO's
-  bench clears the log after its ring reset.
+  bench clears the log after its ring reset. Section 4 gives the erratum.
 * No mutant of the three mutant draws on the patched RTL fell in ECO 1's
   new logic; the draws' mutants in the top registers were all caught.
 * The spare regions follow the release's placement of the ring station,
@@ -409,3 +416,80 @@ No check fails at release. The limitations below are known.
 * The window DRC judges rules whose reach exceeds its 2 um halo inside
   each window only (record ``top_drc_01``, Section 4).
 * The repository keeps no tags, so the release is named by its commit.
+
+4. Errata
+=========
+
+The errata of the released blocks are listed in the table below, with the
+release that corrects each. The chip's workaround for the releases that
+keep them is given in "Ilex-L1D Integration Notes", Section 11.4.
+
+=======  ===================================================  ==================  ============
+Section  Erratum                                              Releases            Corrected in
+=======  ===================================================  ==================  ============
+4.1      Batch of errors logged again after a ring reset      1.1, 1.2, 1.3       1.4 (ECO 2)
+         alone
+4.2      Batch of errors logged twice after a short core      1.1, 1.2, 1.3       1.4 (ECO 2)
+         reset, alone or with the ring reset
+=======  ===================================================  ==================  ============
+
+Both errata lie in the top's error crossing, which sends each batch of
+errors from the ``clk`` domain to the top station's registers with a
+toggle, returned by the ring side as an acknowledgement ("Ilex-L1D
+Specification", Section 12.2). In Releases 1.1 to 1.3 the crossing's
+``clk`` half (send toggle, held fields, acknowledge synchronizer) takes the
+core reset and its ring half (send-toggle synchronizer, acknowledge toggle)
+the ring reset, so a reset of one half alone can leave the toggles out of
+step with a batch on its way. The partitions' crossings show neither
+erratum.
+
+4.1 Batch Logged Again after a Ring Reset Alone
+-----------------------------------------------
+
+The failing sequence is a ring reset alone after an odd number of batches
+has been sent since the ``clk`` half was last reset. The ring reset clears
+the ring half and the log, while the ``clk`` half keeps its toggle at 1
+and the fields of the last batch. A few ring cycles after the reset ends,
+the ring half sees the toggle arrive and logs that batch, which it had
+already logged before the reset.
+
+Software then sees ``STATUS`` set with the flags of the last batch,
+``ERR_INFO`` holding its first error and ``ERR_COUNT`` its count, although
+no error has come since the reset. It cannot tell from the registers
+whether a given ring reset will do this, since the number of batches sent
+is not visible.
+
+Release 1.4 corrects this. With ECO 2 the ring reset clears both halves of
+the crossing, so no batch logged before a ring reset is logged again after
+it.
+
+4.2 Batch Logged Twice after a Short Core Reset
+-----------------------------------------------
+
+The failing sequence is a core reset alone, shorter than four ring cycles,
+that comes while a send toggle is in the ring half's synchronizer, with an
+error logged soon after the release. The ``clk`` half sends batch B just
+before ring edge R0, at which the first synchronizer stage takes the
+toggle. A core reset of four cycles returns the toggle to 0 before R1, so
+the ring half acknowledges at R2 and again at R3. A stale fill logged just
+after the release (stale fills are logged from the third core cycle after
+it) makes batch F. F is sent after R2, while the acknowledge synchronizer,
+just reset, still reads 0, and the ``clk`` half then takes the acknowledge
+of R2 as that of F. The ring half logs F at R3 and again at R5.
+
+Both resets falling together at their minimum widths, four cycles of each
+clock, give the same sequence, because the ``clk`` half runs again about
+8 ns after the pins fall and the ring half is reset only at the third ring
+edge.
+
+Software sees ``ERR_COUNT`` higher than the number of errors detected,
+by the count of F. Stale fills after a core reset can come about once per
+ring cycle, and while they do the two halves can stay out of step, so a
+later batch can be logged up to three times or be lost and ``ERR_COUNT``
+can be too high or too low. A core reset held for at least four ring
+cycles does not give the sequence.
+
+Release 1.4 corrects this. With ECO 2 the batch sent, its toggle and the
+acknowledge synchronizer are reset by the ring reset alone, so a core reset
+alone clears only the batch still being gathered. A batch already sent is
+logged once and the crossing is not disturbed.

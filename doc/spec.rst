@@ -604,12 +604,13 @@ and later loads see the store.
 9.1 Core reset
 --------------
 
-The core reset ``rst_n`` resets every register of the ``clk`` domain. It
-reaches the top's logic two ``clk`` edges after the pin falls, through a
-two-flop synchronizer, and the partitions one edge later. Release takes the
-same path. While the reset is asserted every clock-gate enable is forced
-high, so the valid and dirty flops behind their per-set gates clear with the
-rest.
+The core reset ``rst_n`` resets every register of the ``clk`` domain
+except those that follow the ring reset, which the table below lists as
+unchanged. It reaches the top's logic two ``clk`` edges after the pin
+falls, through a two-flop synchronizer, and the partitions one edge later.
+Release takes the same path. While the reset is asserted every clock-gate
+enable is forced high, so the valid and dirty flops behind their per-set
+gates clear with the rest.
 
 The state after a core reset alone is listed in the table below. Words
 that were dirty in the banks or the write-back buffer are lost.
@@ -630,7 +631,12 @@ Write-back slots                           Free
 Epoch                                      Toggled
 Ring stations and their registers          Unchanged
 ``CONTROL`` as seen in ``clk``             Unchanged
-``clk`` half of the error crossings        Cleared (section 12.2)
+Partition error crossings, ``clk`` half    Cleared (section 12.2)
+Top error crossing, ``clk`` half,          Cleared (section 12.2)
+Releases 1.1 to 1.3
+Top error crossing, ``clk`` half, ECO 2    Batch being gathered cleared. Batch sent,
+of Release 1.4                             send toggle and acknowledge synchronizer
+                                           unchanged (section 12.2)
 =========================================  ==========================================
 
 After the release each bank writes every tag word to zero (tag 0, invalid,
@@ -680,6 +686,22 @@ synchronizers a few cycles later. The epoch does not change, since reads in
 flight carry it. It is cleared only while both resets are asserted
 together, as at power-up.
 
+With ECO 2 of Release 1.4 the ring reset also clears the ``clk`` half of
+the top's error crossing, through its copy synchronized into ``clk``
+(section 12.2). Errors that the core detects while that copy is asserted
+are gathered and logged after the reset. A ring reset alone must be held
+for at least four ring cycles (40 ns), as at power-up. The ring half of the
+crossing is cleared at the third ``ring_clk`` edge after the pin falls,
+30 ns later at most, and the ``clk`` half sends again about two ``clk``
+cycles after the pin rises, so a 40 ns reset always clears the ring half
+before the ``clk`` half sends. A shorter pulse can miss the ring half and
+leave the two halves out of step, and a batch can then be logged twice or
+lost.
+
+In Releases 1.1 to 1.3 a ring reset alone clears only the ring half of the
+top's crossing, and the batch sent last before the reset can be logged a
+second time (section 12.2).
+
 9.3 Power-up
 ------------
 
@@ -691,6 +713,13 @@ sweep overwrites whatever the tag macros held, so no lookup sees a parity
 error and no victim is written back after power-up. The data and
 write-back macros keep random contents, which are never read before they are
 written.
+
+In Releases 1.1 to 1.3 both resets must be held together for at least four
+ring cycles (40 ns). With the core reset at its minimum of four ``clk``
+cycles, the ``clk`` half of the top's error crossing runs again about 8 ns
+after the pins fall, before the ring half is reset, and a batch can be
+logged twice (section 12.2). ECO 2 of Release 1.4 removes this case, so
+its minimum widths are those given above.
 
 10. Errors
 ==========
@@ -744,7 +773,8 @@ Tag parity error     Partition    Bank         Bank, set
 the first error logged since ``STATUS`` was last clear. ``ERR_COUNT``
 counts every logged error up to 16'hFFFF and is cleared by any write to
 ``STATUS``. No error is lost or counted twice, however close together the
-errors come (section 12.2).
+errors come. Only a reset can lose an error or log one twice, and section
+12.2 gives the outcome of each reset in each release.
 
 10.5 ECO 1 of Release 1.3
 -------------------------
@@ -764,6 +794,22 @@ copy in ``clk`` (section 9.1). A fill error that comes within the
 synchronizer's delay of a write to the bit may be logged or not. The fields,
 the bounds of that delay and the outcome of each case are given in
 "Ilex-L1D Interface Specification", Sections 4.1 and 5.
+
+10.6 ECO 2 of Release 1.4
+-------------------------
+
+ECO 2 of Release 1.4 changes the top's error crossing alone. It is made in
+metal from spare cells on the routed top of Release 1.3 with ECO 1 made,
+and the partition does not change. The ``clk`` half of the crossing holds
+the batch sent (2 flag bits, 21 field bits and 16 count bits), the send
+toggle and the two stages of the acknowledge synchronizer. With ECO 2 these
+42 flip-flops are reset by the ring reset as synchronized into ``clk``, the
+copy that also resets the ``CONTROL`` synchronizers, in place of the core
+reset, and the half sends no batch while that copy is asserted. The batch
+being gathered keeps the core reset. No flip-flop is added,
+``INFO[23:16]`` reads 8'h03 and ``CONTROL[1]`` keeps the behaviour of
+section 10.5. The outcome of each reset is given in section 12.2 and in
+"Ilex-L1D Interface Specification", Section 5.
 
 11. Register Ring
 =================
@@ -824,10 +870,16 @@ Signal              From          To            Crossing
                                                 register at each partition boundary
 ``ring_rst_n``      pin           ``ring_clk``  The same, on ``ring_clk``
 ``ring_rst_n``      pin           ``clk``       ``ilex_reset_sync`` on ``clk``, for the epoch
+                                                and the top's ``CONTROL`` synchronizers. With
+                                                ECO 2 of Release 1.4 also for the ``clk``
+                                                half of the top's error crossing
 ``CONTROL`` bits    ``ring_clk``  ``clk``       ``ilex_sync``. The bits are quasi-static
 Top ``CONTROL[1]``  ``ring_clk``  ``clk``       ECO 1 of Release 1.3: its own ``ilex_sync``,
                                                 reset by the ring reset (section 10.5)
 Error events        ``clk``       ``ring_clk``  Toggle with acknowledgement and a held count
+Top error events    ``clk``       ``ring_clk``  ECO 2 of Release 1.4: the same, with the
+                                                ``clk`` half reset by the ring reset
+                                                (section 10.6)
 ==================  ============  ============  ===============================================
 
 Each error source in the ``clk`` domain counts its events and holds the
@@ -840,11 +892,52 @@ event would lose errors, because two events one ``clk`` cycle apart change
 the toggle twice between two ring samples and look like none. This happens
 with stale fills after a core reset.
 
-A core reset alone clears the ``clk`` half of each crossing, with its count
-and fields, so the ring side can see one extra toggle. That toggle carries a
-zero count and no flags and changes no register. Events that had not yet
-been acknowledged when the core reset came are lost with the logic that saw
-them.
+A reset of one half alone can leave the two toggles out of step with a
+batch on its way. In the partitions, and in the top of Releases 1.1 to 1.3,
+the ``clk`` half takes the core reset and the ring half the ring reset. A
+core reset alone then clears the ``clk`` half with its count and fields,
+and events that had not yet been acknowledged are lost. The partition's
+crossing shows no fault in practice, because it empties a batch once it is
+acknowledged and its tag sweep keeps parity errors away for 64 cycles
+after a core reset. The top's crossing of those releases logs a batch twice
+in the two cases below, an erratum that ECO 2 of Release 1.4 corrects.
+
+* Ring reset alone. The ring half clears, and the ``clk`` half keeps its
+  toggle and the fields of the last batch. When an odd number of batches
+  has been sent, the ring half sees the toggle arrive a few ring cycles
+  after the reset and adds the last batch, which it had already logged, to
+  ``STATUS``, ``ERR_INFO`` and ``ERR_COUNT`` again.
+* Core reset alone with a toggle in the ring half's synchronizer. The
+  ``clk`` half sends batch B just before ring edge R0, at which the first
+  synchronizer stage takes the toggle. A core reset of four cycles returns
+  the toggle to 0 before R1, so the ring half acknowledges at R2 and again
+  at R3. A stale fill logged just after the release (stale fills are logged
+  from the third cycle after it) makes batch F, which is sent after R2
+  while the acknowledge synchronizer still reads its reset value. The
+  ``clk`` half then takes the acknowledge of R2 as that of F, and F is
+  logged at R3 and again at R5. While errors keep coming about once per
+  ring cycle the halves can stay out of step, and a later batch can be
+  logged up to three times or be replaced before it is logged. Both resets
+  falling together at their minimum widths give the same case, since the
+  ``clk`` half runs again about 8 ns after the pins fall and the ring half
+  is reset only at the third ring edge. A core reset of at least four ring
+  cycles does not give it, because the ring half has then acknowledged the
+  cleared toggle before the ``clk`` half runs again.
+
+With ECO 2 of Release 1.4 the whole crossing of the top belongs to the
+ring reset, with the outcomes below.
+
+* A core reset alone clears only the batch that the ``clk`` half is still
+  gathering. A batch already sent is logged once, and the crossing is not
+  disturbed.
+* A ring reset clears both halves, so no batch logged before it is logged
+  again after it. A batch on its way when the reset comes (sent, and not
+  yet acknowledged in ``clk``) is logged once after the reset or not at
+  all.
+* Errors detected while the ring reset holds the ``clk`` half are gathered
+  and logged after the reset, since core traffic goes on meanwhile.
+* In every case the handshake goes on, provided that a ring reset alone
+  lasts at least four ring cycles (section 9.2).
 
 13. Scan and Clock Gating
 =========================
