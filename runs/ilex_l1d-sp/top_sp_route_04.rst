@@ -17,7 +17,7 @@ the base's partition:
   SIGNOFF PASS ilex_l1d-sp: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
 
 The hold buffers by class (``make top-hold``) are given in the table
-below, with Release 1.1's top counted the same way (top950_route_02).
+below, with Release 1.1's top counted the same way (top_route_18).
 
 ======================  ==============  ===============
 Class                   top_route_18    top_sp_route_04
