@@ -114,7 +114,7 @@ ECO2_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   ILEX_KEPT_PORTS=$(abspath $(TOP_BUILD)/synth/kept_ports.tsv) \
   SYNTH_NETLIST_FILES=$(TOP_SYNTH) DONT_USE_CELLS='$(PAIR_DONT_USE)'
 
-.PHONY: eco2-synth eco2-layout eco2-finish eco2-flat eco2-image eco2-scan eco2-reset eco2-hold eco2-signoff
+.PHONY: eco2-synth eco2-layout eco2-finish eco2-flat eco2-image eco2-scan eco2-reset eco2-hold eco2-signoff eco2-frozen-eco1
 
 # ---------------------------------------------------------------- synthesis
 eco2-synth: eco2-sources
@@ -169,9 +169,16 @@ eco2-scan:
 	  > $(BUILD)/verif/scan_eco2.txt
 	grep -h "SCAN PASS\|self test" $(BUILD)/verif/scan_eco2.txt
 	python3 scripts/compare_chains.py $(BUILD)/verif/scan_eco1.txt $(BUILD)/verif/scan_eco2.txt --longer 0
+	! python3 scripts/compare_chains.py $(BUILD)/verif/scan_eco1.txt $(BUILD)/verif/scan_eco2.txt --longer 1 > /dev/null
 
 eco2-reset:
 	$(MAKE) --no-print-directory sim-reset RESET_DESIGN=designs/ilex_l1d-eco2.json RESET_BUILD=$(BUILD)/verif/reset_eco2
 
 eco2-signoff:
 	$(SIGNOFF) run $(ECO2_SIGNOFF) -j 8 $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/ilex_l1d-eco2
+
+# The same frozen check against ECO 1's routed top counts ECO 2's own
+# changes: no cell added, removed or moved, and the nets it rerouted.
+eco2-frozen-eco1:
+	$(SIGNOFF) run $(ECO2_SIGNOFF) --only frozen -v -D frozen_start=$(ECO1_RESULTS)/6_final.def \
+	  --out $(BUILD)/signoff/ilex_l1d-eco2_against_eco1
