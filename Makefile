@@ -139,7 +139,7 @@ signoff-eco1:
 signoff-eco2:
 	$(MAKE) --no-print-directory -j1 eco2-synth eco2-layout eco2-flat eco2-image
 	$(MAKE) --no-print-directory -j1 eco2-signoff SIGNOFF_FLAGS="$(RELEASE_FLAGS)" || echo $(TOP)-eco2 >> $(BUILD)/signoff_failed
-	$(MAKE) --no-print-directory -j1 eco2-scan eco2-reset
+	$(MAKE) --no-print-directory -j1 eco2-frozen-eco1 eco2-scan eco2-reset
 
 # ---------------------------------------------------------------- ECO sources
 # An ECO's RTL and testbench are patches on copies of rtl/ and tb/, which
