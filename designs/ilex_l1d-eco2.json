@@ -75,9 +75,9 @@
       "+test=conflict,miss",
       "+test=evict",
       "+test=backpressure",
-      "+test=errors,parity",
-      "+test=ring",
-      "+test=core_reset",
+      "+test=errors,parity,eco2_log",
+      "+test=ring,eco2_ring",
+      "+test=core_reset,eco2_core",
       "+test=resources",
       "+test=random +seed=1",
       "+test=random +seed=2",
