@@ -87,6 +87,7 @@ ci-function-sp: eco1-sources eco2-sources
 	$(SIGNOFF) run signoff/$(TOP)-sp.toml --only lock,design,bench -j 2 --out $(BUILD)/ci/$(TOP)-sp
 	$(SIGNOFF) run signoff/$(TOP)-eco1.toml --only lock,design,bench -j 2 --out $(BUILD)/ci/$(TOP)-eco1
 	$(SIGNOFF) run signoff/$(TOP)-eco2.toml --only lock,design,bench -j 2 --out $(BUILD)/ci/$(TOP)-eco2
+	$(MAKE) --no-print-directory eco2-erratum
 
 # The top is not placed in CI: its early run reads the synthesized netlist,
 # with the partition's views taken from the placed partition.
@@ -162,6 +163,29 @@ eco1-sources eco2-sources: eco%-sources:
 	    patch -d build/eco$*/src -p1 --forward --no-backup-if-mismatch < $$patch || exit 1; \
 	  done; \
 	done
+
+# ECO 2's bench on ECO 1's RTL is the evidence of the erratum of Releases
+# 1.1 to 1.3: the run fails, and so does each crossing case named here.
+ECO2_ERRATUM       := $(BUILD)/erratum
+ECO2_ERRATUM_CASES := "ring reset after an odd number of batches" "ring reset across the crossing" \
+                      "back-to-back ring resets" "core reset across the crossing"
+
+.PHONY: eco2-erratum
+eco2-erratum: eco1-sources eco2-sources
+	rm -rf $(ECO2_ERRATUM)
+	mkdir -p $(ECO2_ERRATUM)
+	sed 's#build/eco2/src/rtl/#build/eco1/src/rtl/#' designs/ilex_l1d-eco2.json > $(ECO2_ERRATUM)/ilex_l1d-eco2-on-eco1.json
+	sed -e 's#^name .*#name    = "ilex_l1d-eco2-on-eco1"#' \
+	  -e 's#designs/ilex_l1d-eco2.json#$(ECO2_ERRATUM)/ilex_l1d-eco2-on-eco1.json#' \
+	  signoff/ilex_l1d-eco2.toml > $(ECO2_ERRATUM)/ilex_l1d-eco2-on-eco1.toml
+	! $(SIGNOFF) run $(ECO2_ERRATUM)/ilex_l1d-eco2-on-eco1.toml --only bench -j 2 --out $(ECO2_ERRATUM)/run \
+	  > $(ECO2_ERRATUM)/run.txt 2>&1
+	for case in $(ECO2_ERRATUM_CASES); do \
+	  grep -h "^ERROR .*\[ECO2 $$case\]" $(ECO2_ERRATUM)/run/bench/*.log | grep -v "ring_out frame\|top INFO" | head -2; \
+	  grep -hq "^CASE ECO2 $$case .*FAIL" $(ECO2_ERRATUM)/run/bench/*.log \
+	    || { echo "ERRATUM FAIL: ECO2 $$case passes on ECO 1's RTL"; exit 1; }; \
+	done
+	@echo "ERRATUM PASS: every crossing case named fails on ECO 1's RTL"
 
 # ---------------------------------------------------------------- whole-die DRC
 # The flow's own DRC deck over every window of the top's GDS, partitions and

@@ -119,7 +119,7 @@ reason = "the top's own chains, taken leaf by leaf after the clock tree, pass a 
 scheme = "reset"
 modes  = ["func"]
 from   = ["rst_n", "ring_rst_n"]
-reason = "outside pins, each released through a two-flop reset synchronizer per clock"
+reason = "outside pins, each released through a two-flop reset synchronizer per clock; with ECO 2 the ring reset's copy in clk also resets the core half of the top's error crossing"
 
 # In shift mode both reset pins are held inactive by case analysis, since the
 # reset synchronizers are chain stages there, so they cross nothing.
@@ -131,17 +131,17 @@ reason = "outside pins, each released through a two-flop reset synchronizer per 
 [[crossing]]
 scheme = "synchroniser"
 from   = ["u_top_registers.send_toggle_q*"]
-reason = "error batches are announced by a toggle that u_send_sync samples on the ring clock"
+reason = "error batches are announced by a toggle that u_send_sync samples on the ring clock; with ECO 2 the toggle takes the ring reset as seen in clk, as u_send_sync takes the ring reset"
 
 [[crossing]]
 scheme = "qualified"
 from   = ["u_top_registers.send_flags_q*", "u_top_registers.send_info_q*", "u_top_registers.send_count_q*"]
-reason = "a batch stands still from its toggle until the acknowledge returns, and the ring side reads it only in that time"
+reason = "a batch stands still from its toggle until the acknowledge returns, and the ring side reads it only in that time; with ECO 2 the held batch takes the ring reset as seen in clk and no batch is sent while it holds, so a ring reset clears both halves together"
 
 [[crossing]]
 scheme = "synchroniser"
 from   = ["u_top_registers.ack_toggle_q*"]
-reason = "the acknowledge toggle returns to the core through u_ack_sync"
+reason = "the acknowledge toggle returns to the core through u_ack_sync, which with ECO 2 takes the ring reset as seen in clk"
 
 # ECO 1's CONTROL[1] is a spare flip-flop on ring_clk by the ring station;
 # its two synchronizer stages are spare flip-flops on an ungated clk branch.
