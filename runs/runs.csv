@@ -74,3 +74,4 @@ pair_sp_route_02,ilex_bank_pair-sp,signoff,0.045,0.000,0.013,0,0,3629,53.5,make 
 top_sp_route_04,ilex_l1d-sp,signoff,0.067,0.000,0.012,0,0,5492,,make signoff VARIANT=sp at 4e54855 (7803 s with ECO 1 and beside release runs); SIGNOFF PASS (28); release run SIGNOFF PASS (29); pins at Release 1.1's places; flat SS +37.6 ps; least min budget margin +31.5 ps; 3675 hold buffers
 eco1_route_03,ilex_l1d-eco1,signoff,0.067,0.000,0.012,0,0,,,ECO 1 on top_sp_route_04 at 4e54855; SIGNOFF FAIL: electrical port_buffers (three ring input port nets took spare inputs); frozen passed
 eco1_route_04,ilex_l1d-eco1,signoff,0.067,0.000,0.012,0,0,5492,,ECO 1 at 4a97d25 by make signoff-eco1 VARIANT=sp (3117 s); SIGNOFF PASS (29); 24 spares, 0 cells added removed or moved; 18252 nets rerouted; flat SS +37.6 ps FF hold +10.0 ps; two chains one longer
+eco2_route_01,ilex_l1d-eco2,6_final,0.067,0.000,0.012,0,0,,,ECO 2 on eco1_route_04 at d4433c4; 9 spare gates taken (none of ECO 1s) and one freed; 29 touched nets alone routed by the flows stages (24 to 0 violations); 50 nets rerouted against ECO 1; equiv rtl frozen slack electrical routing pass; power/ir failed on ECO 1s bench (version)
