@@ -200,6 +200,26 @@ HANDOFF_EQ_WALL ?= 3600
 comma := ,
 HANDOFF_EQ_LIST = $(subst ' ','$(comma) ',$(foreach lib,$(HANDOFF_EQ_LIBS),'$(lib)'))
 
+# ECO 1 built CONTROL[1] and its synchronizer from spare flip-flops, which
+# keep their spare names in the layout. eqcheck pairs registers by name
+# first, and by behaviour the golden error_log_q looked like a copy of
+# control_q, so no relation was found in 2,816 s. The compared copy gives
+# the three flops the names that synthesis of the patched RTL gives their
+# registers. The suffix counts: with $_DFF_P_ on the synchronizer stages
+# the top alone stayed undecided. ECO 2 takes no flip-flop.
+ifeq ($(VARIANT),sp)
+  HANDOFF_EQ_NAMES ?= spare_c00_dff0=u_top_registers.error_log_q$$_SDFFE_PP1P_ \
+                      spare_c03_dff0=u_top_registers.u_error_sync.stage1_q$$_SDFF_PP1_ \
+                      spare_c03_dff1=u_top_registers.u_error_sync.stage2_q$$_SDFF_PP1_
+endif
+
+# The bad case, run after a PASS: the same job on the flat netlist with one
+# buffer made an inverter, in front of a register that drives an output
+# port, which must end in FAIL. HANDOFF_EQ_CASE_PREFIX limits the choice to
+# instances under a prefix. A fault deep in a partition (a fill data
+# register) was found too, but only after 2,850 s, so it is not the default.
+HANDOFF_EQ_CASE_PREFIX ?=
+
 define HANDOFF_EQ_JOB
 input_paths:
   - ['in/ref.v', 'in/ref.v.boxes']
@@ -223,13 +243,16 @@ log_file: 'eqcheck.log'
 endef
 export HANDOFF_EQ_JOB
 
-handoff-equivalence:
-	@work=$$(realpath -m $(HANDOFF)/equivalence); \
+# One run in folder $(1) on netlist $(2), its verdict in $(1)/verdict.txt
+define handoff_eq_run
+	work=$$(realpath -m $(1)); \
 	rm -rf $$work; mkdir -p $$work/in; \
 	gatesyn ref --top ilex_l1d $(foreach lib,$(HANDOFF_EQ_LIBS),--lib $(lib)) \
 	  --blackbox fakeram_256x64 --blackbox fakeram7_64x28 --blackbox fakeregfile_128x64 --remove-port scan_out --findings $$work/in/ref.found \
 	  -o $$work/in/ref.v $(HANDOFF_RTL) > $$work/ref.log 2>&1 || { tail -30 $$work/ref.log; exit 1; }; \
-	python3 scripts/strip_scan_out.py $(HANDOFF)/netlist/ilex_l1d_flat.v $$work/in/net.v || exit 1; \
+	python3 scripts/strip_scan_out.py $(2) $$work/in/net.v || exit 1; \
+	$(if $(HANDOFF_EQ_NAMES),python3 scripts/rename_registers.py $$work/in/net.v $$work/in/net.v \
+	  $(foreach name,$(HANDOFF_EQ_NAMES),'$(name)') > $$work/names.log || exit 1; cat $$work/names.log;) \
 	echo "$$HANDOFF_EQ_JOB" > $$work/job.yaml; \
 	start=$$(date +%s); \
 	( cd $$work && eqcheck --config job.yaml > run.log 2>&1 ); status=$$?; \
@@ -241,8 +264,23 @@ handoff-equivalence:
 	esac; \
 	echo $$verdict > $$work/verdict.txt; \
 	tail -3 $$work/run.log; \
-	echo "EQUIV $$verdict: flat netlist against the RTL, scan_en at 0, exit $$status, $$(( $$(date +%s) - start )) s"; \
+	echo "EQUIV $$verdict: $(3), scan_en at 0, exit $$status, $$(( $$(date +%s) - start )) s"
+endef
+
+.PHONY: handoff-equivalence-case
+
+handoff-equivalence:
+	@$(call handoff_eq_run,$(HANDOFF)/equivalence,$(HANDOFF)/netlist/ilex_l1d_flat.v,flat netlist against the RTL); \
 	[ $$verdict = PASS ]
+	@$(FLOW_MAKE) handoff-equivalence-case
+
+handoff-equivalence-case:
+	@mkdir -p $(HANDOFF_WORK); \
+	python3 scripts/invert_buffer.py $(HANDOFF)/netlist/ilex_l1d_flat.v $(HANDOFF_WORK)/flat_inverted.v \
+	  $(HANDOFF_EQ_CASE_PREFIX) || exit 1; \
+	$(call handoff_eq_run,$(HANDOFF_WORK)/equivalence_case,$(HANDOFF_WORK)/flat_inverted.v,flat netlist with one inverted buffer); \
+	[ $$verdict = FAIL ] && echo "equivalence case inverted buffer: fails as expected" || \
+	  { echo "equivalence case inverted buffer: $$verdict, must be FAIL"; exit 1; }
 
 # ---------------------------------------------------------------- manifest
 # The manifest is generated into doc/ and committed; the work folder and
