@@ -107,6 +107,24 @@ ilex_l1d-eco1,setup_slack_ns,0.067278
 ilex_l1d-eco1,synth_cells,26861
 ilex_l1d-eco1,timed_endpoints,32565
 ilex_l1d-eco1,wire_length_um,499510
+ilex_l1d-eco2,bench_cycles,5526
+ilex_l1d-eco2,bench_gather_issue_cycles,4
+ilex_l1d-eco2,bench_load_hit_latency_cycles,5
+ilex_l1d-eco2,bench_requests_per_100_cycles,300
+ilex_l1d-eco2,bench_requests_per_100_cycles_with_fills,299
+ilex_l1d-eco2,cell_area_um2,5492.33
+ilex_l1d-eco2,core_area_um2,54600.5
+ilex_l1d-eco2,die_area_um2,55643.4
+ilex_l1d-eco2,excepted_endpoints,180
+ilex_l1d-eco2,exceptions,9
+ilex_l1d-eco2,hold_slack_ns,0.012354
+ilex_l1d-eco2,max_delays_ns,1.176
+ilex_l1d-eco2,period_ns,1.176
+ilex_l1d-eco2,power_mw,187.046
+ilex_l1d-eco2,setup_slack_ns,0.06728
+ilex_l1d-eco2,synth_cells,26380
+ilex_l1d-eco2,timed_endpoints,32565
+ilex_l1d-eco2,wire_length_um,499685
 ilex_l1d-sp,bench_cycles,5526
 ilex_l1d-sp,bench_gather_issue_cycles,4
 ilex_l1d-sp,bench_load_hit_latency_cycles,5
