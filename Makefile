@@ -41,7 +41,7 @@ ifeq ($(VARIANT),sp)
   else
     VARIANT_TITLE    := , Release 1.4
     HANDOFF_MANIFEST ?= doc/handoff_manifest-sp-$(HANDOFF_ECO).rst
-    HANDOFF_TOP_RUN  ?= eco2_route_01@HEAD
+    HANDOFF_TOP_RUN  ?= eco2_route_02@cd00bea
   endif
 endif
 BUILD   ?= build

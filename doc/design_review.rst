@@ -225,7 +225,38 @@ E5   "Under ten gates" is too few: three resets,   Minor     About fifteen gates
                                                              more by the station and the log.              clusters, 0 cells added)
 ===  ============================================  ========  ============================================  ============================
 
-6. Checked Without Fault
+6. Review of ECO 2
+==================
+
+The plan of ECO 2 was reviewed before work on it, from the requirements,
+the plan, the released top and partition registers, ECO 1's patch, edit
+script and configuration, and the specification's reset and error
+sections. It hunted faults at resets, handshake phases, saturation and
+mode changes, with ring edges 10 ns apart. The faults are given in the
+table below.
+
+===  ============================================  ========  ============================================  ============================
+ID   Failing case                                  Severity  Fix                                           Cover
+===  ============================================  ========  ============================================  ============================
+F1   A short core reset loses or doubles a batch:  Serious   The whole crossing takes the ring reset       Bench runs
+     with the toggle in the ring's first                     (the core half through ``ring_rst_clk_n``),   ``+test=core_reset,eco2_core``
+     synchronizer stage, a four-cycle core reset             a core reset clears only the batch being      and ``+test=ring,eco2_ring``;
+     makes the ring acknowledge twice, and a                 gathered, the core half sends nothing while   ``make eco2-erratum``: the
+     stale fill logged right after the release               held in that reset, a ring reset alone lasts  core reset sweep fails on
+     is logged twice. The first plan covered the             at least four ring cycles, and the erratum    ECO 1's RTL (both resets at
+     ring reset alone.                                       of Releases 1.1 to 1.3 covers both cases.     minimum widths passes there)
+F2   A batch without flags must still let a        Minor     The flag clear at the acknowledgement is      Bench run
+     ``STATUS`` write clear the count, if a flag             not built, so every arrival takes the path    ``+test=errors,parity,eco2_log``
+     clear is added on the count's load enable.              it took before.                               (``STATUS`` writes of 3 and 0
+                                                                                                           meeting an arrival)
+F3   Spares chosen by name would rewire ECO 1's    Minor     A spare is free only while every input sits   The edit's log of free and
+     gates, since the gates nearest the station              on its cluster's tie nets and its output is   taken gates and the frozen
+     are ECO 1's own on its database.                        open; ECO 1's gates are counted as taken.     check against ECO 1's top
+                                                                                                           (eco2_route_02: 0 cells
+                                                                                                           added, removed or moved)
+===  ============================================  ========  ============================================  ============================
+
+7. Checked Without Fault
 ========================
 
 The first review also recomputed the following figures and found them sound:
@@ -250,3 +281,11 @@ crossings at one grade period within the locked 1.176 ns, the port
 register window (52.7 ps against 25.0 and 10.8 ps measured), the IR drop
 scaled by 950/850 (about 0.72% and 1.12%), the SLVT share, the estimate of
 about 60 ps to find on the worst class, and the lookup stage's margin.
+
+The review of ECO 2 found these sound: a ring reset alone in every
+handshake phase and back-to-back ring resets with the crossing in one reset
+domain, the crossing's qualification (the fields stand still from the
+toggle until the acknowledgement returns), the saturation of both counters,
+``CONTROL[1]`` at 0 or 1, the scan chains and the crossing list, which stay
+as ECO 1 left them since no flip-flop is added, and the scan shift and the
+return to function.

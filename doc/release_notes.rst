@@ -480,7 +480,17 @@ of R2 as that of F. The ring half logs F at R3 and again at R5.
 Both resets falling together at their minimum widths, four cycles of each
 clock, give the same sequence, because the ``clk`` half runs again about
 8 ns after the pins fall and the ring half is reset only at the third ring
-edge.
+edge. This case stands in the erratum from the review of the crossing and
+not from a failing run: the testbench's case of both resets at their
+minimum widths passes on Release 1.3's RTL at the phases it tries, since
+the second acknowledge there comes before the ring half's own reset, which
+clears it.
+
+The testbench of Release 1.4 shows the erratum on Release 1.3's RTL
+(``make eco2-erratum``): the cases of a ring reset alone after an odd
+number of batches, a ring reset swept across the crossing's phases,
+back-to-back ring resets and a core reset alone swept across the ring's
+synchronizer fail there and pass on Release 1.4's.
 
 Software sees ``ERR_COUNT`` higher than the number of errors detected,
 by the count of F. Stale fills after a core reset can come about once per
