@@ -13,14 +13,14 @@ alone (``pair-synth pair-place``, ``pair-full``, ``top-synth top-place
 top-cts top-route top-finish``, and for Release 1.3 ``eco1-synth
 eco1-layout eco1-finish``):
 
-=================================  ===========  ========  =================  ==========
-Release                            Own commit   Own run   At 16dac63         Compared
-=================================  ===========  ========  =================  ==========
-1.1, 850 MHz                       35ccef1      452 s     451 s              15 files
-1.2, 950 MHz (``GRADE=950``)       dc6b9db      455 s     522 s              15 files
-1.3, spare-cell base and ECO 1     99b4ae5      467 s     in ``make signoff  22 files
-(``VARIANT=sp``)                                          VARIANT=sp``
-=================================  ===========  ========  =================  ==========
+=================================  ===========  ========  ====================  ==========
+Release                            Own commit   Own run   At 16dac63            Compared
+=================================  ===========  ========  ====================  ==========
+1.1, 850 MHz                       35ccef1      452 s     451 s                 15 files
+1.2, 950 MHz (``GRADE=950``)       dc6b9db      455 s     522 s                 15 files
+1.3, spare-cell base and ECO 1     99b4ae5      467 s     within the clean      22 files
+(``VARIANT=sp``)                                          build of Release 1.4
+=================================  ===========  ========  ====================  ==========
 
 99b4ae5 is the last commit of Release 1.3; its layouts were made at
 4e54855 (base) and 4a97d25 (ECO 1), and no later commit of that release
@@ -40,7 +40,7 @@ Partition synthesized netlist                  identical      identical      ide
 Partition final DEF and netlist                identical      identical      identical
 Partition Liberty views (slow, typical, fast)  identical      identical      identical
 and LEF abstract
-Top synthesized netlist (Release 1.3 also     identical      identical      identical
+Top synthesized netlist (Release 1.3 also      identical      identical      identical
 its hierarchical copy)
 Top final DEF and netlist                      identical      identical      identical
 ECO 1's synthesized netlist, final DEF and                                   identical
