@@ -18,10 +18,149 @@ chip floorplan.
 Release 1.4 is Release 1.3's base partition and top with ECO 1 and a
 second metal-only change, ECO 2, made on them. ECO 2 puts the whole error
 crossing of the top on the ring reset, which corrects the erratum of
-Section 4, and ``INFO`` [23:16] then reads 8'h03. The partition, the ports
+Section 5, and ``INFO`` [23:16] then reads 8'h03. The partition, the ports
 and the pins are those of Release 1.3.
 
-1. Release 1.3, Spare-Cell Base and ECO 1
+1. Release 1.4, ECO 2
+=====================
+
+Release 1.4 is commit 16dac63, whose design inputs are those of commit
+cd00bea. It was built from a clean checkout by one ``make signoff
+VARIANT=sp``, which makes the base partition (``pair_sp_route_02``), the
+base top (``top_sp_route_04``), ECO 1 (``eco1_route_04``) and ECO 2
+(``eco2_route_02``) with each one's whole sign-off run: at cd00bea in
+10,034 s beside the window DRC of ECO 2's die, and again at 16dac63, whose
+commits after cd00bea change no input of a layout, in 5,454 s with
+the same recorded figures. The release runs of the partition and of ECO 2
+and the hand-off views (``make handoff VARIANT=sp``) were made on the
+layouts of the second build. Later commits change documents, run records
+and the project's scripts that compare builds, and no input of a layout.
+
+1.1 Changes from Release 1.3
+----------------------------
+
+The partition, the base top and ECO 1 are Release 1.3's, rebuilt from the
+same inputs into the same DEFs and netlists (``release_rebuild_03``). ECO 2
+changes the top's error crossing alone ("Ilex-L1D Specification", Sections
+10.6 and 12.2; "Ilex-L1D Interface Specification", Section 4.1):
+
+* The crossing's ``clk`` half (the batch sent, its send toggle and the
+  acknowledge synchronizer) takes the ring reset as seen in ``clk``
+  (``ring_rst_clk_n``) in place of the core reset, so the ring reset
+  clears both halves and a core reset alone clears only the batch still
+  being gathered. This corrects both errata of Section 5.
+* ``INFO`` [23:16] reads 8'h03.
+* A ring reset alone must last at least four ring cycles, as at power-up.
+
+ECO 2 is made on ECO 1's routed top by a scripted stage
+(``flow/ilex_l1d-eco2/eco.tcl``) from nine spare gates (one NAND2, five
+NOR2, three inverters), with no flip-flop, and frees ECO 1's XOR2 on bit
+16 of the read data. It moves 76 pins on 29 nets. Only those 29 nets were
+routed again, by the flow's own routing stages among ECO 1's other wires
+(24, 7, 3 and 0 violations in four passes of the detailed router). No
+cell is added, removed, resized or moved, against the base's routed top
+and against ECO 1's; 50 nets have other wiring than in ECO 1. Every scan
+chain keeps its Release 1.3 length.
+
+1.2 Contents
+------------
+
+The release consists of the hand-off views of the block with ECO 1 and
+ECO 2 made, listed with checksums in "Ilex-L1D Hand-off Manifest, Release
+1.4", and of the documents of Section 4.2, which cover every release. The
+ECOs' RTL and testbench are the patches in ``eco/eco1/`` and
+``eco/eco2/``, applied in that order to copies of the RTL and testbench of
+the checkout.
+
+1.3 Source of Each Figure
+-------------------------
+
+The runs behind this release are given in the table below. The records are
+in ``runs/``.
+
+======================  ==============  =======  ==============================================
+Run                     Level           Commit   Use in this release
+======================  ==============  =======  ==============================================
+``pair_sp_route_02``    Partition       4e54855  Partition layout, views, whole sign-off run
+                                                 (built again at cd00bea and 16dac63)
+``eco2_route_02``       Top (ECO 2)     cd00bea  Block layout, GDS, netlists, pins, flat timing,
+                                                 whole sign-off run (built again at 16dac63),
+                                                 release run, frozen check against ECO 1
+``eco2_route_01``       Top (ECO 2)     d4433c4  First edit, trial checks, same DEF at 4 and 8
+                                                 threads
+``top_drc_03``          Top (ECO 2)     16dac63  Flow's DRC deck over every window of the die
+``handoff_sp_02``       Both            16dac63  Hand-off views, equivalence of the flat netlist
+``release_rebuild_03``  Both            16dac63  Releases 1.1 to 1.3 rebuilt unchanged
+``make eco2-erratum``   Bench           16dac63  Release 1.4's bench on Release 1.3's RTL
+======================  ==============  =======  ==============================================
+
+1.4 Signed Off
+--------------
+
+The checks that pass at release are given in the table below.
+
+============================================  ==============================  ====================
+Check                                         Result                          Run
+============================================  ==============================  ====================
+Whole sign-off run, partition                 SIGNOFF PASS, 27 checks         ``pair_sp_route_02``
+Release run (``--release``), partition        SIGNOFF PASS, 28 checks         ``pair_sp_route_02``
+Whole sign-off run, ECO 2                     SIGNOFF PASS, 29 checks         ``eco2_route_02``
+Release run (``--release``), ECO 2            SIGNOFF PASS, 30 checks         ``eco2_route_02``
+Frozen base, ECO 2 against the base's top     9 of 9 items; 0 cells added,    ``eco2_route_02``
+                                              removed or moved
+Frozen check against ECO 1's top              0 cells added, removed,         ``eco2_route_02``
+                                              resized or moved; 50 nets
+                                              with other wiring
+Equivalence with both patches, ECO 2          Pass (equiv and rtl)            ``eco2_route_02``
+Flat netlist against both patches             Equivalent, ``scan_en`` 0       ``handoff_sp_02``
+Setup at SS / TT / FF, ECO 2                  +0.067 / +0.202 / +0.266 ns     ``eco2_route_02``
+Hold at SS / TT / FF, ECO 2                   +0.030 / +0.020 / +0.012 ns     ``eco2_route_02``
+Flat timing, SS (setup / hold), ECO 2         +0.038 / +0.032 ns              ``eco2_route_02``
+Flat timing, FF (setup / hold), ECO 2         +0.258 / +0.010 ns              ``eco2_route_02``
+Port budgets, max side, ECO 2                 184 of 184 bus copies, least    ``eco2_route_02``
+                                              +24.4 ps
+Port budgets, min side, ECO 2                 184 of 184 bus copies, least    ``eco2_route_02``
+                                              +31.3 ps at FF, +59.7 ps at SS
+Static IR drop, top (2%), ECO 2               1.00% VDD, 0.96% VSS            ``eco2_route_02``
+DRC (sampled windows) and LVS                 Pass                            ``eco2_route_02``
+DRC, flow's deck over every window            No rule beyond a stock          ``top_drc_03``
+                                              block's
+Router violations                             0                               ``eco2_route_02``
+Scan shift through every chain                Pass; chain lengths equal       ``eco2_route_02``
+                                              ECO 1's
+Reset check, assertion cases                  Pass                            ``eco2_route_02``
+Pin order against Release 1.1                 941 of 941 pins equal           ``handoff_sp_02``
+Bench with both patches                       12 of 12 runs                   ``eco2_route_02``
+Erratum cases on Release 1.3's RTL            Four crossing cases fail        ``make eco2-erratum``
+============================================  ==============================  ====================
+
+1.5 Known Limitations
+---------------------
+
+No sign-off check fails at release, and no item is open. The limitations
+below are known.
+
+* The bench's case of both resets falling together at their minimum
+  widths passes on Release 1.3's RTL at the phases it tries, so that part
+  of erratum 5.2 stands from the review of the crossing, not from a
+  failing run (Section 5.2).
+* The bench's cases of a ``STATUS`` write meeting an arrival pass on
+  Release 1.3's RTL too, as they should: ECO 2 keeps the count's rule
+  there (an arrival in the write's cycle keeps the count of its batch),
+  so they guard against a change, not against the erratum.
+* The flat netlist's equivalence proof depends on names: ECO 1's three
+  flip-flops are spare cells, and the compared copy gives them the names
+  that synthesis of the patched RTL gives their registers
+  (``handoff_sp_02``). A copy of the netlist with one buffer turned into
+  an inverter fails the same proof.
+* ECO 2 routes its touched nets alone with the flow's own stages, and
+  closed; whether the same form would have closed ECO 1 on its base, which
+  routed every signal net again, was not tried.
+* The simulator outside sign-off fails one unchanged backpressure case of
+  the bench (22 of 24 reads) on Release 1.3's RTL and on Release 1.4's
+  alike; sign-off's own bench passes it.
+
+2. Release 1.3, Spare-Cell Base and ECO 1
 =========================================
 
 Release 1.3 is commit 8c65a54. Its base was built from a clean checkout by
@@ -37,7 +176,7 @@ the hand-off views (``make handoff VARIANT=sp``) were made on those
 layouts. Later commits change documents, run records and the tools' notes,
 and no input of a layout.
 
-1.1 Changes from Release 1.1
+2.1 Changes from Release 1.1
 ----------------------------
 
 The RTL of the base, its constraints, outline, floorplan, pins and pin
@@ -71,16 +210,16 @@ added, removed or moved. The register bit and the second synchronizer
 stage join the top's ``ring_clk`` chain and a ``clk`` chain, so those two
 chains are one flip-flop longer.
 
-1.2 Contents
+2.2 Contents
 ------------
 
 The release consists of the hand-off views of the block with ECO 1 made,
 listed with checksums in "Ilex-L1D Hand-off Manifest, Release 1.3", and of
-the documents of Section 3.2, which cover every release. The ECO's RTL and
+the documents of Section 4.2, which cover every release. The ECO's RTL and
 testbench are the patches in ``eco/eco1/`` on the RTL and testbench of the
 checkout.
 
-1.3 Source of Each Figure
+2.3 Source of Each Figure
 -------------------------
 
 The runs behind this release are given in the table below. The records are
@@ -99,7 +238,7 @@ Run                     Level           Commit   Use in this release
 ``make handoff``        Both            8c65a54  Hand-off views, equivalence of the flat netlist
 ======================  ==============  =======  ==============================================
 
-1.4 Signed Off
+2.4 Signed Off
 --------------
 
 The checks that pass at release are given in the table below.
@@ -138,11 +277,12 @@ Scan shift, reset check, assertion cases      Pass; two ECO chains one        bo
 Load hit latency, throughput, gather          5, 300 per 100, 4 cycles        bench
 ============================================  ==============================  ====================
 
-1.5 Known Limitations
+2.5 Known Limitations
 ---------------------
 
-No sign-off check fails at release. One item of the project's own is
-open, and the limitations below are known.
+No sign-off check fails at release. One item of the project's own was
+open at release and has since been decided, and the limitations below are
+known.
 
 * The hand-off's equivalence proof of the flat block netlist against the
   patched RTL was not decided: exit 2 after 2,816 s, no relation found
@@ -151,7 +291,12 @@ open, and the limitations below are known.
   the unused spare cells also left out. The same job proved Release
   1.1's flat netlist in 272 s. Sign-off's own equiv and rtl checks prove
   the ECO's top netlist equal to the patched RTL and the base's partition
-  to its RTL (``signoff/pending``, row ``handoff_equivalence_sp``).
+  to its RTL. The proof has since been decided on the same flat netlist
+  (EQUIVALENT in 218 s), with ECO 1's three spare flip-flops given their
+  registers' synthesized names in the compared copy; a hand-off set built
+  again from the same layouts differs from the one listed only in the
+  equivalence verdict and report and in the GDS's time stamps
+  (``handoff_sp_02``).
 * Routing ECO 1's touched nets alone, with the base's other wires in
   place, left 1,038 to 2,585 router violations in every form tried
   (``eco1_route_01``), so the ECO routes every signal net again in metal.
@@ -164,15 +309,18 @@ open, and the limitations below are known.
   last before it can be logged a second time: the core side's send toggle
   keeps its value while the ring side's acknowledge is reset. This holds
   in Releases 1.1 and 1.2 too and is not changed by ECO 1; the ECO's
-  bench clears the log after its ring reset. Section 4 gives the erratum.
+  bench clears the log after its ring reset. Section 5 gives the erratum,
+  which Release 1.4 corrects.
 * No mutant of the three mutant draws on the patched RTL fell in ECO 1's
   new logic; the draws' mutants in the top registers were all caught.
 * The spare regions follow the release's placement of the ring station,
   the error log and the fill logic, not the base's own.
 * The flow's own DRC deck over every window of the die was not run on the
   base or on ECO 1; the sign-off deck passes on the windows it samples.
+  It ran on Release 1.4's die, whose metal is ECO 1's but for the nets
+  that ECO 2 touched (``top_drc_03``).
 
-2. Release 1.2, 950 MHz Grade
+3. Release 1.2, 950 MHz Grade
 =============================
 
 Release 1.2 is commit dc6b9db. Its layouts were built from a clean
@@ -183,7 +331,7 @@ commits change documents, run records, the hand-off manifest's title, a
 comment of the grade's top configuration and CI, and no input of either
 layout.
 
-2.1 Changes from Release 1.1
+3.1 Changes from Release 1.1
 ----------------------------
 
 The RTL, the testbench, the outline, the edge and layer of every pin and
@@ -211,14 +359,14 @@ buffers (4,653) and 17.7% SLVT cells (12.6%); the whole block has 10.1% SLVT
 cells of 124,149. The block draws 195.5 mW with each partition at its own
 run's 41.5 mW (184.2 mW in Release 1.1).
 
-2.2 Contents
+3.2 Contents
 ------------
 
 The release consists of the hand-off views that ``make handoff GRADE=950``
 builds, listed with checksums in "Ilex-L1D Hand-off Manifest, 950 MHz
-Grade", and of the documents of Section 3.2, which cover every release.
+Grade", and of the documents of Section 4.2, which cover every release.
 
-2.3 Source of Each Figure
+3.3 Source of Each Figure
 -------------------------
 
 The runs behind this release are given in the table below, with the commit
@@ -237,7 +385,7 @@ Run                     Level           Commit   Use in this release
 ``make handoff``        Both            24fc144  Hand-off views, equivalence of the flat netlist
 ======================  ==============  =======  ==============================================
 
-2.4 Signed Off
+3.4 Signed Off
 --------------
 
 The checks that pass at release are given in the table below.
@@ -272,7 +420,7 @@ Mutants, partition / top                      28 of 30 / 28 of 30             bo
 Load hit latency, throughput, gather          5, 300 per 100, 4 cycles        bench at 1.053 ns
 ============================================  ==============================  ====================
 
-2.5 Known Limitations
+3.5 Known Limitations
 ---------------------
 
 No check fails at release. The limitations below are known.
@@ -290,7 +438,7 @@ No check fails at release. The limitations below are known.
   grade's top.
 * Three partition mutants survive with no test, as in Release 1.1.
 
-3. Release 1.1, 850 MHz
+4. Release 1.1, 850 MHz
 =======================
 
 The release is commit 35ccef1. Its layouts were built from a clean
@@ -302,7 +450,7 @@ and change files that the release's flow also reads, none of them in its
 result: the release's flow rebuilt at commit aa5d899 gives the same
 layouts and netlists (``release_rebuild_01``).
 
-3.1 Changes from Release 1.0
+4.1 Changes from Release 1.0
 ----------------------------
 
 Release 1.0 was commit a979167 (partition ``pair_route_09``, top
@@ -325,7 +473,7 @@ buffers (6,001) and 12.6% SLVT cells (14.2%). The hand-off views are
 rebuilt from the new layout, and the flat block netlist is now proved
 equal to the RTL.
 
-3.2 Contents
+4.2 Contents
 ------------
 
 The release consists of the hand-off views that ``make handoff`` builds,
@@ -341,7 +489,7 @@ Document                                     Use
 "Ilex-L1D Hand-off Manifest"                 Every hand-off file with its source run
 ===========================================  =========================================
 
-3.3 Source of Each Figure
+4.3 Source of Each Figure
 -------------------------
 
 The runs behind this release are given in the table below, with the commit
@@ -363,7 +511,7 @@ build at 94b0c1d (``pair_route_10``, ``top_route_17``), whose records give
 the causes and the control run; no input of either flow changed between
 the two commits, and the recorded figures are the same.
 
-3.4 Signed Off
+4.4 Signed Off
 --------------
 
 The checks that pass at release are given in the table below.
@@ -401,7 +549,7 @@ Throughput, distinct banks                    300 per 100 cycles              be
 8-element gather                              4 cycles                        bench
 ============================================  ==============================  ==================
 
-3.5 Known Limitations
+4.5 Known Limitations
 ---------------------
 
 No check fails at release. The limitations below are known.
@@ -417,7 +565,7 @@ No check fails at release. The limitations below are known.
   each window only (record ``top_drc_01``, Section 4).
 * The repository keeps no tags, so the release is named by its commit.
 
-4. Errata
+5. Errata
 =========
 
 The errata of the released blocks are listed in the table below, with the
@@ -427,9 +575,9 @@ keep them is given in "Ilex-L1D Integration Notes", Section 11.4.
 =======  ===================================================  ==================  ============
 Section  Erratum                                              Releases            Corrected in
 =======  ===================================================  ==================  ============
-4.1      Batch of errors logged again after a ring reset      1.1, 1.2, 1.3       1.4 (ECO 2)
+5.1      Batch of errors logged again after a ring reset      1.1, 1.2, 1.3       1.4 (ECO 2)
          alone
-4.2      Batch of errors logged twice after a short core      1.1, 1.2, 1.3       1.4 (ECO 2)
+5.2      Batch of errors logged twice after a short core      1.1, 1.2, 1.3       1.4 (ECO 2)
          reset, alone or with the ring reset
 =======  ===================================================  ==================  ============
 
@@ -443,7 +591,7 @@ the ring reset, so a reset of one half alone can leave the toggles out of
 step with a batch on its way. The partitions' crossings show neither
 erratum.
 
-4.1 Batch Logged Again after a Ring Reset Alone
+5.1 Batch Logged Again after a Ring Reset Alone
 -----------------------------------------------
 
 The failing sequence is a ring reset alone after an odd number of batches
@@ -463,7 +611,7 @@ Release 1.4 corrects this. With ECO 2 the ring reset clears both halves of
 the crossing, so no batch logged before a ring reset is logged again after
 it.
 
-4.2 Batch Logged Twice after a Short Core Reset
+5.2 Batch Logged Twice after a Short Core Reset
 -----------------------------------------------
 
 The failing sequence is a core reset alone, shorter than four ring cycles,
