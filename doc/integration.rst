@@ -22,7 +22,10 @@ and the routed top ``top_route_18``, each with its whole sign-off run.
 Section 9 takes the grade's from ``make signoff GRADE=950`` at commit
 dc6b9db: ``pair950_route_06`` and ``top950_route_11``. Section 10 takes
 Release 1.3's from ``make signoff VARIANT=sp`` at commit 4e54855:
-``pair_sp_route_02``, ``top_sp_route_04`` and ``eco1_route_04``.
+``pair_sp_route_02``, ``top_sp_route_04`` and ``eco1_route_04``. Section
+11 takes Release 1.4's from ``make signoff VARIANT=sp`` at commit 16dac63
+(design inputs of cd00bea): ``pair_sp_route_02`` and ``eco2_route_02``,
+and its hand-off from ``handoff_sp_02``.
 
 1. Hand-off Views
 =================
@@ -407,7 +410,7 @@ power with ECO 1 is 187.0 mW in the workload at TT (``eco1_route_04``),
 of which the top's analysis gives 40.0 mW to each partition. The base's partition draws 39.2 mW in its own run
 (``pair_sp_route_02``), the release's figure, and the top's analysis gives
 each partition 40.0 mW. The drops stay within their shares, as given in
-"Ilex-L1D Release Notes", Section 1.4.
+"Ilex-L1D Release Notes", Section 2.4.
 
 Each level keeps spare clusters for later metal-only changes, as the table
 below shows ("Ilex-L1D Specification", Section 14.10). ECO 1 took 24 of
@@ -458,8 +461,34 @@ The ports, the outline, the edge, layer, place and order of every pin, the
 M9 supply straps, the M7 reservation, the external delays, the partition
 port budgets and the partition itself are those of Release 1.3 (Section
 10.1). The hand-off set holds the same views, built from the top with ECO 2
-made. ECO 2 adds no flip-flop, so every scan chain keeps its Release 1.3
-length.
+made by ``make handoff VARIANT=sp`` and listed in "Ilex-L1D Hand-off
+Manifest, Release 1.4"; its three pin order files and the block LEF are
+byte-identical to those of Releases 1.1 and 1.3, and its flat netlist is
+proved equal to the RTL with both ECOs' patches (``handoff_sp_02``). ECO 2
+adds no flip-flop, so every scan chain keeps its Release 1.3 length
+(``eco2_route_02``).
+
+The timing, power and drop at the block's edges are Release 1.3's within
+rounding, as the table below shows (``eco2_route_02`` against
+``eco1_route_04``).
+
+============================================  ========================  ===========================
+Figure                                        Release 1.3 (ECO 1)       Release 1.4 (ECO 2)
+============================================  ========================  ===========================
+Setup at SS / TT / FF                         +67 / +200 / +265 ps      +67 / +202 / +266 ps
+Hold at SS / TT / FF                          +30 / +20 / +12 ps        +30 / +20 / +12 ps
+Flat timing at SS, setup / hold               +37.6 / +32.2 ps          +37.6 / +32.2 ps
+Flat timing at FF, setup / hold               +258.4 / +10.0 ps         +258.4 / +10.0 ps
+Least min budget margin of a bus copy (FF)    +31.3 ps                  +31.3 ps
+Power in the workload at TT                   187.0 mW                  187.0 mW
+Static IR drop, top (2%), VDD / VSS           1.00% / 0.96%             1.00% / 0.96%
+Spare gates of the top taken                  21 gates, 3 flip-flops    29 gates (9 more, 1 freed),
+                                                                        3 flip-flops
+============================================  ========================  ===========================
+
+ECO 2 took nine gates from the top's spare clusters by the error log and
+the station and freed one of ECO 1's, so 231 of the top's spare gates stay
+free (239 before ECO 2), and the partitions keep all of theirs.
 
 11.2 Register map
 -----------------
@@ -497,7 +526,7 @@ points below. The other rules of Section 5.2 stand.
 
 In Releases 1.1, 1.2 and 1.3 a reset of one domain alone, or of both at
 their minimum widths, can log a batch of errors in the top station twice
-("Ilex-L1D Release Notes", Section 4).
+("Ilex-L1D Release Notes", Section 5).
 After a ring reset alone, the last batch logged before it can be logged
 again a few ring cycles after the release. After a core reset alone
 shorter than four ring cycles, or both resets at their minimum widths, a
@@ -586,9 +615,15 @@ and hold +0.030 / +0.012 ns at SS and FF, flat timing +0.038 / +0.032 ns
 at SS and +0.258 / +0.010 ns at FF, and all 184 bus copies within their
 budgets, with at least 31.3 ps of min budget margin.
 
-One item stands open, for Release 1.3: the hand-off's equivalence proof of
-the flat block netlist against the patched RTL was not decided (release
-notes, Section 1.5); sign-off's own equivalence checks pass on both levels.
+Release 1.4 ends ECO 2's whole sign-off run with SIGNOFF PASS
+(``eco2_route_02``, 29 checks, the frozen check among them) beside the
+base partition's (27 checks), and its release runs pass. Its block has
+setup +0.067 ns and hold +0.030 / +0.012 ns at SS and FF, flat timing
++0.038 / +0.032 ns at SS and +0.258 / +0.010 ns at FF, and all 184 bus
+copies within their budgets, with at least 31.3 ps of min budget margin.
+The flat netlist of Release 1.4, and that of Release 1.3 by the same fix,
+is proved equal to its RTL (``handoff_sp_02``), which closes the one item
+that Release 1.3 had left open ("Ilex-L1D Release Notes", Section 2.5).
 These limitations are known:
 
 * In Release 1.1 the least min budget margin is 4.4 ps (``fill_set`` into
@@ -597,4 +632,4 @@ These limitations are known:
   6.8 ps). The grade holds both in its flow. The chip sees no effect of
   this; it matters only to a later change of either level.
 * Three partition mutants survive with no test (release notes,
-  Section 3.5).
+  Section 4.5).
