@@ -32,11 +32,11 @@ top_route_14,ilex_l1d,signoff,0.030,0.000,0.013,0,0,5531,,first closure; SIGNOFF
 pair_route_08,ilex_bank_pair,signoff,0.043,0.000,0.013,0,0,3542,,second closure; SIGNOFF PASS after memory clocks on separate leaves; 1592 hold buffers
 top_route_15,ilex_l1d,signoff,0.010,0.000,0.010,0,0,5426,,second closure; SIGNOFF PASS; flat SS +0.005 ns; 6 miss-channel bus copies over budget; drop 1.00/0.95%
 top_trial_16,ilex_l1d,6_final,0.076,0.000,0.012,0,0,,,trial of repair margin 60 ps and SLVT at d83e04d; flat SS +0.062 ns; every bus copy within its max budget
-pair_route_09,ilex_bank_pair,signoff,0.043,0.000,0.013,0,0,3542,,clean make signoff at a979167; same netlist, layout and figures as pair_route_08; SIGNOFF PASS
+pair_route_09,ilex_bank_pair,signoff,0.043,0.000,0.013,0,0,3542,,"clean make signoff at a979167; same netlist, layout and figures as pair_route_08; SIGNOFF PASS"
 top_route_16,ilex_l1d,signoff,0.079,0.000,0.012,0,0,5527,,clean make signoff at a979167 after stops at the picture (d83e04d) and electrical (99e6a0c); slew ECO 13 cells; SIGNOFF PASS; flat SS +0.062 ns; 5 min-budget copies early at FF
 top_drc_01,ilex_l1d,drc,,,,,24,,,flow's DRC deck over 80 windows of top_route_16; one rule beyond a stock block's (M4.S.2 at the mirrored write-back macro's pins)
 top_trial_17,ilex_l1d,6_final,0.118,0.000,0.014,0,0,,,trial of the partitions' min budgets as hold targets and the mirrored macro grid on 4 threads; same layout as top_route_17; flat FF min budget margin +4.4 ps
-top_control_17,ilex_l1d,6_final,0.105,0.000,0.014,0,0,,,control of top_trial_17 without the min delays; 4,544 hold buffers against 4,653; flat FF min budget margin -15.6 ps (4 input and 1 output copy early)
+top_control_17,ilex_l1d,6_final,0.105,0.000,0.014,0,0,,,"control of top_trial_17 without the min delays; 4,544 hold buffers against 4,653; flat FF min budget margin -15.6 ps (4 input and 1 output copy early)"
 pair_route_10,ilex_bank_pair,signoff,0.043,0.000,0.013,0,0,3542,,clean make signoff at 94b0c1d; same layout and figures as pair_route_09; views also list each input's hold slack; SIGNOFF PASS
 top_route_17,ilex_l1d,signoff,0.076,0.000,0.014,0,0,5408,,clean make signoff at 94b0c1d (5629 s); min budgets as hold targets and mirrored macro grid; SIGNOFF PASS; flat SS +0.062 ns; all 184 bus copies within max and min budgets
 pair_route_11,ilex_bank_pair,signoff,0.043,0.000,0.013,0,0,3542,,clean make signoff at 35ccef1 after the build folder was lost; repeats pair_route_10 with the same recorded figures; SIGNOFF PASS; release run PASS 28
@@ -63,15 +63,19 @@ top950_route_11,ilex_l1d-950,6_final,0.039,0.000,0.014,0,0,5552,,inputs' gap 30 
 release_rebuild_01,ilex_l1d,6_final,,,,0,0,,,release flow rebuilt at aa5d899; partition and top DEF and netlists identical to 35ccef1
 pair950_route_06,ilex_bank_pair-950,signoff,0.012,0.000,0.013,0,0,3591,,make signoff GRADE=950 at dc6b9db; SIGNOFF PASS (27); 41.5 mW; IR 0.63/0.69%
 top950_route_11,ilex_l1d-950,signoff,0.034,0.000,0.013,0,0,5552,,make signoff GRADE=950 at dc6b9db (4113 s); SIGNOFF PASS (28); flat SS +39.4 ps; 184 bus copies within max and min budgets (least min +22.1 ps); IR 1.09/1.11%
-top950_release_11,ilex_l1d-950,release,0.034,0.000,0.013,0,0,5552,,make release GRADE=950 at dc6b9db (3221 s); partition SIGNOFF PASS (28), top SIGNOFF PASS (29); 20 of 20 recorded figures each
+top950_release_11,ilex_l1d-950,release,0.034,0.000,0.013,0,0,5552,,"make release GRADE=950 at dc6b9db (3221 s); partition SIGNOFF PASS (28), top SIGNOFF PASS (29); 20 of 20 recorded figures each"
 pair_sp_route_01,ilex_bank_pair-sp,6_final,0.011,0.000,0.012,0,0,,53.5,first partition of the spare-cell base: 16 spare clusters (224 cells) placed and fixed before placement; sign-off electrical failed (5 fill port buffers removed by repair)
 top_sp_route_01,ilex_l1d-sp,6_final,0.052,0.000,0.013,0,0,,,first top of the base: pins at Release 1.1's places; 24 spare clusters; flat SS +51.6 ps FF hold +12.8 ps; 4596 hold buffers; log spares 23 um from the log logic
-top_sp_route_02,ilex_l1d-sp,6_final,0.052,0.000,0.007,0,0,,,spare regions moved by the ring station and the error log (26 clusters, 364 cells); flat FF hold +7.0 ps; 5235 hold buffers
+top_sp_route_02,ilex_l1d-sp,6_final,0.052,0.000,0.007,0,0,,,"spare regions moved by the ring station and the error log (26 clusters, 364 cells); flat FF hold +7.0 ps; 5235 hold buffers"
 top_sp_route_03,ilex_l1d-sp,6_final,0.052,0.000,0.006,0,0,,,routing room kept over the spare clusters (taken out again: no help to the ECO's routing); sign-off slack and electrical pass
 eco1_route_01,ilex_l1d-eco1,route,,,,,2133,,,ECO 1 with the touched nets alone routed incrementally: 1038 to 2585 router violations in seven forms on three bases; not closed
 eco1_route_02,ilex_l1d-eco1,6_final,0.052,0.000,0.006,0,0,,,ECO 1 routed by the flow's stages (every signal net in metal) on top_sp_route_03: 0 violations; equiv and rtl pass; flat FF hold +6.0 ps
 pair_sp_route_02,ilex_bank_pair-sp,signoff,0.045,0.000,0.013,0,0,3629,53.5,make signoff VARIANT=sp at 4e54855; SIGNOFF PASS (27); release run SIGNOFF PASS (28); 16 spare clusters (224 cells); 39.2 mW; IR 0.43/0.64%
 top_sp_route_04,ilex_l1d-sp,signoff,0.067,0.000,0.012,0,0,5492,,make signoff VARIANT=sp at 4e54855 (7803 s with ECO 1 and beside release runs); SIGNOFF PASS (28); release run SIGNOFF PASS (29); pins at Release 1.1's places; flat SS +37.6 ps; least min budget margin +31.5 ps; 3675 hold buffers
 eco1_route_03,ilex_l1d-eco1,signoff,0.067,0.000,0.012,0,0,,,ECO 1 on top_sp_route_04 at 4e54855; SIGNOFF FAIL: electrical port_buffers (three ring input port nets took spare inputs); frozen passed
-eco1_route_04,ilex_l1d-eco1,signoff,0.067,0.000,0.012,0,0,5492,,ECO 1 at 4a97d25 by make signoff-eco1 VARIANT=sp (3117 s); SIGNOFF PASS (29); 24 spares, 0 cells added removed or moved; 18252 nets rerouted; flat SS +37.6 ps FF hold +10.0 ps; two chains one longer
+eco1_route_04,ilex_l1d-eco1,signoff,0.067,0.000,0.012,0,0,5492,,"ECO 1 at 4a97d25 by make signoff-eco1 VARIANT=sp (3117 s); SIGNOFF PASS (29); 24 spares, 0 cells added removed or moved; 18252 nets rerouted; flat SS +37.6 ps FF hold +10.0 ps; two chains one longer"
 eco2_route_01,ilex_l1d-eco2,6_final,0.067,0.000,0.012,0,0,,,ECO 2 on eco1_route_04 at d4433c4; 9 spare gates taken (none of ECO 1s) and one freed; 29 touched nets alone routed by the flows stages (24 to 0 violations); 50 nets rerouted against ECO 1; equiv rtl frozen slack electrical routing pass; power/ir failed on ECO 1s bench (version)
+eco2_route_02,ilex_l1d-eco2,signoff,0.067,0.000,0.012,0,0,5492,,clean make signoff VARIANT=sp at 16dac63 (5454 s) and at cd00bea (10034 s) with the same recorded figures; SIGNOFF PASS (29); release run SIGNOFF PASS (30); frozen against ECO 1 0/0/0 with 50 nets rerouted; flat SS +37.6 ps FF hold +10.0 ps; least min budget margin +31.3 ps; chains as ECO 1s
+top_drc_03,ilex_l1d-eco2,drc,,,,,0,,,flow's DRC deck over 80 windows of ECO 2's GDS (same DEF as eco2_route_02) at 16dac63 in 4640 s; no rule beyond a stock block's (16443 markers in the 14 stock rules of top_drc_02)
+handoff_sp_02,ilex_l1d-eco2,handoff,,,,,,,,make handoff VARIANT=sp at 16dac63 (307 s): flat netlist EQUIVALENT to the RTL with both patches (233 s) with ECO 1s three spare flops given their registers' names; Release 1.3's flat netlist EQUIVALENT too (218 s); inverted-buffer cases fail
+release_rebuild_03,ilex_l1d,6_final,,,,0,0,,,Releases 1.1 1.2 and 1.3 rebuilt at 16dac63 and at 35ccef1 dc6b9db 99b4ae5; DEFs netlists and views identical; GDS identical without time stamps
