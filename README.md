@@ -11,19 +11,22 @@ bank-pair partition (`ilex_bank_pair`) around a spine of top logic
 (`ilex_l1d`), with 26 SRAM macros and about 92,000 cells, in a 950 MHz
 (1.053 ns) speed grade of the same design, outline and pin edges, and in a
 new 850 MHz base with spare cells in both levels, on which one change of
-function (ECO 1, at the top's ring station) is made in metal alone.
+function (ECO 1, at the top's ring station) is made in metal alone, and a
+second (ECO 2, the reset of the top's error crossing) on top of it.
 
 ![Top level of the 850 MHz release, run top_route_18: partitions and macros outlined, spine cells as placed](doc/figures/ilex_l1d_layout.png)
 
-Both levels of every release **sign off**, and so does ECO 1: each ends a
+Both levels of every release **sign off**, and so do ECO 1 and ECO 2: each ends a
 whole sign-off run with `SIGNOFF PASS`, recorded in `runs/signoff.csv`,
 and flat timing across both levels closes at SS and FF with every
 partition bus copy within its max and its min budget.
 
 * Release 1.1, 850 MHz, is commit `35ccef1` (partition `pair_route_11`,
   top `top_route_18`), built from a clean checkout by `make signoff`. Its
-  flow rebuilt from the current checkout gives the same layouts
-  (`release_rebuild_01`), so its recorded figures stand.
+  flow rebuilt from later checkouts gives the same layouts
+  (`release_rebuild_01` to `release_rebuild_03`), so its recorded figures
+  stand; so do Release 1.2's and Release 1.3's (`release_rebuild_02`,
+  `release_rebuild_03`).
 * Release 1.2, the 950 MHz grade, is built from a clean checkout by `make
   signoff GRADE=950` at commit `dc6b9db` (partition `pair950_route_06`,
   top `top950_route_11`), with the grade's own configurations
@@ -45,18 +48,32 @@ partition bus copy within its max and its min budget.
   patches in `eco/eco1/`. The pictures of its levels are
   `doc/figures/ilex_bank_pair-sp_layout.png` and
   `doc/figures/ilex_l1d-eco1_layout.png`.
+* Release 1.4, 850 MHz, is commit `16dac63`: Release 1.3's partition and
+  top with ECO 1 and ECO 2 made, built from a clean checkout by the same
+  `make signoff VARIANT=sp` (design inputs of commit `cd00bea`, built there
+  and again at `16dac63` with the same figures; ECO 2 `eco2_route_02`), with its own
+  configuration (`signoff/ilex_l1d-eco2.toml`), which includes the same
+  locked limits. ECO 2 puts the whole error crossing of the top on the
+  ring reset, which corrects an erratum of Releases 1.1 to 1.3 (a batch of
+  errors logged twice after a ring reset alone or a short core reset),
+  and `INFO` [23:16] reads 8'h03. It is a script on ECO 1's routed top
+  (`flow/ilex_l1d-eco2/eco.tcl`) with its RTL and testbench changes as
+  patches in `eco/eco2/`, which make applies after ECO 1's. Its picture,
+  `doc/figures/ilex_l1d-eco2_layout.png`, marks the spare cells it took
+  and the nets it touched.
 
 The release notes ("Ilex-L1D Release Notes") give the state of each
-release, and the integration notes ("Ilex-L1D Integration Notes") what
-changes for the chip at 950 MHz and with Release 1.3. The flow's own DRC deck over every window
-of the release's die finds no rule beyond a stock block's (`top_drc_02`).
-One item is open, the project's own: the hand-off's equivalence proof of
-Release 1.3's flat block netlist against the patched RTL was not decided
-(`signoff/pending`, row `handoff_equivalence_sp`); every sign-off check
-passes. The RTL is frozen at
+release and the erratum of Releases 1.1 to 1.3, and the integration notes
+("Ilex-L1D Integration Notes") what changes for the chip at 950 MHz and
+with Releases 1.3 and 1.4, with the erratum's workaround. The flow's own
+DRC deck over every window of the die finds no rule beyond a stock
+block's, on Release 1.1 (`top_drc_02`) and on Release 1.4 (`top_drc_03`).
+No item is open: the hand-off's equivalence proof of the flat block
+netlist, which Release 1.3 had left undecided, now decides both Release
+1.3's and Release 1.4's (`handoff_sp_02`). The RTL is frozen at
 commit `e67d305` and is the same for both grades; assertions, the tag
 macro model and the bench have changed since, and none of these changes
-alters a synthesized netlist. The testbench is locked; ECO 1's changes to
+alters a synthesized netlist. The testbench is locked; the ECOs' changes to
 the RTL and the testbench are patches on copies of them. The freeze netlist
 fixes the partition outline at 120.042 x 88.020 um and the die at 298.244 x
 186.570 um (55,643 um2, 1.6:1, 56 um spine), as the specification (Section
@@ -68,54 +85,107 @@ Each figure names the run that made it (records in `runs/`, sign-off
 figures in `runs/signoff.csv`). The release's runs are those of `make
 signoff` at `35ccef1`, the grade's those of `make signoff GRADE=950` at
 `dc6b9db`, Release 1.3's those of `make signoff VARIANT=sp` at `4e54855`
-(base; ECO 1 after the semicolon where the two differ); `top_drc_02` and the hand-off views ran on the layouts that
-each left. The grade holds every target of the specification except the
+(base; ECO 1 after the semicolon where the two differ), Release 1.4's those
+of `make signoff VARIANT=sp` at `16dac63` (design inputs of `cd00bea`,
+where the same command recorded the same figures); `top_drc_02`,
+`top_drc_03` and the hand-off views ran on the layouts that each left. The grade holds every target of the specification except the
 clock, which is its own (1.053 ns).
 
-| Target | Limit | 850 MHz, Release 1.1 | 950 MHz, Release 1.2 | 850 MHz, Release 1.3: spare-cell base; ECO 1 | State |
-|---|---|---|---|---|---|
-| Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 27 checks (pair_route_11) | SIGNOFF PASS, 27 checks (pair950_route_06) | SIGNOFF PASS, 27 checks (pair_sp_route_02) | met |
-| Sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 28 checks (top_route_18) | SIGNOFF PASS, 28 checks, levels on the grade's partition (top950_route_11) | base SIGNOFF PASS, 28 checks (top_sp_route_04); ECO 1 SIGNOFF PASS, 29 checks, levels on the base's partition (eco1_route_04) | met |
-| Core clock | 1.176 ns; grade 1.053 ns | 1.176 ns | 1.053 ns (goal `period_ns` at most 1.053 at both levels) | 1.176 ns | met |
-| Setup at SS / TT / FF, partition | slack >= 0 | +43 / +81 / +96 ps | +12 / +49 / +63 ps | +45 / +83 / +99 ps | met |
-| Hold at SS / TT / FF, partition | slack >= 0 | +13 / +15 / +14 ps | +19 / +20 / +13 ps | +21 / +21 / +13 ps | met |
-| Setup at SS / TT / FF, top (partitions by Liberty) | slack >= 0 | +76 / +214 / +275 ps | +34 / +133 / +183 ps | +67 / +200 / +265 ps; +67 / +200 / +265 ps | met |
-| Hold at SS / TT / FF, top | slack >= 0 | +33 / +24 / +14 ps | +40 / +25 / +13 ps | +31 / +20 / +12 ps; +30 / +20 / +12 ps | met |
-| Flat timing, setup and hold (own script) | slack >= 0 | SS +61.7 / +29.3 ps, FF +277.0 / +7.2 ps | SS +39.4 / +32.2 ps, FF +179.9 / +14.0 ps | SS +37.6 / +32.8 ps, FF +258.2 / +9.9 ps; SS +37.6 / +32.2 ps, FF +258.4 / +10.0 ps | met |
-| Partition port budgets, max side (own script) | every bus copy within its budget | 184 of 184; worst `evict_data` out of `u_pair1`, +69.5 ps | 184 of 184; worst `miss_word` out of `u_pair0` at SS, +24.6 ps | 184 of 184; least +35.1 ps; 184 of 184; least +24.5 ps | met |
-| Partition port budgets, min side (own script) | every bus copy within its budget; grade: at least 15 ps | 184 of 184; worst `fill_set` into `u_pair1` at FF, +4.4 ps | 184 of 184; worst `req_ld_addr` into `u_pair3` at FF, +22.1 ps (at SS +42.4 ps) | 184 of 184; least +31.5 ps at FF; 184 of 184; least +31.3 ps at FF (at SS +59.8 ps) | met |
-| Port registers from the mean, partition / top | 5% of the period (58.8 ps; grade 52.7 ps) | 25.0 / 10.8 ps | 22.1 / 6.1 ps | 21.2 / 23.8 ps; 23.3 ps | met |
-| Clock slew at TT, partition / top | 60 ps | 56.9 / 35.5 ps | 56.7 / 34.4 ps | 53.1 / 30.2 ps; 34.7 ps | met |
-| Static IR drop, partition | 1% per rail | 0.43% VDD, 0.64% VSS | 0.63% VDD, 0.69% VSS | 0.43% VDD, 0.64% VSS | met |
-| Static IR drop, top, with the partitions' power | 2% per rail | 1.00% VDD, 0.95% VSS (39.3 mW a partition) | 1.09% VDD, 1.11% VSS (46.0 mW a partition) | 1.00% VDD, 0.96% VSS (40.0 mW a partition); 1.00% VDD, 0.96% VSS | met |
-| Static IR drop, block | 3% per rail | 1.43% VDD, 1.59% VSS | 1.72% VDD, 1.80% VSS | 1.43% VDD, 1.60% VSS | met |
-| Load hit latency | at most 5 cycles | 5 | 5 (bench at 1.053 ns) | 5 | met |
-| Throughput, distinct banks | at least 300 per 100 cycles | 300 (299 with fill responses competing) | 300 (299) | 300 (299) | met |
-| 8-element gather | at most 4 cycles | 4 | 4 | 4 | met |
-| Bench, RTL and gate level | every run passes | 12 of 12 runs; 96 of 96 gate-level runs at each level | 12 of 12; gate-level 96 of 96 at each level | 12 of 12; gate-level 96 of 96 at each level; ECO 1 12 of 12 on the patched bench, 96 of 96 gate-level | met |
-| Coverage, partition / top | 90% of lines and branches | 100 / 98.1%; 99.8 / 98.5% | 100 / 98.1%; 99.8 / 98.5% | 100 / 98.1%; 99.8 / 98.5%; 99.8 / 98.5% | met |
-| Mutants, partition | 85% and 70% | 28 of 30, 19 of 20 | 28 of 30, 19 of 20 | 28 of 30, 19 of 20 | met |
-| Mutants, top | 85% and 70% | 28 of 30, 20 of 20 | 28 of 30, 20 of 20 | 28 of 30, 20 of 20; 28 of 30, 20 of 20 | met |
-| Cells, partition / top / whole | about 20,000 / 18,000 / 98,000 planned | 16,572 / 26,005 / 92,293 synthesized; 20,735 / 36,922 placed | 16,447 / 26,170 / 91,958 synthesized; 21,235 / 39,209 placed | 16,572 / 26,694 / 92,982 synthesized; 21,238 / 37,314 placed, spares apart (224 / 364) | top above its estimate |
-| Partition utilization at RTL freeze | 53% | 53.2% | 53.1% at placement | 53.5% at placement, spares included | met |
-| Die area (goal) | partition 10,567 um2, top 55,644 um2 | 10,566 / 55,643 um2 | 10,566 / 55,643 um2 | 10,566 / 55,643 um2 | met |
-| SLVT share | at most 35% | partition 0.3%, top 12.6%, whole block 4.1% of 119,862 cells | partition 6.6%, top 17.7%, whole block 10.1% of 124,149 cells | partition 0.2%, top 3.4%, whole block 1.2% of 122,266 cells, spares apart | met |
-| Scan chains | one domain, at most 600 flops | at most 562; every chain of both routed levels shifts, an opened chain fails alone | at most 562; every chain of both routed levels shifts, an opened chain fails alone | at most 562; every chain of both routed levels shifts; ECO 1: scan_out[50] and scan_out[59] one flip-flop longer (562, 88), every chain shifts (CHAINS PASS) | met |
-| M7 reservation | one track in three free | 62,228 supply and 11,499 signal shapes clear of 1,554 reserved tracks | 62,228 supply and 10,491 signal shapes clear of 1,554 reserved tracks | 62,228 supply and 11,204 signal shapes clear of 1,554 reserved tracks; ECO 1 10,950 signal shapes | met |
-| Router violations | none | 0 at both levels | 0 at both levels | 0 at both levels and in ECO 1 | met |
-| DRC, partition / top (sign-off deck, sampled windows) | no class beyond a stock block's | pass / pass | pass / pass | pass / pass; ECO 1 pass | met |
-| DRC, top, flow's deck over every window of the die (own script) | no class beyond a stock block's | 16,609 markers in 14 stock rules, none beyond a stock block's (top_drc_02) | not run | not run | release only |
-| LVS, partition / top | pass | pass / pass | pass / pass | pass / pass; ECO 1 pass | met |
-| Hold buffers, partition / top | fewer, by cause | 1,592 / 4,653 | 1,894 / 6,313; the top's scan shift class 1,889 to 291 by chains taken leaf by leaf (top950_route_02) | 1,877 / 3,675; the top's scan shift class 1,912 to 262 against Release 1.1 (top_sp_route_04) | see weaknesses |
-| Hand-off views | built from the closure layouts | 39 files; flat netlist proved equal to the RTL in 272 s | 39 files; flat netlist proved equal to the RTL in 210 s (`make handoff GRADE=950`, 286 s) | 39 files; pin order files and block LEF byte-identical to Release 1.1's; flat netlist against the patched RTL not decided (exit 2 after 2,816 s), sign-off's equiv and rtl pass (`make handoff VARIANT=sp`, 2,938 s) | met; Release 1.3 open |
-| Release runs (`--release`) | SIGNOFF PASS at both levels | partition 28 checks, top 29 checks, 20 of 20 recorded figures each | partition SIGNOFF PASS (28 checks), top SIGNOFF PASS (29 checks), 20 of 20 recorded figures each; `make release GRADE=950` in 3,221 s | partition SIGNOFF PASS (28 checks), base top SIGNOFF PASS (29), ECO 1 SIGNOFF PASS (30, frozen included), 20 of 20 recorded figures each; run side by side with the commands of `make release VARIANT=sp` | met |
-| Spare cells, partition / top | about 1% of placed cells; a cluster per 25 um square, denser by the ring stations, error log, fill logic and port buffers | none | none | 16 clusters, 224 cells (1.05%) / 26 clusters, 364 cells (0.98%); 28.7 / 46.6 um2; 373 / 606 nW at SS (pair_sp_route_02, top_sp_route_04) | met |
-| ECO 1, frozen base | base layers, placement, clock tree, pins, pin order, outline and ports unchanged; cells added, removed, moved 0 | | | 9 of 9 frozen items; 0 / 0 / 0, resized 0; 18,252 nets with other wiring (eco1_route_04) | met |
-| ECO 1, equivalence with the patched RTL | pass | | | equiv and rtl pass (eco1_route_04) | met |
-| Pin order against Release 1.1 | hand-off pin order files equal Release 1.1's | | the grade's own order | 941 of 941 pins; the three edge files and the block LEF byte-identical to Release 1.1's | met |
-| ECO 1, routing of the touched nets alone | incremental | | | not closed: 1,038 to 2,585 router violations in seven forms (eco1_route_01); every signal net routed again in metal, 0 violations | missed, see weaknesses |
+| Target | Limit | 850 MHz, Release 1.1 | 950 MHz, Release 1.2 | 850 MHz, Release 1.3: spare-cell base; ECO 1 | 850 MHz, Release 1.4: ECO 2 on Release 1.3 | State |
+|---|---|---|---|---|---|---|
+| Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 27 checks (pair_route_11) | SIGNOFF PASS, 27 checks (pair950_route_06) | SIGNOFF PASS, 27 checks (pair_sp_route_02) | SIGNOFF PASS, 27 checks (pair_sp_route_02, built again at `16dac63`) | met |
+| Sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 28 checks (top_route_18) | SIGNOFF PASS, 28 checks, levels on the grade's partition (top950_route_11) | base SIGNOFF PASS, 28 checks (top_sp_route_04); ECO 1 SIGNOFF PASS, 29 checks, levels on the base's partition (eco1_route_04) | SIGNOFF PASS, 29 checks, levels on the base's partition (eco2_route_02) | met |
+| Core clock | 1.176 ns; grade 1.053 ns | 1.176 ns | 1.053 ns (goal `period_ns` at most 1.053 at both levels) | 1.176 ns | 1.176 ns | met |
+| Setup at SS / TT / FF, partition | slack >= 0 | +43 / +81 / +96 ps | +12 / +49 / +63 ps | +45 / +83 / +99 ps | +45 / +83 / +99 ps | met |
+| Hold at SS / TT / FF, partition | slack >= 0 | +13 / +15 / +14 ps | +19 / +20 / +13 ps | +21 / +21 / +13 ps | +21 / +21 / +13 ps | met |
+| Setup at SS / TT / FF, top (partitions by Liberty) | slack >= 0 | +76 / +214 / +275 ps | +34 / +133 / +183 ps | +67 / +200 / +265 ps; +67 / +200 / +265 ps | +67 / +202 / +266 ps | met |
+| Hold at SS / TT / FF, top | slack >= 0 | +33 / +24 / +14 ps | +40 / +25 / +13 ps | +31 / +20 / +12 ps; +30 / +20 / +12 ps | +30 / +20 / +12 ps | met |
+| Flat timing, setup and hold (own script) | slack >= 0 | SS +61.7 / +29.3 ps, FF +277.0 / +7.2 ps | SS +39.4 / +32.2 ps, FF +179.9 / +14.0 ps | SS +37.6 / +32.8 ps, FF +258.2 / +9.9 ps; SS +37.6 / +32.2 ps, FF +258.4 / +10.0 ps | SS +37.6 / +32.2 ps, FF +258.4 / +10.0 ps | met |
+| Partition port budgets, max side (own script) | every bus copy within its budget | 184 of 184; worst `evict_data` out of `u_pair1`, +69.5 ps | 184 of 184; worst `miss_word` out of `u_pair0` at SS, +24.6 ps | 184 of 184; least +35.1 ps; 184 of 184; least +24.5 ps | 184 of 184; least +24.4 ps | met |
+| Partition port budgets, min side (own script) | every bus copy within its budget; grade: at least 15 ps | 184 of 184; worst `fill_set` into `u_pair1` at FF, +4.4 ps | 184 of 184; worst `req_ld_addr` into `u_pair3` at FF, +22.1 ps (at SS +42.4 ps) | 184 of 184; least +31.5 ps at FF; 184 of 184; least +31.3 ps at FF (at SS +59.8 ps) | 184 of 184; least +31.3 ps at FF (at SS +59.7 ps) | met |
+| Port registers from the mean, partition / top | 5% of the period (58.8 ps; grade 52.7 ps) | 25.0 / 10.8 ps | 22.1 / 6.1 ps | 21.2 / 23.8 ps; 23.3 ps | 21.2 / 23.3 ps | met |
+| Clock slew at TT, partition / top | 60 ps | 56.9 / 35.5 ps | 56.7 / 34.4 ps | 53.1 / 30.2 ps; 34.7 ps | 53.1 / 34.7 ps | met |
+| Static IR drop, partition | 1% per rail | 0.43% VDD, 0.64% VSS | 0.63% VDD, 0.69% VSS | 0.43% VDD, 0.64% VSS | 0.43% VDD, 0.64% VSS | met |
+| Static IR drop, top, with the partitions' power | 2% per rail | 1.00% VDD, 0.95% VSS (39.3 mW a partition) | 1.09% VDD, 1.11% VSS (46.0 mW a partition) | 1.00% VDD, 0.96% VSS (40.0 mW a partition); 1.00% VDD, 0.96% VSS | 1.00% VDD, 0.96% VSS (40.0 mW a partition) | met |
+| Static IR drop, block | 3% per rail | 1.43% VDD, 1.59% VSS | 1.72% VDD, 1.80% VSS | 1.43% VDD, 1.60% VSS | 1.43% VDD, 1.60% VSS | met |
+| Load hit latency | at most 5 cycles | 5 | 5 (bench at 1.053 ns) | 5 | 5 | met |
+| Throughput, distinct banks | at least 300 per 100 cycles | 300 (299 with fill responses competing) | 300 (299) | 300 (299) | 300 (299) | met |
+| 8-element gather | at most 4 cycles | 4 | 4 | 4 | 4 | met |
+| Bench, RTL and gate level | every run passes | 12 of 12 runs; 96 of 96 gate-level runs at each level | 12 of 12; gate-level 96 of 96 at each level | 12 of 12; gate-level 96 of 96 at each level; ECO 1 12 of 12 on the patched bench, 96 of 96 gate-level | 12 of 12 on the bench with both patches, the ECO 2 cases included; gate-level 96 of 96 | met |
+| Coverage, partition / top | 90% of lines and branches | 100 / 98.1%; 99.8 / 98.5% | 100 / 98.1%; 99.8 / 98.5% | 100 / 98.1%; 99.8 / 98.5%; 99.8 / 98.5% | 100 / 98.1%; 99.8 / 98.5% | met |
+| Mutants, partition | 85% and 70% | 28 of 30, 19 of 20 | 28 of 30, 19 of 20 | 28 of 30, 19 of 20 | 28 of 30, 19 of 20 | met |
+| Mutants, top | 85% and 70% | 28 of 30, 20 of 20 | 28 of 30, 20 of 20 | 28 of 30, 20 of 20; 28 of 30, 20 of 20 | 28 of 30, 20 of 20, none surviving in ECO 2's logic | met |
+| Cells, partition / top / whole | about 20,000 / 18,000 / 98,000 planned | 16,572 / 26,005 / 92,293 synthesized; 20,735 / 36,922 placed | 16,447 / 26,170 / 91,958 synthesized; 21,235 / 39,209 placed | 16,572 / 26,694 / 92,982 synthesized; 21,238 / 37,314 placed, spares apart (224 / 364) | 16,572 / 26,380 (patched RTL) synthesized; 21,238 / 37,314 placed, spares apart, as Release 1.3 | top above its estimate |
+| Partition utilization at RTL freeze | 53% | 53.2% | 53.1% at placement | 53.5% at placement, spares included | 53.5% at placement, spares included | met |
+| Die area (goal) | partition 10,567 um2, top 55,644 um2 | 10,566 / 55,643 um2 | 10,566 / 55,643 um2 | 10,566 / 55,643 um2 | 10,566 / 55,643 um2 | met |
+| SLVT share | at most 35% | partition 0.3%, top 12.6%, whole block 4.1% of 119,862 cells | partition 6.6%, top 17.7%, whole block 10.1% of 124,149 cells | partition 0.2%, top 3.4%, whole block 1.2% of 122,266 cells, spares apart | as Release 1.3: 1.2% of 122,266 cells (ECO 2 takes RVT spares and resizes none) | met |
+| Scan chains | one domain, at most 600 flops | at most 562; every chain of both routed levels shifts, an opened chain fails alone | at most 562; every chain of both routed levels shifts, an opened chain fails alone | at most 562; every chain of both routed levels shifts; ECO 1: scan_out[50] and scan_out[59] one flip-flop longer (562, 88), every chain shifts (CHAINS PASS) | as ECO 1: every chain shifts (SCAN PASS), chain lengths equal ECO 1's (CHAINS PASS, longer: none) | met |
+| M7 reservation | one track in three free | 62,228 supply and 11,499 signal shapes clear of 1,554 reserved tracks | 62,228 supply and 10,491 signal shapes clear of 1,554 reserved tracks | 62,228 supply and 11,204 signal shapes clear of 1,554 reserved tracks; ECO 1 10,950 signal shapes | 62,228 supply and 10,946 signal shapes clear of 1,554 reserved tracks | met |
+| Router violations | none | 0 at both levels | 0 at both levels | 0 at both levels and in ECO 1 | 0; the 29 touched nets alone routed 24 / 7 / 3 / 0 | met |
+| DRC, partition / top (sign-off deck, sampled windows) | no class beyond a stock block's | pass / pass | pass / pass | pass / pass; ECO 1 pass | pass / pass | met |
+| DRC, top, flow's deck over every window of the die (own script) | no class beyond a stock block's | 16,609 markers in 14 stock rules, none beyond a stock block's (top_drc_02) | not run | not run | 16,443 markers in the same 14 stock rules, none beyond a stock block's (top_drc_03) | met at Releases 1.1 and 1.4 |
+| LVS, partition / top | pass | pass / pass | pass / pass | pass / pass; ECO 1 pass | pass / pass | met |
+| Hold buffers, partition / top | fewer, by cause | 1,592 / 4,653 | 1,894 / 6,313; the top's scan shift class 1,889 to 291 by chains taken leaf by leaf (top950_route_02) | 1,877 / 3,675; the top's scan shift class 1,912 to 262 against Release 1.1 (top_sp_route_04) | 1,877 / 3,675, as Release 1.3 | see weaknesses |
+| Hand-off views | built from the closure layouts | 39 files; flat netlist proved equal to the RTL in 272 s | 39 files; flat netlist proved equal to the RTL in 210 s (`make handoff GRADE=950`, 286 s) | 39 files; pin order files and block LEF byte-identical to Release 1.1's; flat netlist against the patched RTL not decided (exit 2 after 2,816 s), sign-off's equiv and rtl pass (`make handoff VARIANT=sp`, 2,938 s); decided since on the same flat netlist: EQUIVALENT in 218 s (`make handoff VARIANT=sp HANDOFF_ECO=eco1`, handoff_sp_02) | 39 files; pin order files and block LEF byte-identical to Release 1.1's; flat netlist against the RTL with both patches EQUIVALENT in 233 s, a copy with one buffer made an inverter fails (`make handoff VARIANT=sp`, 307 s; handoff_sp_02) | met |
+| Release runs (`--release`) | SIGNOFF PASS at both levels | partition 28 checks, top 29 checks, 20 of 20 recorded figures each | partition SIGNOFF PASS (28 checks), top SIGNOFF PASS (29 checks), 20 of 20 recorded figures each; `make release GRADE=950` in 3,221 s | partition SIGNOFF PASS (28 checks), base top SIGNOFF PASS (29), ECO 1 SIGNOFF PASS (30, frozen included), 20 of 20 recorded figures each; run side by side with the commands of `make release VARIANT=sp` | partition SIGNOFF PASS (28 checks, 1,032 s), ECO 2 SIGNOFF PASS (30, frozen included; 2,996 s), 20 of 20 recorded figures each; run side by side with the commands of `make release VARIANT=sp` (eco2_route_02) | met |
+| Spare cells, partition / top | about 1% of placed cells; a cluster per 25 um square, denser by the ring stations, error log, fill logic and port buffers | none | none | 16 clusters, 224 cells (1.05%) / 26 clusters, 364 cells (0.98%); 28.7 / 46.6 um2; 373 / 606 nW at SS (pair_sp_route_02, top_sp_route_04) | as Release 1.3; ECO 2 took 9 of the top's free gates and freed one of ECO 1's | met |
+| ECO, frozen base | base layers, placement, clock tree, pins, pin order, outline and ports unchanged; cells added, removed, moved 0 | | | 9 of 9 frozen items; 0 / 0 / 0, resized 0; 18,252 nets with other wiring (eco1_route_04) | ECO 2 against the base: 9 of 9 frozen items, 0 / 0 / 0, resized 0, 18,264 nets with other wiring; against ECO 1: 0 / 0 / 0, resized 0, 50 nets (eco2_route_02) | met |
+| ECO, equivalence with the patched RTL | pass | | | equiv and rtl pass (eco1_route_04) | ECO 2 against the RTL with both patches: equiv and rtl pass (eco2_route_02) | met |
+| Pin order against Release 1.1 | hand-off pin order files equal Release 1.1's | | the grade's own order | 941 of 941 pins; the three edge files and the block LEF byte-identical to Release 1.1's | 941 of 941 pins; the three edge files and the block LEF byte-identical to Release 1.1's (handoff_sp_02) | met |
+| ECO, routing of the touched nets alone | incremental | | | not closed: 1,038 to 2,585 router violations in seven forms (eco1_route_01); every signal net routed again in metal, 0 violations | ECO 2: 29 touched nets alone routed by the flow's stages, 0 violations (eco2_route_02) | ECO 1 missed, see weaknesses; ECO 2 met |
 
 ## Closed items and known weaknesses
+
+Closed in Release 1.4, with the run or check that shows it:
+
+* The erratum of Releases 1.1 to 1.3 in the top's error crossing (a batch
+  logged again after a ring reset alone, or twice after a core reset
+  alone shorter than four ring cycles) is corrected by ECO 2: the
+  crossing's `clk` half takes the ring reset as seen in `clk`, so a core
+  reset alone clears only the batch being gathered. ECO 2's testbench
+  cases pass on the patched RTL and at gate level (`eco2_route_02`), and
+  four of its crossing cases fail on ECO 1's RTL (`make eco2-erratum`, in
+  CI), which is the erratum's evidence ("Ilex-L1D Release Notes",
+  Section 5; workaround in "Ilex-L1D Integration Notes", Section 11.4).
+* ECO 2 in metal alone on ECO 1's routed top, from nine spare gates taken
+  only where every input sat on its cluster's tie nets and the output was
+  open, with ECO 1's XOR2 freed: no cell added, removed, resized or moved
+  against the base's top or ECO 1's, 50 nets with other wiring than ECO 1,
+  chain lengths equal to ECO 1's (`eco2_route_02`).
+* ECO 2's touched nets (29) routed alone by the flow's own routing stages,
+  with ECO 1's other wires in place: 24, 7, 3 and 0 violations
+  (`eco2_route_01`, `eco2_route_02`).
+* The hand-off's equivalence of the flat block netlist is decided for
+  Release 1.4 and, by the same fix, for Release 1.3: ECO 1's three
+  flip-flops are spare cells with spare names, which left the proof
+  pairing ECO 1's registers with the wrong ones; the compared copy gives
+  them the names that synthesis gives their registers, and a copy with
+  one buffer made an inverter fails (`handoff_sp_02`).
+* The flow's own DRC deck over every window of ECO 2's die, whose every
+  metal mask has changed since Release 1.1, finds no rule beyond a stock
+  block's (`top_drc_03`).
+* The pictures of both base levels mark the spare clusters, and each
+  ECO's picture marks the spare cells it took and the nets it touched.
+* Releases 1.1, 1.2 and 1.3 rebuilt at `16dac63` give the same DEFs,
+  netlists and views as at their own commits, and the same GDS without its
+  time stamps (`release_rebuild_03`).
+
+Weaknesses of Release 1.4, each with its figure; none fails a check:
+
+* The bench's case of both resets at their minimum widths passes on ECO
+  1's RTL at the phases it tries, so that part of the erratum stands from
+  the review of the crossing, not from a failing run. The cases of a
+  `STATUS` write meeting an arrival pass on ECO 1's RTL as well, since
+  ECO 2 keeps the count's rule there; they guard against a change.
+* The hand-off equivalence depends on three register names given to ECO
+  1's spare flip-flops in the compared copy (`tools/handoff.mk`); a later
+  ECO that takes a spare flip-flop must add its own.
+* The simulator outside sign-off fails one unchanged backpressure case of
+  the bench (22 of 24 reads) on ECO 1's and ECO 2's RTL alike; sign-off's
+  own simulator passes it.
+* Whether ECO 1 would also have routed clean with its touched nets alone
+  by the flow's stages, as ECO 2 did, was not tried; ECO 1 stays as
+  released, with every signal net routed again.
 
 Closed in Release 1.3, with the run or check that shows it:
 
@@ -168,6 +238,7 @@ Weaknesses of Release 1.3, each with its figure; none fails a check:
   keeps its value while the ring side's acknowledge is reset. This is so
   in every release; a probe of the ECO's testbench found it, and ECO 1's
   bench clears the log after its ring reset instead of failing on it.
+  Release 1.4 corrects it (ECO 2).
 * The hand-off's equivalence proof of Release 1.3's flat block netlist
   (the ECO's top with four base partitions) against the patched RTL ended
   undecided (exit 2 after 2,816 s, no relation found between the
@@ -175,15 +246,18 @@ Weaknesses of Release 1.3, each with its figure; none fails a check:
   the ECO's three flip-flops given their registers' names and one with the
   unused spare cells also left out (exit 2 after 1,259 and 1,254 s); the same job proved Release 1.1's flat netlist in
   272 s. Sign-off's own equiv and rtl checks prove the ECO's top netlist
-  equal to the patched RTL and the base's partition to its RTL. The item
-  stands in `signoff/pending`.
+  equal to the patched RTL and the base's partition to its RTL. Since
+  decided: the cause was the spare names of ECO 1's three flip-flops, and
+  with their registers' synthesized names in the compared copy the same
+  flat netlist is EQUIVALENT in 218 s (`handoff_sp_02`).
 * No mutant of three draws on the patched RTL fell in ECO 1's new logic.
 * The spare regions follow the release's placement of the ring station,
   the error log and the fill logic, not the base's own.
 * The base's partition has 1,877 hold buffers, against Release 1.1's
   1,592.
 * The flow's own DRC deck over every window of the die was not run on the
-  base or on ECO 1.
+  base or on ECO 1; it ran on ECO 2's die, whose metal is ECO 1's but for
+  the 29 nets ECO 2 touched (`top_drc_03`).
 
 Closed in the 950 MHz grade, with the run that shows it:
 
@@ -327,21 +401,23 @@ The test command is
 It runs the sign-off command's function checks (lock, design, bench,
 coverage and mutants) for both levels, the lock, design and bench checks
 of both levels of the 950 MHz grade, of both levels of the spare-cell base
-and of ECO 1 (after `make eco1-sources` has applied its patches to copies
-of `rtl/` and `tb/`), beside the partition flow through
+of ECO 1 (after `make eco1-sources` has applied its patches to copies
+of `rtl/` and `tb/`) and of ECO 2 (after `make eco2-sources` has applied
+ECO 1's patches and then ECO 2's), ECO 2's testbench on ECO 1's RTL, whose
+erratum cases must fail (`make eco2-erratum`), beside the partition flow through
 global placement, the equivalence check of the placed netlist against the
 RTL, the early sign-off runs of both levels, the project's floorplan and
 scan check with the bad inputs it must reject, the assertion bad cases
 (`make assert-cases`), each of which must fire its own assertion, and the
-window DRC case (`make drc-window-case`). It took 12 minutes (711 s) on
-a clean clone at `b4f4f68`. `.ci/run` installs what the checks use and
+window DRC case (`make drc-window-case`). It took 10 minutes (608 s) on
+a clean clone at `c1623c8`. `.ci/run` installs what the checks use and
 calls it.
 
 The design is rebuilt and signed off from a clean checkout by
 
     make signoff              # Release 1.1, 850 MHz, in build/
     make signoff GRADE=950    # Release 1.2, the 950 MHz grade, in build/950
-    make signoff VARIANT=sp   # Release 1.3, the spare-cell base and ECO 1, in build/sp
+    make signoff VARIANT=sp   # Releases 1.3 and 1.4: the spare-cell base, ECO 1 and ECO 2, in build/sp
 
 which builds both levels from synthesis to GDS and views, runs the whole
 sign-off run of each level with `--record`, flat timing across both
@@ -359,7 +435,20 @@ with the chain comparison against the base, the reset check and the
 assertion cases); it took 130 minutes (7,803 s) from a clean checkout at
 `4e54855`, beside the release runs of both base levels, and the ECO's
 stage alone, run again after its fix by `make signoff-eco1 VARIANT=sp`,
-took 52 minutes (3,117 s) at `4a97d25`, beside the base top's release run. `make release GRADE=950`
+took 52 minutes (3,117 s) at `4a97d25`, beside the base top's release run.
+The same command builds Release 1.4: after ECO 1 it applies ECO 2's
+patches after ECO 1's (`make eco2-sources`) and makes ECO 2 on ECO 1's
+routed top (`make signoff-eco2`: the edit, which routes its touched nets
+alone with the flow's stages, flat timing, the picture, the ECO's whole
+sign-off run, the frozen check against ECO 1's top, the scan shift run with
+the chain comparison against ECO 1 and the reset check). From a clean
+checkout it took 91 minutes (5,454 s) at `16dac63`, beside the rebuild of the
+earlier releases (`release_rebuild_03`), and 167 minutes (10,034 s) at
+`cd00bea`, beside the window DRC of ECO 2's die. `make handoff VARIANT=sp`
+builds Release 1.4's hand-off views, and `make handoff VARIANT=sp
+HANDOFF_ECO=eco1` Release 1.3's; `make eco2-erratum` runs ECO 2's
+testbench on ECO 1's RTL, where each crossing case of the erratum must
+fail (in CI). `make release GRADE=950`
 and `make handoff GRADE=950` serve the grade in the same way. `make
 release` then runs both levels with the release bars, on the layouts and
 records that `make signoff` left, and `make handoff` builds the hand-off
@@ -389,11 +478,11 @@ Python 3 and GNU make.
 | `tests/` | Bad floorplan, pin order, DRC and assertion cases, and the four-state reset benches |
 | `model/` | Murphi models of the L2 protocol and the bank pipeline |
 | `constraints/` | SDC by level, mode, clock and interface, for the release and the grade (`-950`); the partition's port budget tables |
-| `flow/` | Layout configuration and scripts of both levels and of their variants, ECO 1's edit included |
-| `signoff/` | Sign-off configurations of both levels, of the 950 MHz grade, of the spare-cell base and of ECO 1, and the locked limits |
-| `eco/` | ECO 1's patches to the RTL and the testbench, which make applies to copies |
+| `flow/` | Layout configuration and scripts of both levels and of their variants, the edits of ECO 1 and ECO 2 included |
+| `signoff/` | Sign-off configurations of both levels, of the 950 MHz grade, of the spare-cell base and of ECO 1 and ECO 2, and the locked limits |
+| `eco/` | The patches of ECO 1 and ECO 2 to the RTL and the testbench, which make applies to copies in that order |
 | `designs/` | Design descriptions for sign-off |
-| `scripts/` | The project's own checks and reports: floorplan, scan shift, flat timing, budgets, hold buffers, drop by layer, pin orders, DRC rules and windows |
+| `scripts/` | The project's own checks and reports: floorplan, scan shift, flat timing, budgets, hold buffers, drop by layer, pin orders, DRC rules and windows, register renaming and the inverted-buffer case of the hand-off equivalence, and GDS hashes without time stamps |
 | `doc/` | Specification, interface, design review, protocol models, integration notes, release notes, hand-off manifest |
 | `runs/` | Run table and run records |
 | `tools/` | Everything that names a team tool |
