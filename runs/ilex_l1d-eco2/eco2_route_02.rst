@@ -128,7 +128,27 @@ self test, and the comparison with ECO 1's chains:
 The four-state reset check passed at both levels (``RESET PASS``), and each
 of its self tests failed as it must.
 
-3. Picture
+3. Release runs
+===============
+
+On the layouts of the second build, the commands of ``make release
+VARIANT=sp`` for the partition and ECO 2 ran side by side, four checks at
+a time each, beside the window DRC (``top_drc_03``) and the hand-off
+builds (``handoff_sp_02``). Each compares its figures with those recorded
+in ``runs/signoff.csv``:
+
+::
+
+  PASS  record       20 of 20 items passed, 0 s
+  SIGNOFF PASS ilex_bank_pair-sp: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+  PASS  record       20 of 20 items passed, 0 s
+  SIGNOFF PASS ilex_l1d-eco2: 30 passed; not applicable: lock, antenna, rebuilt, faults
+
+The partition's run took 1,032 s and ECO 2's 2,996 s. The base top's and
+ECO 1's release runs were not repeated; their layouts are Release 1.3's
+(``release_rebuild_03``), whose release runs passed.
+
+4. Picture
 ==========
 
 ``doc/figures/ilex_l1d-eco2_layout.png`` (this run) marks the 26 spare
