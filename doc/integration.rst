@@ -226,8 +226,10 @@ After a core reset is released, the block runs in this order:
 #. The block waits until ``l2_req_idle`` has been seen high since the
    release. L2 must drive it high only when it holds no read of this cache
    that it has yet to return.
-#. The load-store ports raise ``ready``, about 70 cycles after the release
-   at the earliest.
+#. The load-store ports raise ``ready``. Ready rises 71 cycles after the
+   release, or two cycles after ``l2_req_idle`` is first seen high if that
+   is later ("Ilex-L1D Specification", Section 9.1, gives how the cycles
+   are counted).
 
 While the core reset is asserted, ``l2_req_valid`` and ``l2_wb_valid``
 fall even if a transfer is pending, and dirty words in the cache are lost.
@@ -564,7 +566,7 @@ since its contents count only while ``STATUS`` is set. A ring reset
 asserted together with the core reset under step 1 needs no write, since
 both halves are then reset at the same time.
 
-Step 1 costs about 35 core cycles at each core reset, beside the 70 cycles
+Step 1 costs about 35 core cycles at each core reset, beside the 71 cycles
 or more that the block already takes before ``ready`` rises, and loses
 nothing from the log. Step 2 loses the errors logged between the ring
 reset and the write, about twelve ring cycles with the shortest ring

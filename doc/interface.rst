@@ -5,9 +5,9 @@ Ilex-L1D Interface Specification
 This document gives every port of the top level ``ilex_l1d`` and of the
 bank-pair partition ``ilex_bank_pair``, the ring registers, and the outcome
 wherever two requests meet on one address or resource. Sizes and codes are
-those of ``ilex_pkg``. ``MISS_ENTRIES`` is a parameter of the top (16 by
+those of ``ilex_pkg``. ``MISS_ENTRIES`` is a parameter of the top (24 by
 default, 12 to 24 allowed) and sets the L2 tag width
-T = clog2(MISS_ENTRIES) + 4.
+T = clog2(MISS_ENTRIES) + 4, which is 9 by default.
 
 1. Conventions
 ==============
@@ -105,8 +105,11 @@ Port                   Dir    Width  Description
 ``l2_req_ready``       in     1      L2 accepts the request
 ``l2_req_addr``        out    37     Word address, bits 39:3
 ``l2_req_tag``         out    T      {epoch, entry, word}, returned with the fill. The
-                                     epoch bit is cleared while both resets are
-                                     asserted and toggles at every core reset
+                                     epoch bit is 0 after a core reset that overlaps
+                                     a ring reset, and toggles at each core reset
+                                     alone. Overlap is taken after the
+                                     synchronizers, so resets whose pins overlap by
+                                     less than two ``clk`` cycles give either
 ``l2_req_idle``        in     1      L2 holds no read of this cache that it has yet to
                                      return on ``l2_fill_``
 ``l2_fill_valid``      in     1      Fill beat
@@ -289,13 +292,18 @@ complete the list.
 A frame with command read or write passes station after station, starting
 with the top (hop 0) and then ``u_pair0`` to ``u_pair3`` (hops 1 to 4). A
 station that receives a frame with hop count 0 executes it, puts the read
-data or the written data into the data field and sets the command to done
-(3). Any other station decrements a nonzero hop count and passes the frame.
-Idle and done frames pass unchanged. A frame addressed beyond the last
-station leaves with its command unchanged.
+data into the data field of a read, leaves the data field of a write as
+sent, and sets the command to done (3). Any other station decrements a
+nonzero hop count and passes the frame. Idle and done frames pass
+unchanged. A frame addressed beyond the last station leaves with its
+command unchanged.
 
 4.1 Top station
 ---------------
+
+The registers of the top station are given in the table below. Fields
+reset to 0 unless the table gives another value. Unlisted registers, and
+bits outside the listed fields, read as zero and ignore writes.
 
 =====  ==============  ======  ==================================================================
 Reg    Name            Access  Fields
@@ -343,6 +351,7 @@ from data bit 1. ``CONTROL[1]`` enables the logging of fill errors:
   of the write has left on ``ring_out`` follows the new value. A fill error
   whose load response has left on ``ls_rsp*_`` before the write frame is
   taken on ``ring_in`` follows the old value.
+* Any other fill error may follow either value.
 
 ECO 2 of Release 1.4 is made on ECO 1 and changes the error crossing of
 the top station alone. ``INFO[23:16]`` reads 8'h03, ``CONTROL[1]`` behaves
@@ -352,6 +361,9 @@ outcome of each reset for the error log is given in Section 5.
 
 4.2 Partition station
 ---------------------
+
+The registers of each partition station are given in the table below, with
+reset values and unlisted bits as in section 4.1.
 
 =====  ==============  ======  ==================================================================
 Reg    Name            Access  Fields
@@ -363,8 +375,6 @@ Reg    Name            Access  Fields
                                [6:1] set
 4      ``ERR_COUNT``   RO      Parity errors, saturating, cleared by a write to STATUS
 =====  ==============  ======  ==================================================================
-
-Unlisted registers read as zero and ignore writes.
 
 5. Requests that meet
 =====================

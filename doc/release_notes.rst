@@ -275,6 +275,8 @@ Pin order against Release 1.1                 941 of 941 pins equal           ``
 Scan shift, reset check, assertion cases      Pass; two ECO chains one        both stages
                                               flip-flop longer
 Load hit latency, throughput, gather          5, 300 per 100, 4 cycles        bench
+                                              (throughput on loads and
+                                              full-word stores that hit)
 ============================================  ==============================  ====================
 
 2.5 Known Limitations
@@ -418,6 +420,8 @@ Flat netlist against the RTL, ``scan_en`` 0   Equivalent (210 s)              ``
 Scan shift, reset check, assertion cases      Pass                            ``make signoff``
 Mutants, partition / top                      28 of 30 / 28 of 30             both runs
 Load hit latency, throughput, gather          5, 300 per 100, 4 cycles        bench at 1.053 ns
+                                              (throughput on loads and
+                                              full-word stores that hit)
 ============================================  ==============================  ====================
 
 3.5 Known Limitations
@@ -545,7 +549,8 @@ Scan shift, reset check, assertion cases      Pass                            ``
 Mutants, partition / top                      28 of 30 / 28 of 30             ``pair_route_11``,
                                                                               ``top_route_18``
 Load hit latency                              5 cycles                        bench
-Throughput, distinct banks                    300 per 100 cycles              bench
+Throughput, distinct banks                    300 per 100 cycles on loads     bench
+                                              and full-word stores that hit
 8-element gather                              4 cycles                        bench
 ============================================  ==============================  ==================
 

@@ -89,8 +89,8 @@ shared with the RTL are constants of ``ilex_pkg``.
 ==========================  ========  ===================================================
 Item                        Value     Note
 ==========================  ========  ===================================================
-``MISS_ENTRIES``            16        Top parameter, 12 to 24 allowed
-L2 tag width T              8         clog2(``MISS_ENTRIES``) + 4 (entry, word, epoch)
+``MISS_ENTRIES``            24        Top parameter, 12 to 24 allowed
+L2 tag width T              9         clog2(``MISS_ENTRIES``) + 4 (entry, word, epoch)
 Port buffer                 2         Entries per request port
 Bank queue                  4         Entries per bank
 Bank output buffer          4         Result register and three places
@@ -133,8 +133,11 @@ bank logic two cycles after the offer it answers.
 
 The cache accepts three requests per cycle when the heads of the three port
 buffers go to different banks, and returns up to two load responses per
-cycle. A gather of eight elements without bank conflict issues in four
-cycles on the two load ports.
+cycle. A sub-word store reads and rewrites its half, so a bank takes
+back-to-back sub-word stores to different words of one half at one per two
+cycles (section 4.1). Full-word stores, sub-word stores to one word and
+sub-word stores that alternate halves keep one per cycle. A gather of eight
+elements without bank conflict issues in four cycles on the two load ports.
 
 Two loops set the depth of the bank buffers. A queue place is out of the
 top's count from the cycle the request is sent (cycle 1) until the cycle its
@@ -643,8 +646,12 @@ After the release each bank writes every tag word to zero (tag 0, invalid,
 good parity) in a sweep of 64 cycles, then returns its four queue credits,
 one per cycle. The top keeps the load-store ports not ready until every bank
 has returned its first credit and ``l2_req_idle`` has been seen high since
-the release. Ready therefore rises about 70 cycles after the release at
-the earliest. The first request offered with ready high is served normally.
+the release. Ready rises 71 cycles after the release, or two cycles after
+``l2_req_idle`` is first seen high if that is later. Counting the first
+``clk`` edge at which the ``rst_n`` pin is sampled high as edge 1, ready is
+raised at edge 71, and the first request can be taken at edge 72. With
+``l2_req_idle`` first sampled high at edge 81, ready is raised at edge 83.
+The first request offered with ready high is served normally.
 
 The behaviour of each port is given in the table below.
 
@@ -661,10 +668,10 @@ Port                  Reset asserted       After release, before ready          
 ``ring_*``            Unaffected           Unaffected                             Unaffected
 ====================  ===================  =====================================  ==========
 
-The epoch bit in the L2 tag toggles once at every core reset, so fills of
-reads sent before the reset carry the other epoch. The epoch alone is not
-enough, because two core resets bring it back to its old value while a read
-from before the first may still be in L2. The wait for ``l2_req_idle``
+The epoch bit in the L2 tag toggles once at every core reset alone, so
+fills of reads sent before the reset carry the other epoch. The epoch alone
+is not enough, because two core resets bring it back to its old value while
+a read from before the first may still be in L2. The wait for ``l2_req_idle``
 closes that case. Once L2 holds no earlier read, none can come back after
 ready rises, and fills accepted during the wait are dropped whatever their
 tag.
@@ -683,8 +690,10 @@ every partition station has left reset before a frame enters.
 Core traffic goes on during a ring reset alone. The ``CONTROL`` reset values
 (stale logging on, parity checks on) reach the ``clk`` domain through the
 synchronizers a few cycles later. The epoch does not change, since reads in
-flight carry it. It is cleared only while both resets are asserted
-together, as at power-up.
+flight carry it. The epoch bit is 0 after a core reset that overlaps a ring
+reset, and toggles at each core reset alone. Overlap is taken after the
+synchronizers, so resets whose pins overlap by less than two ``clk`` cycles
+give either.
 
 With ECO 2 of Release 1.4 the ring reset also clears the ``clk`` half of
 the top's error crossing, through its copy synchronized into ``clk``
@@ -1102,15 +1111,16 @@ take 39% of them, or 78% of the places when pins sit on every second track.
 -------------
 
 Die pins sit on the spine's north and south edges and in the west channel.
-They are given in the table below for 16 tracker entries (T = 8). Pins on
-the spine's edges use M5 (937 tracks in 45 um) and the free two thirds of M7
-(468 tracks).
+They are given in the table below for the delivered block, with 24 tracker
+entries (T = 9) and 60 scan chains, against the tracks of the planned 45 um
+spine. Pins on the spine's edges use M5 (937 tracks in 45 um) and the free
+two thirds of M7 (468 tracks).
 
 =====  =========================================================  ====  ======  ===
 Edge   Ports                                                      Pins  Tracks  Use
 =====  =========================================================  ====  ======  ===
-South  ``ls_*`` (359), ``scan_*`` (89), ``clk``, ``rst_n``        450   1,405   32%
-North  ``l2_req_*`` (48), ``l2_fill_*`` (139), ``l2_wb_*`` (182)  369   1,405   26%
+South  ``ls_*`` (359), ``scan_*`` (121), ``clk``, ``rst_n``       482   1,405   34%
+North  ``l2_req_*`` (49), ``l2_fill_*`` (140), ``l2_wb_*`` (182)  371   1,405   26%
 West   ``ring_*`` (86), ``ring_clk``, ``ring_rst_n``              88    364     24%
 =====  =========================================================  ====  ======  ===
 

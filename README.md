@@ -109,7 +109,7 @@ clock, which is its own (1.053 ns).
 | Static IR drop, top, with the partitions' power | 2% per rail | 1.00% VDD, 0.95% VSS (39.3 mW a partition) | 1.09% VDD, 1.11% VSS (46.0 mW a partition) | 1.00% VDD, 0.96% VSS (40.0 mW a partition); 1.00% VDD, 0.96% VSS | 1.00% VDD, 0.96% VSS (40.0 mW a partition) | met |
 | Static IR drop, block | 3% per rail | 1.43% VDD, 1.59% VSS | 1.72% VDD, 1.80% VSS | 1.43% VDD, 1.60% VSS | 1.43% VDD, 1.60% VSS | met |
 | Load hit latency | at most 5 cycles | 5 | 5 (bench at 1.053 ns) | 5 | 5 | met |
-| Throughput, distinct banks | at least 300 per 100 cycles | 300 (299 with fill responses competing) | 300 (299) | 300 (299) | 300 (299) | met |
+| Throughput, distinct banks, loads and full-word stores that hit (for sub-word stores see "Ilex-L1D Specification", Section 2.2) | at least 300 per 100 cycles | 300 (299 with fill responses competing) | 300 (299) | 300 (299) | 300 (299) | met |
 | 8-element gather | at most 4 cycles | 4 | 4 | 4 | 4 | met |
 | Bench, RTL and gate level | every run passes | 12 of 12 runs; 96 of 96 gate-level runs at each level | 12 of 12; gate-level 96 of 96 at each level | 12 of 12; gate-level 96 of 96 at each level; ECO 1 12 of 12 on the patched bench, 96 of 96 gate-level | 12 of 12 on the bench with both patches, the ECO 2 cases included; gate-level 96 of 96 | met |
 | Coverage, partition / top | 90% of lines and branches | 100 / 98.1%; 99.8 / 98.5% | 100 / 98.1%; 99.8 / 98.5% | 100 / 98.1%; 99.8 / 98.5%; 99.8 / 98.5% | 100 / 98.1%; 99.8 / 98.5% | met |
