@@ -649,8 +649,9 @@ has returned its first credit and ``l2_req_idle`` has been seen high since
 the release. Ready rises 71 cycles after the release, or two cycles after
 ``l2_req_idle`` is first seen high if that is later. Counting the first
 ``clk`` edge at which the ``rst_n`` pin is sampled high as edge 1, ready is
-raised at edge 71, and the first request can be taken at edge 72. With
-``l2_req_idle`` first sampled high at edge 81, ready is raised at edge 83.
+first sampled high at edge 71, so the first request can be taken at edge 71.
+With ``l2_req_idle`` first sampled high at edge 81, the first request can be
+taken at edge 83.
 The first request offered with ready high is served normally.
 
 The behaviour of each port is given in the table below.
